@@ -33,8 +33,8 @@ macros. It supports:
 * 8-bit and 10-bit video.
 
 The parameter ``LANES`` is the number of multiply lanes in each of the two
-1-D engines. It is 24 in this design (section 5.4 derives it). The RTL also
-builds with 20 lanes, at which five TU sizes exceed the rate of section 5.3.
+1-D engines. It is 24 in this design (section 6.2 derives it). The RTL also
+builds with 20 lanes, at which five TU sizes exceed the rate of section 6.2.
 
 2 Clocks, Resets and Modes
 ==========================
@@ -216,7 +216,7 @@ Wc x Hc / 4 beats.
 
 The block counts the beats of each TU from its descriptor. ``coef_last`` is
 compared with the count: a TU whose ``coef_last`` is not on its last beat, or
-that sets ``coef_last`` early, increments the length error count. The count
+that sets ``coef_last`` early, increments the length error count once. The count
 alone decides where the TU ends.
 
 The block also counts the nonzero coefficients of each TU as they arrive. A
@@ -269,7 +269,7 @@ the coded region. ``clip(a, lo, hi)`` limits ``a`` to the range, and ``>>``
 is an arithmetic shift.
 
 Secondary transform, on the top-left 4x4 only, with the matrix ``S`` of
-section 5.5. When both ``sec_h`` and ``sec_v`` are set, the horizontal pass
+section 5.4. When both ``sec_h`` and ``sec_v`` are set, the horizontal pass
 runs first::
 
    horizontal:  y[r][i] = clip((sum_k S[i][k] * x[r][k] + 64) >> 7, -32768, 32767)
