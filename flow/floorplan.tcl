@@ -1,0 +1,285 @@
+# ============================================================================
+# floorplan.tcl
+# Die, keep-out, SRAM cluster, regions, pins and taps
+# ============================================================================
+
+source flow/settings.tcl
+
+load_lefs
+load_libraries
+read_verilog $::env(SYNTH_NETLIST)
+link_design $design
+read_sdc $sdc_file
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set tech  [[ord::get_db] getTech]
+set lib   [lindex [[ord::get_db] getLibs] 0]
+
+proc um {value} {
+  global dbu
+  return [expr {round($value * $dbu)}]
+}
+
+# ----------------------------------------------------------------------------
+# Area of the scan-inserted netlist
+# ----------------------------------------------------------------------------
+# Each DFFHQN is counted as the SDFH that replaces it after the floorplan.
+set cell_area 0.0
+set sram_area 0.0
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set sram_area [expr {$sram_area + $area}]
+    lappend srams $inst
+    continue
+  }
+  if {[regexp {^DFFHQNx([0-9])_(ASAP7_75t_[A-Z]+)$} [$master getName] -> drive suffix]} {
+    set scan_master [[ord::get_db] findMaster SDFHx${drive}_$suffix]
+    set area [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+set placed_area [expr {$cell_area + $sram_area}]
+if {[llength $srams] != 4} {
+  error "expected 4 SRAM macros, found [llength $srams]"
+}
+
+# ----------------------------------------------------------------------------
+# Die size
+# ----------------------------------------------------------------------------
+# Core area less the keep-out, (W-2m)(W/r-2m) - (W/5-m)^2, grows with W, so
+# the width is found by bisection and then rounded to whole sites and rows.
+proc usable_area {width} {
+  global core_margin aspect_ratio keepout_fraction
+  set height [expr {$width / $aspect_ratio}]
+  set core [expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin)}]
+  set keepout [expr {pow($keepout_fraction * $width - $core_margin, 2)}]
+  return [expr {$core - $keepout}]
+}
+
+set needed_area [expr {$placed_area / $target_utilization}]
+set low 10.0
+set high 2000.0
+while {$high - $low > 0.001} {
+  set mid [expr {($low + $high) / 2.0}]
+  if {[usable_area $mid] < $needed_area} {
+    set low $mid
+  } else {
+    set high $mid
+  }
+}
+set core_sites [expr {round(($high - 2 * $core_margin) / $site_width)}]
+set die_width  [expr {$core_sites * $site_width + 2 * $core_margin}]
+set core_rows  [expr {round(($die_width / $aspect_ratio - 2 * $core_margin) / $row_height)}]
+set die_height [expr {$core_rows * $row_height + 2 * $core_margin}]
+
+# Keep-out edges are rounded outwards onto the site and row grid.
+set keepout_side [expr {$keepout_fraction * $die_width}]
+set keepout_x [expr {$core_margin + floor(($die_width - $keepout_side - $core_margin) / $site_width) * $site_width}]
+set keepout_y [expr {$core_margin + floor(($die_height - $keepout_side - $core_margin) / $row_height) * $row_height}]
+
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set keepout_core [expr {($die_width - $core_margin - $keepout_x) * ($die_height - $core_margin - $keepout_y)}]
+set usable [expr {$core_width * $core_height - $keepout_core}]
+
+puts [format "floorplan: cell area         %10.1f um2 (scan flops counted)" $cell_area]
+puts [format "floorplan: SRAM area         %10.1f um2" $sram_area]
+puts [format "floorplan: die               %10.3f x %.3f um, aspect %.4f" $die_width $die_height [expr {$die_width / $die_height}]]
+puts [format "floorplan: core              %10.3f x %.3f um, %d rows of %d sites" $core_width $core_height $core_rows $core_sites]
+puts [format "floorplan: keep-out          %10.3f x %.3f um at (%.3f, %.3f)" [expr {$die_width - $keepout_x}] [expr {$die_height - $keepout_y}] $keepout_x $keepout_y]
+puts [format "floorplan: core less keep-out %9.1f um2" $usable]
+puts [format "floorplan: utilization       %10.2f %%" [expr {100.0 * $placed_area / $usable}]]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+  -site $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Keep-out
+# ----------------------------------------------------------------------------
+set keepout_box [list $keepout_x $keepout_y $die_width $die_height]
+create_blockage -region $keepout_box
+
+foreach layer [$tech getLayers] {
+  if {[$layer getType] in {ROUTING CUT}} {
+    odb::dbObstruction_create $block $layer [um $keepout_x] [um $keepout_y] [um $die_width] [um $die_height]
+  }
+}
+
+# Rows that reach into the keep-out, or whose rail runs along its edge, end at
+# its west edge, so that no rail, tap or filler is drawn inside it.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] < [um $keepout_y] || [$box xMax] <= [um $keepout_x]} {
+    continue
+  }
+  set site    [$row getSite]
+  set origin  [$row getOrigin]
+  set name    [$row getName]
+  set orient  [$row getOrient]
+  set spacing [$row getSpacing]
+  set sites   [expr {([um $keepout_x] - [lindex $origin 0]) / $spacing}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites $spacing
+}
+
+# ----------------------------------------------------------------------------
+# SRAM cluster
+# ----------------------------------------------------------------------------
+# Two banks of two stacked macros face each other across the channel. The
+# pins sit on the macro's west edge in R0, so the west bank is mirrored.
+set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
+set sram_width  [expr {[[[lindex $srams 0] getMaster] getWidth] / double($dbu)}]
+set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / double($dbu)}]
+
+set cluster_center [expr {([lindex $sram_window_x 0] + [lindex $sram_window_x 1]) / 2.0 * $die_width}]
+set west_x [expr {floor(($cluster_center - $sram_channel / 2.0 - $sram_width) / $site_width) * $site_width}]
+set east_x [expr {$west_x + $sram_width + $sram_channel}]
+set lower_y [expr {round($sram_bottom_y * $die_height / $sram_track_step) * $sram_track_step}]
+set upper_y [expr {$lower_y + $sram_height + $sram_stack_gap}]
+
+set sram_places [list \
+  [list $west_x $lower_y MY] [list $west_x $upper_y MY] \
+  [list $east_x $lower_y R0] [list $east_x $upper_y R0]]
+foreach inst $srams place $sram_places {
+  lassign $place x y orient
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "floorplan: %-40s %s at (%.3f, %.3f)" [$inst getName] [$inst getOrient] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+
+set cluster_x0 [expr {$west_x - $sram_halo}]
+set cluster_x1 [expr {$east_x + $sram_width + $sram_halo}]
+puts [format "floorplan: SRAM cluster %.3f to %.3f of the width" \
+  [expr {$cluster_x0 / $die_width}] [expr {$cluster_x1 / $die_width}]]
+
+# ----------------------------------------------------------------------------
+# Placement regions
+# ----------------------------------------------------------------------------
+foreach {name patterns x_range y_range} $placement_regions {
+  set y_top [lindex $y_range 1]
+  if {$y_top eq "keepout"} {
+    set y_top [expr {($keepout_y - $core_margin) / $die_height}]
+  }
+  set x0 [expr {max($core_margin, [lindex $x_range 0] * $die_width)}]
+  set x1 [expr {min($die_width - $core_margin, [lindex $x_range 1] * $die_width)}]
+  set y0 [expr {max($core_margin, [lindex $y_range 0] * $die_height)}]
+  set y1 [expr {min($die_height - $core_margin, $y_top * $die_height)}]
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend members $inst
+        break
+      }
+    }
+  }
+  if {[llength $members] == 0} {
+    puts "floorplan: region $name matches no instance"
+    continue
+  }
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+  set group [odb::dbGroup_create $region $name]
+  set area 0.0
+  foreach inst $members {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  puts [format "floorplan: region %-9s %6d cells %8.1f um2 in %8.1f um2 (%.0f%%)" $name \
+    [llength $members] $area [expr {($x1 - $x0) * ($y1 - $y0)}] \
+    [expr {100.0 * $area / (($x1 - $x0) * ($y1 - $y0))}]]
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_full_name $port]
+  }
+  return $names
+}
+
+proc edge_span {fractions} {
+  global die_width
+  return [format "%.3f-%.3f" [expr {[lindex $fractions 0] * $die_width}] [expr {[lindex $fractions 1] * $die_width}]]
+}
+
+set west_pins     [port_names {coef_*}]
+set east_pins     [port_names {res_*}]
+set register_pins [port_names {reg_*}]
+set clock_pins    [port_names {core_clk core_rst_n cfg_clk cfg_rst_n}]
+set test_pins     [port_names {scan_*}]
+set east_top      [expr {$keepout_y - $core_margin}]
+
+set_io_pin_constraint -pin_names $west_pins     -region left:*
+set_io_pin_constraint -pin_names $east_pins     -region right:[format "%.3f-%.3f" $core_margin $east_top]
+set_io_pin_constraint -pin_names $register_pins -region bottom:[edge_span $south_register]
+set_io_pin_constraint -pin_names $clock_pins    -region bottom:[edge_span $south_clock]
+set_io_pin_constraint -pin_names $test_pins     -region bottom:[edge_span $south_test]
+place_pins \
+  -hor_layers $pin_layer_hor \
+  -ver_layers $pin_layer_ver \
+  -corner_avoidance 2.0 \
+  -exclude top:* \
+  -exclude right:[format "%.3f-%.3f" $east_top $die_height]
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+tapcell \
+  -distance $tap_distance \
+  -tapcell_master $tap_master \
+  -endcap_master $tap_master \
+  -halo_width_x $sram_halo \
+  -halo_width_y $sram_halo
+
+# Rows in the SRAM channel are shorter than the tap step allows for: each gets
+# an explicit tap in its middle unless one already lies in it.
+set tap [[ord::get_db] findMaster $tap_master]
+set channel_taps 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set length [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
+  if {$length >= $channel_row_limit} {
+    continue
+  }
+  set has_tap 0
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $tap} {
+      continue
+    }
+    set inst_box [$inst getBBox]
+    if {[$inst_box yMin] == [$box yMin] && [$inst_box xMin] >= [$box xMin] && [$inst_box xMax] <= [$box xMax]} {
+      set has_tap 1
+      break
+    }
+  }
+  if {$has_tap} {
+    continue
+  }
+  set spacing [$row getSpacing]
+  set x [expr {[$box xMin] + (([$box xMax] - [$box xMin]) / 2 / $spacing) * $spacing}]
+  set inst [odb::dbInst_create $block $tap channel_tap_$channel_taps]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [$box yMin]
+  $inst setPlacementStatus FIXED
+  incr channel_taps
+}
+puts "floorplan: $channel_taps taps placed in short rows"
+
+save_stage floorplan

@@ -1,0 +1,194 @@
+# ============================================================================
+# settings.tcl
+# Layout settings of avs3_itx by flow stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+set design        avs3_itx
+set platform_dir  $::env(FLOW_HOME)/platforms/asap7
+set results_dir   $::env(RESULTS_DIR)
+set reports_dir   $results_dir/reports
+file mkdir $reports_dir
+
+set thread_count  8
+if {[info exists ::env(NUM_CORES)]} {
+  set thread_count $::env(NUM_CORES)
+}
+set_thread_count $thread_count
+
+set tech_lef      $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs     [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set sram_master   fakeram_256x64
+set sram_lef      $platform_dir/lef/$sram_master.lef
+set sram_lib      $platform_dir/lib/NLDM/$sram_master.lib
+set rcx_rules     $platform_dir/rcx_patterns.rules
+set layer_map     $platform_dir/KLayout/asap7.lyt
+
+# Liberty by corner, LVT and SLVT as in synthesis
+set lib_dir       $platform_dir/lib/NLDM
+set corner_libs   [dict create]
+foreach {corner tag} {slow SS fast FF} {
+  set libs {}
+  foreach vt {LVT SLVT} {
+    lappend libs \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  lappend libs $sram_lib
+  dict set corner_libs $corner $libs
+}
+
+set sdc_file      $::env(SDC_FILE)
+
+# Cells that no repair may add: the kit's weak sizes, DFFHQx4 (no scan twin)
+# and the scan and gate cells, which only the netlist and scan scripts place.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set site_name          asap7sc7p5t
+set site_width         0.054
+set row_height         0.270
+set core_margin        1.080
+set aspect_ratio       1.3
+set target_utilization 0.54
+set keepout_fraction   0.20
+
+# SRAM cluster, fractions of the die width and height
+set sram_window_x      {0.31 0.62}
+set sram_bottom_y      0.08
+set sram_channel       15.0
+set sram_stack_gap     2.016
+set sram_halo          1.0
+set sram_track_step    2.16
+
+# Pin edges, fractions of the south edge
+set pin_layer_hor      M4
+set pin_layer_ver      M5
+set south_register     {0.28 0.50}
+set south_clock        {0.50 0.56}
+set south_test         {0.60 0.85}
+
+set tap_master         TAPCELL_ASAP7_75t_L
+set tap_distance       25
+set channel_row_limit  14.0
+
+# Placement regions: name, instance pattern, x range and y range as fractions
+# of the die. The row engine and output stage stop below the keep-out.
+set placement_regions {
+  input      {u_in[./]* u_strip*[./]*}            {0.00 0.18} {0.00 1.00}
+  column     {u_sec[./]* u_col*[./]* u_kgen_col*[./]*} {0.14 0.31} {0.00 1.00}
+  row        {u_row*[./]* u_kgen_row*[./]*}       {0.62 0.92} {0.00 keepout}
+  output     {u_out[./]*}                         {0.85 1.00} {0.00 keepout}
+  register   {u_regs[./]* u_cdc[./]*}             {0.28 0.66} {0.00 0.10}
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width         0.018
+set m8_strap_width     0.768
+set m8_strap_pitch     4.608
+set m8_strap_offset    1.536
+set m9_strap_width     1.2
+set m9_strap_pitch     10.8
+set m9_strap_offset    2.7
+set stack_cut_pitch    0.114
+set stack_columns      2
+
+# M8 and M9 carry no resistance in the kit's estimates; these are the
+# extraction rules' values.
+set m8_resistance      8.4e-3
+set m9_resistance      8.9e-3
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_core_chains   15
+set scan_cfg_chain     15
+set scan_balance       0.05
+set scan_enable_port   scan_en
+set scan_exclude       {*reset_sync* *rst_sync*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density      0.62
+set place_seed         1
+set setup_margin       0.0
+set hold_margin        5.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set cts_buffers        {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts_root_buffer    BUFx12_ASAP7_75t_L
+set cts_max_skew       40.0
+set clock_wire_layer   M5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+set signal_layer_top   M7
+set power_layers       {M8 M9}
+set route_adjustment   {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
+set fill_cells         {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+                        DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L
+                        FILLERxp5_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
+# Shared steps
+# ----------------------------------------------------------------------------
+proc load_libraries {} {
+  global corner_libs
+  define_corners slow fast
+  dict for {corner libs} $corner_libs {
+    foreach lib $libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc load_lefs {} {
+  global tech_lef cell_lefs sram_lef
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_lef $sram_lef
+}
+
+proc set_wire_values {} {
+  global platform_dir rcx_rules m8_resistance m9_resistance clock_wire_layer
+  source $platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1.4e-01
+  set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1.4e-01
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_extraction_rules_file $rcx_rules
+}
+
+proc load_stage {stage} {
+  global results_dir sdc_file dont_use_cells signal_layers clock_layers
+  load_libraries
+  read_db $results_dir/$stage.odb
+  read_sdc $sdc_file
+  set_wire_values
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc save_stage {stage} {
+  global results_dir
+  write_db  $results_dir/$stage.odb
+  write_def $results_dir/$stage.def
+}
