@@ -1,0 +1,298 @@
+# ============================================================================
+# scan_stitch.tcl
+# Scan chains stitched by placed location
+# ============================================================================
+
+source flow/settings.tcl
+
+load_stage global_place
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# ----------------------------------------------------------------------------
+# Clock domain of each scan flop
+# ----------------------------------------------------------------------------
+# A clock pin is followed back through buffers, inverters and clock gates to
+# the clock port that drives it.
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc single_input {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  if {[llength $inputs] == 1} {
+    return [lindex $inputs 0]
+  }
+  return NULL
+}
+
+proc clock_source {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set input [single_input $inst]
+      if {$input eq "NULL"} {
+        return ""
+      }
+      set net [$input getNet]
+    }
+  }
+  return ""
+}
+
+# The flop, if any, that drives a net directly or through buffers.
+proc driving_flop {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return $inst
+    }
+    set input [single_input $inst]
+    if {$input eq "NULL"} {
+      return NULL
+    }
+    set net [$input getNet]
+  }
+  return NULL
+}
+
+set flops      [dict create core_clk {} cfg_clk {}]
+set flop_clock [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [clock_source [[$inst findITerm CLK] getNet]]
+  if {![dict exists $flops $clock]} {
+    error "scan flop [$inst getName] is clocked from '$clock'"
+  }
+  dict lappend flops $clock $inst
+  dict set flop_clock $inst $clock
+}
+
+# The first stage of a synchronizer takes its D from a flop of the other
+# clock. No chain may end on one, because its output is not settled at capture.
+set first_stages [dict create]
+dict for {inst clock} $flop_clock {
+  set source [driving_flop [[$inst findITerm D] getNet]]
+  if {$source eq "NULL"} {
+    continue
+  }
+  if {[dict exists $flop_clock $source] && [dict get $flop_clock $source] ne $clock} {
+    dict set first_stages $inst 1
+  } elseif {![dict exists $flop_clock $source]} {
+    foreach pin {CLK clk} {
+      set clock_pin [$source findITerm $pin]
+      if {$clock_pin eq "NULL"} {
+        continue
+      }
+      set source_clock [clock_source [$clock_pin getNet]]
+      if {$source_clock ne "" && $source_clock ne $clock} {
+        dict set first_stages $inst 1
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------------
+# Flops are ordered along horizontal bands, alternately east and west, and the
+# order is cut into chains of equal length, so each chain stays local.
+set band_height 5.4
+
+proc serpentine {insts} {
+  global band_height dbu
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set band [expr {int($y / ($band_height * $dbu))}]
+    set key [expr {$band % 2 == 0 ? $x : -$x}]
+    lappend keyed [list $band $key [$inst getName] $inst]
+  }
+  set sorted [lsort -integer -index 1 $keyed]
+  set sorted [lsort -integer -index 0 $sorted]
+  set order {}
+  foreach item $sorted {
+    lappend order [lindex $item 3]
+  }
+  return $order
+}
+
+proc split_chains {insts count} {
+  set total [llength $insts]
+  set chains {}
+  for {set i 0} {$i < $count} {incr i} {
+    set first [expr {$i * $total / $count}]
+    set last  [expr {($i + 1) * $total / $count - 1}]
+    lappend chains [lrange $insts $first $last]
+  }
+  return $chains
+}
+
+proc end_off_first_stage {chain} {
+  global first_stages
+  for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
+    if {![dict exists $first_stages [lindex $chain $i]]} {
+      set inst [lindex $chain $i]
+      return [concat [lreplace $chain $i $i] [list $inst]]
+    }
+  }
+  error "chain holds synchronizer first stages only"
+}
+
+set chains {}
+foreach chain [split_chains [serpentine [dict get $flops core_clk]] $scan_core_chains] {
+  lappend chains [list core_clk [end_off_first_stage $chain]]
+}
+lappend chains [list cfg_clk [end_off_first_stage [serpentine [dict get $flops cfg_clk]]]]
+
+# ----------------------------------------------------------------------------
+# Connections
+# ----------------------------------------------------------------------------
+proc port_net {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst} {
+  global block
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_out"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc reconnect {iterm net} {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+# Tie cells left without a load are removed after the rewiring.
+proc remove_idle_ties {} {
+  global block
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set idle 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        set idle 0
+      }
+    }
+    if {$idle} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL"} {
+          $iterm disconnect
+          odb::dbNet_destroy $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  return $removed
+}
+
+set scan_enable [port_net $scan_enable_port]
+set gates 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^SDF[HL]x} $master] || [string match ICG* $master]} {
+    reconnect [$inst findITerm SE] $scan_enable
+    if {[string match ICG* $master]} {
+      incr gates
+    }
+  }
+}
+
+set chain_file [open $results_dir/scan_chains.tsv w]
+puts $chain_file "chain\tclock\tposition\tinstance"
+set index 0
+foreach item $chains {
+  lassign $item clock chain
+  set previous [port_net "scan_in\[$index\]"]
+  set position 0
+  foreach inst $chain {
+    reconnect [$inst findITerm SI] $previous
+    set previous [output_net $inst]
+    puts $chain_file "$index\t$clock\t$position\t[$inst getName]"
+    incr position
+  }
+  set out_port [$block findBTerm "scan_out\[$index\]"]
+  set old_net [$out_port getNet]
+  if {$old_net ne "NULL"} {
+    $out_port disconnect
+    if {[llength [$old_net getITerms]] <= 1 && [llength [$old_net getBTerms]] == 0} {
+      foreach iterm [$old_net getITerms] {
+        $iterm disconnect
+      }
+      odb::dbNet_destroy $old_net
+    }
+  }
+  $out_port connect $previous
+  incr index
+}
+close $chain_file
+set ties [remove_idle_ties]
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+set lengths {}
+foreach item [lrange $chains 0 [expr {$scan_core_chains - 1}]] {
+  lappend lengths [llength [lindex $item 1]]
+}
+set longest  [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+puts "scan_stitch: core_clk chains $scan_core_chains, lengths $shortest to $longest"
+puts [format "scan_stitch: core_clk balance %.2f %%" [expr {100.0 * ($longest - $shortest) / $longest}]]
+puts "scan_stitch: cfg_clk chain length [llength [lindex $chains end 1]]"
+puts "scan_stitch: [dict size $first_stages] synchronizer first stages, none at a chain end"
+puts "scan_stitch: $gates clock gates on $scan_enable_port, $ties idle tie cells removed"
+
+save_stage scan_stitch
+write_verilog $results_dir/scan_stitch.v
