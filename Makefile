@@ -3,11 +3,12 @@
 # Build of the avs3_itx hard macro and its hand-off views
 # ============================================================================
 
-DESIGN      := avs3_itx
-TOOLS_MK    ?= tools/tools.mk
+DESIGN       := avs3_itx
+TOOL_THREADS ?= 8
+TOOLS_MK     ?= tools/tools.mk
 include $(TOOLS_MK)
 
-NUM_CORES   ?= 8
+NUM_CORES   := $(TOOL_THREADS)
 RESULTS_DIR := build/$(DESIGN)
 LOG_DIR     := $(RESULTS_DIR)/logs
 CI_DIR      := $(RESULTS_DIR)/ci
@@ -20,7 +21,7 @@ export NUM_CORES RESULTS_DIR SDC_FILE SYNTH_NETLIST
 export SHIFT_SDC_FILE := $(SHIFT_SDC)
 
 .PHONY: synth place ci-place route final signoff ci check-floorplan \
-        picture early FORCE
+        picture early eq-ci FORCE
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -63,7 +64,7 @@ $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib: $(VIEWS)/$(DESIGN)_%.li
 	env FINAL_STEP=view VIEW_CORNER=$* $(PNR_RUN) flow/final.tcl > $(LOG_DIR)/view_$*.log 2>&1 || { tail -40 $(LOG_DIR)/view_$*.log; exit 1; }
 
 $(RESULTS_DIR)/$(DESIGN).gds: $(RESULTS_DIR)/final.odb scripts/merge_gds.py
-	$(PYTHON_RUN) scripts/merge_gds.py $(RESULTS_DIR)/final.def $@ > $(LOG_DIR)/gds.log 2>&1 || { tail -40 $(LOG_DIR)/gds.log; exit 1; }
+	python3 scripts/merge_gds.py $(RESULTS_DIR)/final.def $@ > $(LOG_DIR)/gds.log 2>&1 || { tail -40 $(LOG_DIR)/gds.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -83,6 +84,12 @@ check-floorplan: ci-place
 
 early: ci-place
 	signoff run $(SIGNOFF_CFG) --early $(CI_DIR)/$(DESIGN).def --out build/signoff_early
+
+eq-ci: ci-place $(EQ_REF)
+	$(call eq_check,$(CI_DIR)/$(DESIGN).v,ci,$(dir $(SYNTH_NETLIST))hints)
+
+ci: check-floorplan early eq-ci
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench
 
 route: $(RESULTS_DIR)/route.odb
 

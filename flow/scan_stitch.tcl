@@ -126,22 +126,31 @@ dict for {inst clock} $flop_clock {
 # order is cut into chains of equal length, so each chain stays local.
 set band_height 5.4
 
-proc serpentine {insts} {
+proc serpentine {items} {
   global band_height dbu
   set keyed {}
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
+  foreach item $items {
+    lassign $item x y payload
     set band [expr {int($y / ($band_height * $dbu))}]
     set key [expr {$band % 2 == 0 ? $x : -$x}]
-    lappend keyed [list $band $key [$inst getName] $inst]
+    lappend keyed [list $band $key $payload]
   }
   set sorted [lsort -integer -index 1 $keyed]
   set sorted [lsort -integer -index 0 $sorted]
   set order {}
   foreach item $sorted {
-    lappend order [lindex $item 3]
+    lappend order [lindex $item 2]
   }
   return $order
+}
+
+proc located {insts} {
+  set items {}
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts] {
+    lassign [$inst getLocation] x y
+    lappend items [list $x $y $inst]
+  }
+  return $items
 }
 
 proc split_chains {insts count} {
@@ -167,10 +176,10 @@ proc end_off_first_stage {chain} {
 }
 
 set chains {}
-foreach chain [split_chains [serpentine [dict get $flops core_clk]] $scan_core_chains] {
+foreach chain [split_chains [serpentine [located [dict get $flops core_clk]]] $scan_core_chains] {
   lappend chains [list core_clk [end_off_first_stage $chain]]
 }
-lappend chains [list cfg_clk [end_off_first_stage [serpentine [dict get $flops cfg_clk]]]]
+lappend chains [list cfg_clk [end_off_first_stage [serpentine [located [dict get $flops cfg_clk]]]]]
 
 # ----------------------------------------------------------------------------
 # Connections
@@ -280,6 +289,44 @@ close $chain_file
 set ties [remove_idle_ties]
 
 # ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+# The enable is a constant in both modes, so no timing repair buffers it.
+# It gets a tree here, level by level, each buffer driving a local group.
+proc buffer_tree {net_name cell fanout} {
+  global dbu
+  set level 0
+  while {1} {
+    set loads [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
+    if {[llength $loads] <= $fanout} {
+      return $level
+    }
+    set items {}
+    foreach pin $loads {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      lappend items [list $x $y $pin]
+    }
+    set ordered [serpentine $items]
+    for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
+      set group [lrange $ordered $first [expr {$first + $fanout - 1}]]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach pin $group {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]]
+      insert_buffer -buffer_cell $cell -load_pins $group -location $location \
+        -buffer_name ${net_name}_tree_$level -net_name ${net_name}_tree_$level
+    }
+    incr level
+  }
+}
+set tree_levels [buffer_tree [$scan_enable getName] $scan_tree_buffer $scan_tree_fanout]
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 set lengths {}
@@ -293,6 +340,7 @@ puts [format "scan_stitch: core_clk balance %.2f %%" [expr {100.0 * ($longest - 
 puts "scan_stitch: cfg_clk chain length [llength [lindex $chains end 1]]"
 puts "scan_stitch: [dict size $first_stages] synchronizer first stages, none at a chain end"
 puts "scan_stitch: $gates clock gates on $scan_enable_port, $ties idle tie cells removed"
+puts "scan_stitch: $scan_enable_port tree of $tree_levels levels"
 
 save_stage scan_stitch
 write_verilog $results_dir/scan_stitch.v

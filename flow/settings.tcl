@@ -117,6 +117,8 @@ set scan_cfg_chain     15
 set scan_balance       0.05
 set scan_enable_port   scan_en
 set scan_exclude       {*reset_sync* *rst_sync*}
+set scan_tree_buffer   BUFx4_ASAP7_75t_L
+set scan_tree_fanout   24
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -142,9 +144,7 @@ set clock_layers       M4-M7
 set signal_layer_top   M7
 set power_layers       {M8 M9}
 set route_adjustment   {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
-set fill_cells         {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-                        DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L
-                        FILLERxp5_ASAP7_75t_L}
+set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ----------------------------------------------------------------------------
 # Shared steps

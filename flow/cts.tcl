@@ -1,0 +1,123 @@
+# ============================================================================
+# cts.tcl
+# Clock trees and repair behind them
+# ============================================================================
+
+source flow/settings.tcl
+
+load_stage place
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+# The tree builder puts macros on a tree of their own, clocked well ahead of
+# the registers. The SRAM clock pins are taken off before the tree is built
+# and joined to a register leaf next to each macro afterwards.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set clock_pin [$inst findITerm clk]
+    lappend srams [list $inst [$clock_pin getNet]]
+    $clock_pin disconnect
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+clock_tree_synthesis \
+  -root_buf $cts_root_buffer \
+  -buf_list $cts_buffers \
+  -max_skew $cts_max_skew
+
+# A leaf for an SRAM is a net of the ungated tree of the same clock, driven
+# by a tree buffer, whose nearest register is the closest to the macro's pin.
+proc ungated_leaf {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return 0
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return 0
+}
+
+foreach item $srams {
+  lassign $item inst root_net
+  set clock_pin [$inst findITerm clk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set best_net NULL
+  set best_distance 1e18
+  foreach flop [$block getInsts] {
+    if {![regexp {^SDF[HL]x} [[$flop getMaster] getName]]} {
+      continue
+    }
+    set net [[$flop findITerm CLK] getNet]
+    if {$net eq "NULL" || $net eq $root_net} {
+      continue
+    }
+    lassign [$flop getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance && [ungated_leaf $net]} {
+      set best_distance $distance
+      set best_net $net
+    }
+  }
+  if {$best_net eq "NULL"} {
+    error "no register leaf for [$inst getName]"
+  }
+  $clock_pin connect $best_net
+  puts [format "cts: %s clocked from %s, %.1f um away" [$inst getName] [$best_net getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# ----------------------------------------------------------------------------
+# Repair behind the tree
+# ----------------------------------------------------------------------------
+# Port budgets count from the mean arrival of the tree, so the constraints
+# are read again once it stands.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+report_clock_skew > $reports_dir/cts_skew.rpt
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 -format end > $reports_dir/cts_setup_ends.rpt
+report_checks -path_delay min -group_path_count 10 -format end > $reports_dir/cts_hold_ends.rpt
+
+save_stage cts

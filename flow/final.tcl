@@ -1,0 +1,82 @@
+# ============================================================================
+# final.tcl
+# Fill, hand-off netlist, parasitics and timing views
+# ============================================================================
+
+source flow/settings.tcl
+
+set step $::env(FINAL_STEP)
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Plain fillers only: decap cells placed after routing can break spacing to
+# the wires.
+if {$step eq "fill"} {
+  load_stage route
+
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  save_stage fill
+
+# ----------------------------------------------------------------------------
+# Database, netlist and parasitics
+# ----------------------------------------------------------------------------
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+} elseif {$step eq "outputs"} {
+  load_stage fill
+
+  save_stage final
+  write_verilog $results_dir/final.v
+  write_sdc $results_dir/final.sdc
+
+  extract_parasitics -ext_model_file $rcx_rules
+  foreach corner {slow fast} {
+    write_spef $results_dir/final_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results_dir/final_$corner.spef
+  }
+  report_tns
+  report_wns
+  report_worst_slack -max
+  report_worst_slack -min
+  report_clock_skew
+  report_checks -path_delay max -group_path_count 10 -format end > $reports_dir/final_setup_ends.rpt
+  report_checks -path_delay min -group_path_count 10 -format end > $reports_dir/final_hold_ends.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/final_electrical.rpt
+  file mkdir $results_dir/views
+  write_abstract_lef -bloat_occupied_layers $results_dir/views/$design.lef
+
+# ----------------------------------------------------------------------------
+# Timing view of one corner
+# ----------------------------------------------------------------------------
+# One corner alone is loaded, because with both the fast view takes the
+# slow clock-to-output. The constraints are read without the driving cells,
+# which would count the clock port's driver into every arc.
+} else {
+  set corner $::env(VIEW_CORNER)
+  file mkdir $results_dir/views
+  foreach lib [dict get $corner_libs $corner] {
+    read_liberty $lib
+  }
+  read_db $results_dir/final.odb
+
+  set view_sdc $results_dir/views/view.sdc
+  set source [open $sdc_file]
+  set target [open $view_sdc w]
+  foreach line [split [read $source] "\n"] {
+    if {![string match "set_driving_cell*" [string trim $line]]} {
+      puts $target $line
+    }
+  }
+  close $source
+  close $target
+  set ::clock_tree_built 1
+  read_sdc $view_sdc
+  set_propagated_clock [all_clocks]
+  read_spef $results_dir/final_$corner.spef
+  write_timing_model -library_name ${design}_$corner $results_dir/views/${design}_$corner.lib
+}
