@@ -103,6 +103,7 @@ foreach item $srams {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+add_shift_mode
 
 estimate_parasitics -placement
 report_clock_skew > $reports_dir/cts_skew.rpt

@@ -13,7 +13,7 @@ set step $::env(FINAL_STEP)
 # Plain fillers only: decap cells placed after routing can break spacing to
 # the wires.
 if {$step eq "fill"} {
-  load_stage route
+  load_stage route propagated
 
   filler_placement $fill_cells
   global_connect
@@ -26,7 +26,7 @@ if {$step eq "fill"} {
 # The database and DEF are written before extraction, which drops the
 # router's patches.
 } elseif {$step eq "outputs"} {
-  load_stage fill
+  load_stage fill propagated
 
   save_stage final
   write_verilog $results_dir/final.v

@@ -248,32 +248,35 @@ tapcell \
   -halo_width_x $sram_halo \
   -halo_width_y $sram_halo
 
-# Rows in the SRAM channel are shorter than the tap step allows for: each gets
-# an explicit tap in its middle unless one already lies in it.
+# Rows in the SRAM channel are shorter than the tap step allows for. Each
+# short row that the tap step left without a tap gets one in its middle.
 set tap [[ord::get_db] findMaster $tap_master]
+set tap_spans [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $tap} {
+    set box [$inst getBBox]
+    dict lappend tap_spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
 set channel_taps 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set length [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
-  if {$length >= $channel_row_limit} {
+  if {[$box dx] >= [um $channel_row_limit]} {
     continue
   }
   set has_tap 0
-  foreach inst [$block getInsts] {
-    if {[$inst getMaster] ne $tap} {
-      continue
-    }
-    set inst_box [$inst getBBox]
-    if {[$inst_box yMin] == [$box yMin] && [$inst_box xMin] >= [$box xMin] && [$inst_box xMax] <= [$box xMax]} {
-      set has_tap 1
-      break
+  if {[dict exists $tap_spans [$box yMin]]} {
+    foreach span [dict get $tap_spans [$box yMin]] {
+      if {[lindex $span 0] >= [$box xMin] && [lindex $span 1] <= [$box xMax]} {
+        set has_tap 1
+      }
     }
   }
   if {$has_tap} {
     continue
   }
   set spacing [$row getSpacing]
-  set x [expr {[$box xMin] + (([$box xMax] - [$box xMin]) / 2 / $spacing) * $spacing}]
+  set x [expr {[$box xMin] + ([$box dx] / 2 / $spacing) * $spacing}]
   set inst [odb::dbInst_create $block $tap channel_tap_$channel_taps]
   $inst setOrient [$row getOrient]
   $inst setLocation $x [$box yMin]

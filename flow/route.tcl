@@ -11,7 +11,8 @@ set step $::env(ROUTE_STEP)
 # Global routing
 # ----------------------------------------------------------------------------
 if {$step eq "global"} {
-  load_stage cts
+  load_stage cts propagated
+  add_shift_mode
 
   foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -40,7 +41,7 @@ if {$step eq "global"} {
 # Detailed routing
 # ----------------------------------------------------------------------------
 } else {
-  load_stage global_route
+  load_stage global_route propagated
 
   detailed_route -output_drc $reports_dir/route_drc.rpt
   check_wiring

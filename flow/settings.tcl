@@ -45,7 +45,8 @@ foreach {corner tag} {slow SS fast FF} {
   dict set corner_libs $corner $libs
 }
 
-set sdc_file      $::env(SDC_FILE)
+set sdc_file       $::env(SDC_FILE)
+set shift_sdc_file $::env(SHIFT_SDC_FILE)
 
 # Cells that no repair may add: the kit's weak sizes, DFFHQx4 (no scan twin)
 # and the scan and gate cells, which only the netlist and scan scripts place.
@@ -177,14 +178,35 @@ proc set_wire_values {} {
   set_extraction_rules_file $rcx_rules
 }
 
-proc load_stage {stage} {
+# Stages behind the clock tree read the constraints with the tree built, so
+# that port budgets count from its mean arrival.
+proc load_stage {stage {clocks ideal}} {
   global results_dir sdc_file dont_use_cells signal_layers clock_layers
   load_libraries
   read_db $results_dir/$stage.odb
+  set_mode func
+  if {$clocks eq "propagated"} {
+    set ::clock_tree_built 1
+  }
   read_sdc $sdc_file
+  if {$clocks eq "propagated"} {
+    set_propagated_clock [all_clocks]
+  }
   set_wire_values
   set_dont_use $dont_use_cells
   set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Hold is repaired in shift mode too, where each scan flop's input comes
+# straight from its neighbour.
+proc add_shift_mode {} {
+  global shift_sdc_file corner_libs
+  set_mode shift
+  read_sdc $shift_sdc_file
+  define_scene shift_slow -mode shift -liberty [dict get $corner_libs slow]
+  define_scene shift_fast -mode shift -liberty [dict get $corner_libs fast]
+  set_propagated_clock [all_clocks]
+  set_mode func
 }
 
 proc save_stage {stage} {
