@@ -28,8 +28,11 @@ foreach path [list $def_file $sdc_path flow/settings.tcl] {
 }
 file mkdir $work_dir
 
-if {![info exists ::env(RESULTS_DIR)]} {
-  set ::env(RESULTS_DIR) $work_dir
+# The layout settings read these from the environment.
+foreach {name value} [list RESULTS_DIR $work_dir SHIFT_SDC_FILE constraints/shift.sdc] {
+  if {![info exists ::env($name)]} {
+    set ::env($name) $value
+  }
 }
 set ::env(SDC_FILE) $sdc_path
 source flow/settings.tcl
