@@ -119,6 +119,7 @@ report_wns
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 10 -format end > $reports_dir/cts_setup_ends.rpt
+report_worst_paths $reports_dir/cts_worst_paths.rpt 20
 report_checks -path_delay min -group_path_count 10 -format end > $reports_dir/cts_hold_ends.rpt
 
 save_stage cts

@@ -1,6 +1,6 @@
 # ============================================================================
 # floorplan.tcl
-# Die, keep-out, SRAM cluster, regions, pins and taps
+# Die, keep-out, SRAM cluster, pins and taps
 # ============================================================================
 
 source flow/settings.tcl
@@ -160,48 +160,6 @@ set cluster_x0 [expr {$west_x - $sram_halo}]
 set cluster_x1 [expr {$east_x + $sram_width + $sram_halo}]
 puts [format "floorplan: SRAM cluster %.3f to %.3f of the width" \
   [expr {$cluster_x0 / $die_width}] [expr {$cluster_x1 / $die_width}]]
-
-# ----------------------------------------------------------------------------
-# Placement regions
-# ----------------------------------------------------------------------------
-foreach {name patterns x_range y_range} $placement_regions {
-  set y_top [lindex $y_range 1]
-  if {$y_top eq "keepout"} {
-    set y_top [expr {($keepout_y - $core_margin) / $die_height}]
-  }
-  set x0 [expr {max($core_margin, [lindex $x_range 0] * $die_width)}]
-  set x1 [expr {min($die_width - $core_margin, [lindex $x_range 1] * $die_width)}]
-  set y0 [expr {max($core_margin, [lindex $y_range 0] * $die_height)}]
-  set y1 [expr {min($die_height - $core_margin, $y_top * $die_height)}]
-  set members {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        lappend members $inst
-        break
-      }
-    }
-  }
-  if {[llength $members] == 0} {
-    puts "floorplan: region $name matches no instance"
-    continue
-  }
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
-  set group [odb::dbGroup_create $region $name]
-  set area 0.0
-  foreach inst $members {
-    $group addInst $inst
-    set master [$inst getMaster]
-    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  }
-  puts [format "floorplan: region %-9s %6d cells %8.1f um2 in %8.1f um2 (%.0f%%)" $name \
-    [llength $members] $area [expr {($x1 - $x0) * ($y1 - $y0)}] \
-    [expr {100.0 * $area / (($x1 - $x0) * ($y1 - $y0))}]]
-}
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -50,6 +50,34 @@ if {$step eq "global"} {
   report_worst_slack -max
   report_worst_slack -min
   report_checks -path_delay max -group_path_count 10 -format end > $reports_dir/place_setup_ends.rpt
+  report_worst_paths $reports_dir/place_worst_paths.rpt 20
+
+  # Mean place of each unit's registers against the plan
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set report [open $reports_dir/place_units.rpt w]
+  puts $report [format "%-10s %7s %7s %7s %s" unit cells x y planned]
+  foreach {unit patterns x_range} $unit_plan {
+    set count 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst [$block getInsts] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          lassign [$inst getLocation] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr count
+          break
+        }
+      }
+    }
+    if {$count > 0} {
+      puts $report [format "%-10s %7d %7.2f %7.2f %s" $unit $count \
+        [expr {$sum_x / $count / [$die dx]}] [expr {$sum_y / $count / [$die dy]}] $x_range]
+    }
+  }
+  close $report
   report_checks -path_delay max -fields {fanout} > $reports_dir/place_setup.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/place_electrical.rpt
 

@@ -61,26 +61,6 @@ proc clock_source {net} {
   return ""
 }
 
-# The flop, if any, that drives a net directly or through buffers.
-proc driving_flop {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    set driver [driver_iterm $net]
-    if {$driver eq "NULL"} {
-      return NULL
-    }
-    set inst [$driver getInst]
-    if {[[$inst getMaster] isSequential]} {
-      return $inst
-    }
-    set input [single_input $inst]
-    if {$input eq "NULL"} {
-      return NULL
-    }
-    set net [$input getNet]
-  }
-  return NULL
-}
-
 set flops      [dict create core_clk {} cfg_clk {}]
 set flop_clock [dict create]
 foreach inst [$block getInsts] {
@@ -95,27 +75,58 @@ foreach inst [$block getInsts] {
   dict set flop_clock $inst $clock
 }
 
-# The first stage of a synchronizer takes its D from a flop of the other
-# clock. No chain may end on one, because its output is not settled at capture.
-set first_stages [dict create]
-dict for {inst clock} $flop_clock {
-  set source [driving_flop [[$inst findITerm D] getNet]]
-  if {$source eq "NULL"} {
-    continue
+# A flop whose D cone, a few gates deep, holds a register or SRAM of the
+# other clock captures a crossing: the first stage of a synchronizer or a
+# register loaded under a handshake. No chain may end on one, because its
+# output is not settled at capture.
+proc register_clock {inst} {
+  foreach pin {CLK clk} {
+    set clock_pin [$inst findITerm $pin]
+    if {$clock_pin ne "NULL"} {
+      return [clock_source [$clock_pin getNet]]
+    }
   }
-  if {[dict exists $flop_clock $source] && [dict get $flop_clock $source] ne $clock} {
-    dict set first_stages $inst 1
-  } elseif {![dict exists $flop_clock $source]} {
-    foreach pin {CLK clk} {
-      set clock_pin [$source findITerm $pin]
-      if {$clock_pin eq "NULL"} {
+  return ""
+}
+
+proc captures_crossing {inst clock} {
+  set nets [list [[$inst findITerm D] getNet]]
+  set seen [dict create]
+  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [dict exists $seen $net]} {
         continue
       }
-      set source_clock [clock_source [$clock_pin getNet]]
-      if {$source_clock ne "" && $source_clock ne $clock} {
-        dict set first_stages $inst 1
+      dict set seen $net 1
+      set driver [driver_iterm $net]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set source [$driver getInst]
+      set master [$source getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        set source_clock [register_clock $source]
+        if {$source_clock ne "" && $source_clock ne $clock} {
+          return 1
+        }
+        continue
+      }
+      foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend next [$iterm getNet]
+        }
       }
     }
+    set nets $next
+  }
+  return 0
+}
+
+set first_stages [dict create]
+dict for {inst clock} $flop_clock {
+  if {[captures_crossing $inst $clock]} {
+    dict set first_stages $inst 1
   }
 }
 
@@ -209,41 +220,71 @@ proc output_net {inst} {
   return $net
 }
 
-proc reconnect {iterm net} {
-  if {[$iterm getNet] ne "NULL"} {
-    $iterm disconnect
+# Logic left driving nothing after the rewiring (the ties and buffers that
+# held scan_out and the gates' test enables low) is removed, back along its
+# inputs.
+proc net_has_load {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
   }
-  $iterm connect $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
 }
 
-# Tie cells left without a load are removed after the rewiring.
-proc remove_idle_ties {} {
-  global block
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set idle 1
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
-        set idle 0
-      }
-    }
-    if {$idle} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm isOutputSignal] && $net ne "NULL"} {
-          $iterm disconnect
-          odb::dbNet_destroy $net
-        }
-      }
-      odb::dbInst_destroy $inst
-      incr removed
+proc prune_idle {net} {
+  global pruned
+  if {$net eq "NULL" || [net_has_load $net]} {
+    return
+  }
+  set driver [driver_iterm $net]
+  if {$driver eq "NULL"} {
+    odb::dbNet_destroy $net
+    return
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock]} {
+    return
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [net_has_load [$iterm getNet]]} {
+      return
     }
   }
-  return $removed
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set inst_net [$iterm getNet]
+    if {$inst_net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    $iterm disconnect
+    if {[$iterm isInputSignal]} {
+      lappend inputs $inst_net
+    } else {
+      odb::dbNet_destroy $inst_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  incr pruned
+  foreach inst_net $inputs {
+    prune_idle $inst_net
+  }
+}
+
+set pruned 0
+set released {}
+proc reconnect {iterm net} {
+  global released
+  set old_net [$iterm getNet]
+  if {$old_net ne "NULL"} {
+    $iterm disconnect
+    lappend released [$old_net getName]
+  }
+  $iterm connect $net
 }
 
 set scan_enable [port_net $scan_enable_port]
@@ -275,18 +316,15 @@ foreach item $chains {
   set old_net [$out_port getNet]
   if {$old_net ne "NULL"} {
     $out_port disconnect
-    if {[llength [$old_net getITerms]] <= 1 && [llength [$old_net getBTerms]] == 0} {
-      foreach iterm [$old_net getITerms] {
-        $iterm disconnect
-      }
-      odb::dbNet_destroy $old_net
-    }
+    lappend released [$old_net getName]
   }
   $out_port connect $previous
   incr index
 }
 close $chain_file
-set ties [remove_idle_ties]
+foreach name [lsort -unique $released] {
+  prune_idle [$block findNet $name]
+}
 
 # ----------------------------------------------------------------------------
 # Scan enable tree
@@ -338,8 +376,8 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 puts "scan_stitch: core_clk chains $scan_core_chains, lengths $shortest to $longest"
 puts [format "scan_stitch: core_clk balance %.2f %%" [expr {100.0 * ($longest - $shortest) / $longest}]]
 puts "scan_stitch: cfg_clk chain length [llength [lindex $chains end 1]]"
-puts "scan_stitch: [dict size $first_stages] synchronizer first stages, none at a chain end"
-puts "scan_stitch: $gates clock gates on $scan_enable_port, $ties idle tie cells removed"
+puts "scan_stitch: [dict size $first_stages] flops capture a crossing, none at a chain end"
+puts "scan_stitch: $gates clock gates on $scan_enable_port, $pruned idle cells removed"
 puts "scan_stitch: $scan_enable_port tree of $tree_levels levels"
 
 save_stage scan_stitch

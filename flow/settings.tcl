@@ -82,14 +82,17 @@ set tap_master         TAPCELL_ASAP7_75t_L
 set tap_distance       25
 set channel_row_limit  14.0
 
-# Placement regions: name, instance pattern, x range and y range as fractions
-# of the die. The row engine and output stage stop below the keep-out.
-set placement_regions {
-  input      {u_in[./]* u_strip*[./]*}            {0.00 0.18} {0.00 1.00}
-  column     {u_sec[./]* u_col*[./]* u_kgen_col*[./]*} {0.14 0.31} {0.00 1.00}
-  row        {u_row*[./]* u_kgen_row*[./]*}       {0.62 0.92} {0.00 keepout}
-  output     {u_out[./]*}                         {0.85 1.00} {0.00 keepout}
-  register   {u_regs[./]* u_cdc[./]*}             {0.28 0.66} {0.00 0.10}
+# Planned place of each unit, as fractions of the die width. Synthesis names
+# only the registers after their unit, and the placer closes a region to all
+# cells outside it, so the plan is held by pins and macros and reported after
+# placement instead of fenced.
+set unit_plan {
+  input     {u_in.* u_strip_buf.*}  {0.00 0.18}
+  column    {u_sec.* u_col_eng.*}   {0.14 0.31}
+  transpose {u_tbuf.*}              {0.31 0.62}
+  row       {u_row_eng.*}           {0.62 0.92}
+  output    {u_out.*}               {0.80 1.00}
+  register  {u_regs.*}              {0.28 0.66}
 }
 
 # ----------------------------------------------------------------------------
@@ -207,6 +210,24 @@ proc add_shift_mode {} {
   define_scene shift_fast -mode shift -liberty [dict get $corner_libs fast]
   set_propagated_clock [all_clocks]
   set_mode func
+}
+
+# Worst setup paths with their logic depth, the cells passed after the
+# launching pin.
+proc report_worst_paths {file count} {
+  set handle [open $file w]
+  puts $handle [format "%-9s %-5s %-60s %s" slack depth startpoint endpoint]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $count -sort_by_slack] {
+    set depth -1
+    foreach point [get_property $path_end points] {
+      if {[get_property [get_property $point pin] direction] eq "output"} {
+        incr depth
+      }
+    }
+    puts $handle [format "%-9.1f %-5d %-60s %s" [get_property $path_end slack] $depth \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  }
+  close $handle
 }
 
 proc save_stage {stage} {

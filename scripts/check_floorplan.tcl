@@ -455,6 +455,52 @@ proc clock_source {net} {
   return ""
 }
 
+# Whether a flop's D cone, a few gates deep, holds a register of another
+# clock: the first stage of a synchronizer or a register loaded under a
+# handshake, on which no chain may end.
+proc register_clock {inst} {
+  foreach pin {CLK clk} {
+    set clock_pin [$inst findITerm $pin]
+    if {$clock_pin ne "NULL"} {
+      return [clock_source [$clock_pin getNet]]
+    }
+  }
+  return ""
+}
+
+proc captures_crossing {inst clock} {
+  set nets [list [[$inst findITerm D] getNet]]
+  set seen [dict create]
+  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      set driver [driver_iterm $net]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set source [$driver getInst]
+      if {[[$source getMaster] isSequential] || [[$source getMaster] isBlock]} {
+        set source_clock [register_clock $source]
+        if {$source_clock ne "" && $source_clock ne $clock} {
+          return 1
+        }
+        continue
+      }
+      foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
 # Scan inputs of the loads of a net, through buffers and inverters
 proc scan_loads {net} {
   set loads {}
@@ -554,6 +600,9 @@ if {$stage eq "placed"} {
     }
     if {$wanted eq "core_clk"} {
       lappend core_lengths $length
+    }
+    if {[captures_crossing $last $domain]} {
+      fail "chain $index ends on [$last getName], which captures a crossing"
     }
     set on_chain [expr {$on_chain + $length}]
     puts "check_floorplan: chain $index $domain $length flops, last [$last getName]"
