@@ -1,0 +1,31 @@
+// ============================================================================
+// itx_reset_sync.sv
+// Reset synchronizer with scan bypass
+// ============================================================================
+
+module itx_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic scan_mode,
+  output logic rst_n_out
+);
+
+  logic meta_q;
+  logic sync_q;
+
+  // Asserted at once, released on the second clock edge. These two flops
+  // keep their asynchronous clear and stay out of the scan chains.
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      meta_q <= 1'b0;
+      sync_q <= 1'b0;
+    end else begin
+      meta_q <= 1'b1;
+      sync_q <= meta_q;
+    end
+  end
+
+  // Scan bypass, so that the reset is controlled from the pin in test
+  assign rst_n_out = scan_mode ? rst_n_in : sync_q;
+
+endmodule
