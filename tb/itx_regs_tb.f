@@ -1,0 +1,5 @@
+rtl/itx_reset_sync.sv
+rtl/itx_sync.sv
+rtl/itx_cdc.sv
+rtl/itx_regs.sv
+tb/itx_regs_tb.sv
