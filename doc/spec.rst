@@ -92,9 +92,11 @@ A reset of one domain alone has the effects below.
                      transferred again (section 7.4). A register access in
                      progress completes. A write of ``CTRL`` is acknowledged
                      without waiting for the core. A write of ``SNAP`` completes
-                     with the snapshot registers cleared, or with counts taken
-                     after the core reset ended, depending on when the reset
-                     meets the transfer.
+                     with the counts of one cycle before the reset, with the
+                     snapshot registers cleared, or with counts taken after the
+                     core reset ended, depending on when the reset meets the
+                     transfer. After the release the configuration arrives
+                     within about 30 ``cfg_clk`` cycles.
    ``cfg_rst_n``     ``reg_ack`` is low from the assertion on, and an access in
                      progress is dropped. The register master must start it
                      again after the release. ``CTRL`` and the snapshot registers
@@ -491,8 +493,9 @@ core reset. Registers 0x04 to 0x09 read the snapshot registers in the
    ``CTRL`` write while the core is in reset    Acknowledged at once. The value reaches the core
                                                 after the release, before ``coef_ready`` rises.
    ``SNAP`` write against counting              The snapshot holds all counters from one core cycle.
-   ``SNAP`` write while the core is in reset    Acknowledged. The snapshot registers hold zeros or
-                                                counts taken after the release (the order is free).
+   ``SNAP`` write that meets a core reset       Acknowledged. The snapshot registers hold the counts
+                                                of one core cycle before the reset, zeros, or counts
+                                                taken after the release (the order is free).
    Core reset during a ``CTRL`` transfer        The access completes. The core receives ``CTRL``
                                                 again after the release.
    Configuration reset during an access         The access is dropped and ``reg_ack`` stays low.
