@@ -29,8 +29,11 @@ sdc  = ["constraints/shift.sdc"]
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
+# The kit's model ORs a write into the stored word; the project's own model
+# replaces it, as the macro does.
 [[macro]]
-name = "fakeram_256x64"
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -94,3 +97,46 @@ input_ns  = [0.0, 1.8]
 output_ns = [0.0, 1.8]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_cdc.xfer_req_q", "u_regs.u_cdc.snap_req_q", "u_regs.u_cdc.echo_q",
+          "u_regs.u_cdc.core_xfer_ack_q", "u_regs.u_cdc.core_snap_ack_q",
+          "u_regs.u_cdc.core_valid_q", "u_regs.u_cdc.core_alive_q"]
+reason = "four-phase request and acknowledge levels of the configuration and snapshot transfers, and the core state levels, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_cdc.xfer_data_q"]
+to     = ["u_regs.u_cdc.core_cfg"]
+reason = "CTRL held stable from the request until its acknowledge, captured by the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_cdc.core_hold_q"]
+to     = ["u_regs.snap_q"]
+reason = "counter copies held stable while the snapshot acknowledge is high, loaded on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_core_rst_sync.meta_q", "u_core_rst_sync.sync_q"]
+reason = "asynchronous core reset, released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["cfg_rst_n"]
+to     = ["u_cfg_rst_sync.meta_q", "u_cfg_rst_sync.sync_q"]
+reason = "asynchronous configuration reset, released through its two-stage synchronizer"
+
+# In shift, scan_mode bypasses the reset synchronizers.
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["core_rst_n", "cfg_rst_n"]
+reason = "with the synchronizers bypassed each reset pin reaches the control registers of its domain directly, and it is held steady while the chains shift"
