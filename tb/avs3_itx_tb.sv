@@ -1,0 +1,2208 @@
+// ============================================================================
+// avs3_itx_tb.sv
+// Self-checking top-level testbench of avs3_itx
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module avs3_itx_tb;
+  import itx_ref_pkg::*;
+
+  // ==========================================================================
+  // Transform unit as offered by the source
+  // ==========================================================================
+
+  class itx_tu;
+    int          tag;
+    logic [16:0] desc;
+    int          coef [32][32];
+    logic [64:0] beats [$];
+    logic [63:0] fixed [$];
+    string       origin;
+
+    function void clear();
+      for (int r = 0; r < 32; r++)
+        for (int c = 0; c < 32; c++)
+          coef[r][c] = 0;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Transform unit as accepted by the block
+  // ==========================================================================
+
+  class itx_record;
+    int          id;
+    int          tag;
+    logic [16:0] desc;
+    logic [4:0]  cands [$];
+    int          coef [32][32];
+    int          beats_in;
+    int          nonzero;
+    bit          last_error;
+    longint      first_in;
+    longint      last_in;
+    longint      first_valid;
+    int          beats_out;
+    int          total_out;
+    logic [63:0] expect0 [$];
+    logic [63:0] expect1 [$];
+    logic [63:0] expect2 [$];
+    logic [63:0] expect3 [$];
+    int          expects;
+    bit          alive [4];
+    logic [63:0] fixed [$];
+    string       origin;
+
+    function void clear();
+      for (int r = 0; r < 32; r++)
+        for (int c = 0; c < 32; c++)
+          coef[r][c] = 0;
+    endfunction
+
+    function logic [63:0] expected(int c, int b);
+      case (c)
+        0:       return expect0[b];
+        1:       return expect1[b];
+        2:       return expect2[b];
+        default: return expect3[b];
+      endcase
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Stimulus generation
+  // ==========================================================================
+
+  localparam int STYLE_SPARSE  = 0;
+  localparam int STYLE_DENSE   = 1;
+  localparam int STYLE_EXTREME = 2;
+  localparam int STYLE_DC      = 3;
+  localparam int STYLE_SMALL   = 4;
+  localparam int LAST_NORMAL  = 0;
+  localparam int LAST_EARLY   = 1;
+  localparam int LAST_MISSING = 2;
+
+  class itx_gen;
+    static logic [63:0] state = 64'h9E3779B97F4A7C15;
+
+    static function int unsigned rnd32();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state[47:16];
+    endfunction
+
+    static function int rnd(int n);
+      if (n <= 1)
+        return 0;
+      return int'(rnd32() % n);
+    endfunction
+
+    static function int rnd_range(int low, int high);
+      return low + rnd(high - low + 1);
+    endfunction
+
+    static function logic [16:0] make_desc(int log2w, int log2h, logic [10:0] flags);
+      return {flags, 3'(log2h), 3'(log2w)};
+    endfunction
+
+    static function int random_coef(int style, int row, int column);
+      int pick;
+      case (style)
+        STYLE_SPARSE: begin
+          if (rnd(100) >= 40 - (row + column))
+            return 0;
+          return rnd_range(-400, 400);
+        end
+        STYLE_DENSE:
+          return rnd_range(-4096, 4095);
+        STYLE_EXTREME: begin
+          pick = rnd(6);
+          if (pick == 0)
+            return 32767;
+          if (pick == 1)
+            return -32768;
+          if (pick == 2)
+            return 0;
+          if (pick == 3)
+            return rnd_range(-32768, 32767);
+          return (rnd(2) != 0) ? rnd_range(16384, 32767) : rnd_range(-32768, -16384);
+        end
+        STYLE_DC:
+          return (row == 0 && column == 0) ? rnd_range(-32768, 32767) : 0;
+        default:
+          return (rnd(100) < 30) ? rnd_range(-40, 40) : 0;
+      endcase
+    endfunction
+
+    // parity_ok 0 makes the descriptor's parity wrong on purpose
+    static function itx_tu new_tu(logic [16:0] desc, int style, int tag, bit parity_ok = 1,
+                                  int last_mode = LAST_NORMAL);
+      itx_tu tu;
+      int    count;
+      int    early;
+      tu = new();
+      tu.tag    = tag;
+      tu.desc   = desc;
+      tu.origin = "generated";
+      tu.clear();
+      for (int r = 0; r < coded_height(desc); r++)
+        for (int c = 0; c < coded_width(desc); c++)
+          tu.coef[r][c] = random_coef(style, r, c);
+      if ((itx_model::nonzero_count(tu.coef) % 2 == int'(desc[DESC_PARITY])) != parity_ok)
+        tu.coef[0][0] = (tu.coef[0][0] == 0) ? rnd_range(1, 300) : 0;
+      count = coef_beat_count(desc);
+      early = (count > 1) ? rnd(count - 1) : -1;
+      for (int b = 0; b < count; b++) begin
+        logic last;
+        last = (b == count - 1);
+        if (last_mode == LAST_EARLY && b == early)
+          last = 1'b1;
+        if (last_mode == LAST_MISSING && b == count - 1)
+          last = 1'b0;
+        tu.beats.push_back({last, itx_model::coef_beat(tu.coef, desc, b)});
+      end
+      return tu;
+    endfunction
+
+    // flags are descriptor bits 16:6
+    static function logic [10:0] flags_of(bit intra, bit chroma, bit sec_h, bit sec_v, bit exp,
+                                          bit exp_h, bit exp_v, bit pbt, int pos, bit parity);
+      return {parity, 2'(pos), pbt, exp_v, exp_h, exp, sec_v, sec_h, chroma, intra};
+    endfunction
+
+    // one of the kernel cases of the selection table
+    static function logic [10:0] variant_flags(int variant);
+      int sec;
+      sec = rnd(4);
+      case (variant)
+        0:  return flags_of(0, 0, 0, 0, 0, 0, 0, 0, 0, rnd(2));
+        1:  return flags_of(1, 0, sec[0], sec[1], 0, 0, 0, 0, 0, 1);
+        2:  return flags_of(rnd(2), 0, 0, 0, 1, 0, 0, 0, 0, rnd(2));
+        3:  return flags_of(rnd(2), 0, 0, 0, 1, 1, 0, 0, 0, rnd(2));
+        4:  return flags_of(rnd(2), 0, 0, 0, 1, 0, 1, 0, 0, rnd(2));
+        5:  return flags_of(rnd(2), 0, 0, 0, 1, 1, 1, 0, 0, rnd(2));
+        6:  return flags_of(0, 0, 0, 0, 0, 0, 0, 1, 0, rnd(2));
+        7:  return flags_of(0, 0, 0, 0, 0, 0, 0, 1, 1, rnd(2));
+        8:  return flags_of(0, 0, 0, 0, 0, 0, 0, 1, 2, rnd(2));
+        9:  return flags_of(0, 0, 0, 0, 0, 0, 0, 1, 3, rnd(2));
+        10: return flags_of(1, 1, 1, 1, rnd(2), rnd(2), rnd(2), 0, 0, 1);
+        11: return flags_of(1, 0, 1, 1, 0, 0, 0, 0, 0, 0);
+        12: return flags_of(1, 0, 1, 0, 0, 0, 0, rnd(2), rnd(4), 1);
+        default: return 11'(rnd32());
+      endcase
+    endfunction
+
+    static function int random_style();
+      int pick;
+      pick = rnd(10);
+      if (pick < 5)
+        return STYLE_SPARSE;
+      if (pick < 7)
+        return STYLE_DENSE;
+      if (pick < 8)
+        return STYLE_EXTREME;
+      if (pick < 9)
+        return STYLE_SMALL;
+      return STYLE_DC;
+    endfunction
+
+    static function itx_tu sec4_tu(int tag);
+      int sec;
+      sec = rnd_range(1, 3);
+      return new_tu(make_desc(2, 2, flags_of(1, 0, sec[0], sec[1], 0, 0, 0, 0, 0, rnd(2))),
+                    random_style(), tag);
+    endfunction
+
+    static function itx_tu random_tu(int tag, int largest = 5);
+      int lw;
+      int lh;
+      lw = rnd_range(2, largest);
+      lh = rnd_range(2, largest);
+      if (rnd(4) == 0) begin
+        lw = rnd_range(2, 3);
+        lh = rnd_range(2, 3);
+      end
+      return new_tu(make_desc(lw, lh, variant_flags(rnd(13))), random_style(), tag);
+    endfunction
+  endclass
+
+  function automatic int unsigned rnd32();
+    return itx_gen::rnd32();
+  endfunction
+
+  function automatic int rnd(int n);
+    return itx_gen::rnd(n);
+  endfunction
+
+  function automatic int rnd_range(int low, int high);
+    return itx_gen::rnd_range(low, high);
+  endfunction
+
+  function automatic logic [16:0] make_desc(int log2w, int log2h, logic [10:0] flags);
+    return itx_gen::make_desc(log2w, log2h, flags);
+  endfunction
+
+  function automatic logic [10:0] flags_of(bit intra, bit chroma, bit sec_h, bit sec_v, bit exp,
+                                           bit exp_h, bit exp_v, bit pbt, int pos, bit parity);
+    return itx_gen::flags_of(intra, chroma, sec_h, sec_v, exp, exp_h, exp_v, pbt, pos, parity);
+  endfunction
+
+  function automatic logic [10:0] variant_flags(int variant);
+    return itx_gen::variant_flags(variant);
+  endfunction
+
+  function automatic int random_style();
+    return itx_gen::random_style();
+  endfunction
+
+  function automatic itx_tu new_tu(logic [16:0] desc, int style, int tag, bit parity_ok = 1,
+                                   int last_mode = LAST_NORMAL);
+    return itx_gen::new_tu(desc, style, tag, parity_ok, last_mode);
+  endfunction
+
+  function automatic itx_tu sec4_tu(int tag);
+    return itx_gen::sec4_tu(tag);
+  endfunction
+
+  function automatic itx_tu random_tu(int tag, int largest = 5);
+    return itx_gen::random_tu(tag, largest);
+  endfunction
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic        core_clk   = 1'b0;
+  logic        cfg_clk    = 1'b0;
+  logic        core_rst_n = 1'b1;
+  logic        cfg_rst_n  = 1'b1;
+  logic        coef_valid = 1'b0;
+  logic        coef_ready;
+  logic [63:0] coef_data  = '0;
+  logic        coef_last  = 1'b0;
+  logic [16:0] coef_desc  = '0;
+  logic        res_valid;
+  logic        res_ready  = 1'b0;
+  logic [63:0] res_data;
+  logic        res_last;
+  logic        reg_req    = 1'b0;
+  logic        reg_we     = 1'b0;
+  logic [5:0]  reg_addr   = '0;
+  logic [31:0] reg_wdata  = '0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        scan_en    = 1'b0;
+  logic        scan_mode  = 1'b0;
+  logic [15:0] scan_in    = '0;
+  logic [15:0] scan_out;
+
+  avs3_itx dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .cfg_clk    (cfg_clk),
+    .cfg_rst_n  (cfg_rst_n),
+    .coef_valid (coef_valid),
+    .coef_ready (coef_ready),
+    .coef_data  (coef_data),
+    .coef_last  (coef_last),
+    .coef_desc  (coef_desc),
+    .res_valid  (res_valid),
+    .res_ready  (res_ready),
+    .res_data   (res_data),
+    .res_last   (res_last),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .scan_en    (scan_en),
+    .scan_mode  (scan_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  localparam int REG_ID        = 6'h00;
+  localparam int REG_CTRL      = 6'h01;
+  localparam int REG_STATUS    = 6'h02;
+  localparam int REG_SNAP      = 6'h03;
+  localparam int REG_TU_COUNT  = 6'h04;
+  localparam int REG_BEATS_IN  = 6'h05;
+  localparam int REG_BEATS_OUT = 6'h06;
+  localparam int REG_STALL     = 6'h07;
+  localparam int REG_BUSY      = 6'h08;
+  localparam int REG_ERRORS    = 6'h09;
+  localparam logic [31:0] ID_VALUE = 32'h49545831;
+
+  localparam real RATE_LIMIT = 1.708;
+
+  real    core_period = 0.941;
+  real    cfg_period  = 4.0;
+  string  test_name   = "";
+  int     seed        = 1;
+  longint watchdog_ns = 0;
+
+  // ==========================================================================
+  // Failure reporting
+  // ==========================================================================
+
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR at core cycle %0d: %s", core_cycle, message);
+    if (errors == 40)
+      $display("ERROR limit reached, further errors are counted only");
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin : core_clock
+    real high;
+    real low;
+    void'($value$plusargs("period_ns=%f", core_period));
+    high = $floor(core_period * 500.0) / 1000.0;
+    low  = core_period - high;
+    forever begin
+      #(low)  core_clk = 1'b1;
+      #(high) core_clk = 1'b0;
+    end
+  end
+
+  initial begin : cfg_clock
+    #(1.3);
+    forever begin
+      #(cfg_period / 2.0) cfg_clk = 1'b1;
+      #(cfg_period / 2.0) cfg_clk = 1'b0;
+    end
+  end
+
+  longint core_cycle = 0;
+  longint cfg_cycle  = 0;
+
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+  always @(posedge cfg_clk)  cfg_cycle  <= cfg_cycle + 1;
+
+  // ==========================================================================
+  // Configuration candidates
+  // ==========================================================================
+
+  // A TU may use any value in cands, which grows when a CTRL write starts or
+  // the configuration domain enters reset, and collapses when a write is
+  // acknowledged.
+  logic [4:0] cands [$];
+  logic [4:0] prev_cands [$];
+  realtime    collapse_time = -1.0;
+  logic [4:0] ctrl_model = CTRL_RESET;
+
+  function automatic void add_cand(logic [4:0] value);
+    foreach (cands[i])
+      if (cands[i] == value)
+        return;
+    cands.push_back(value);
+  endfunction
+
+  function automatic void collapse_cands(logic [4:0] value);
+    prev_cands    = cands;
+    collapse_time = $realtime;
+    cands.delete();
+    cands.push_back(value);
+  endfunction
+
+  // ==========================================================================
+  // Register master
+  // ==========================================================================
+
+  bit          master_busy  = 0;
+  bit          master_we    = 0;
+  logic [5:0]  master_addr  = '0;
+  logic [31:0] master_wdata = '0;
+  bit          master_fresh_after_reset = 0;
+  int          accesses_dropped = 0;
+  int          access_cfg_cycles = 0;
+  longint      access_req_core_cycle = 0;
+  longint      access_ack_core_cycle = 0;
+  longint      req_core_resets = 0;
+  longint      ack_core_resets = 0;
+  realtime     request_time = 0.0;
+  realtime     core_reset_time = -1.0;
+  bit          reset_met_access = 0;
+
+  // counter bounds for SNAP
+  longint snap_low  [4:9];
+  longint snap_high [4:9];
+  longint before_reset [4:9];
+
+  // one access at a time, served by a single process
+  bit          master_go    = 0;
+  bit          master_immediate = 0;
+  logic [31:0] master_rdata = '0;
+
+  task automatic reg_access(input bit we, input logic [5:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    while (master_busy)
+      @(posedge cfg_clk);
+    master_busy  = 1;
+    master_we    = we;
+    master_addr  = addr;
+    master_wdata = wdata;
+    master_go    = 1;
+    wait (master_go == 0);
+    rdata       = master_rdata;
+    master_busy = 0;
+  endtask
+
+  // Inputs change 0.5 ns after the edge so that no process races the block
+  // for them, and the access restarts at the release of a reset that dropped it.
+  initial begin : register_master
+    int  waited;
+    bit  dropped;
+    forever begin
+      wait (master_go == 1);
+      master_rdata = '0;
+      if (!cfg_rst_n)
+        @(posedge cfg_rst_n);
+      else if (!master_immediate) begin
+        @(posedge cfg_clk);
+        #(0.5);
+      end
+      master_immediate = 0;
+      forever begin
+        reg_we    = master_we;
+        reg_addr  = master_addr;
+        reg_wdata = master_wdata;
+        reg_req   = 1'b1;
+        request_started();
+        dropped = 0;
+        waited  = 0;
+        do begin
+          @(posedge cfg_clk or negedge cfg_rst_n);
+          if (!cfg_rst_n) begin
+            dropped = 1;
+            break;
+          end
+          waited++;
+        end while (reg_ack !== 1'b1 && waited <= 4000);
+        if (dropped) begin
+          reg_req = 1'b0;
+          accesses_dropped++;
+          @(posedge cfg_rst_n);
+          continue;
+        end
+        if (waited > 4000) begin
+          fail($sformatf("register access to 0x%02h timed out without reg_ack", master_addr));
+          #(0.5);
+          reg_req = 1'b0;
+          break;
+        end
+        access_cfg_cycles     = waited;
+        access_ack_core_cycle = core_cycle;
+        master_rdata = reg_rdata;
+        request_acknowledged();
+        #(0.5);
+        reg_req   = 1'b0;
+        reg_we    = 1'(itx_gen::rnd(2));
+        reg_addr  = 6'(itx_gen::rnd32());
+        reg_wdata = itx_gen::rnd32();
+        waited = 0;
+        do begin
+          @(posedge cfg_clk or negedge cfg_rst_n);
+          waited++;
+        end while (reg_ack === 1'b1 && cfg_rst_n && waited <= 4000);
+        if (waited > 4000)
+          fail("reg_ack stayed high after reg_req fell");
+        break;
+      end
+      master_go = 0;
+    end
+  end
+
+  function automatic void request_started();
+    access_req_core_cycle = core_cycle;
+    req_core_resets       = core_reset_count;
+    request_time          = $realtime;
+    if (master_we && master_addr == REG_CTRL)
+      add_cand(master_wdata[4:0]);
+    if (master_we && master_addr == REG_SNAP)
+      snap_bounds_low();
+  endfunction
+
+  function automatic void request_acknowledged();
+    ack_core_resets = core_reset_count;
+    if (master_we && master_addr == REG_CTRL)
+      ctrl_model = master_wdata[4:0];
+    if (master_we && master_addr == REG_SNAP)
+      snap_bounds_high();
+  endfunction
+
+  // the write's transfer has arrived when reg_ack rises
+  // A core reset counts as meeting a SNAP transfer when the configuration
+  // domain had three of its cycles to see it before reg_ack rose.
+  always @(posedge reg_ack) begin
+    ack_core_resets = core_reset_count;
+    reset_met_access = core_reset_time > request_time && $realtime - core_reset_time >= 3.0 * cfg_period;
+    if (master_busy && master_we && master_addr == REG_CTRL && cfg_rst_n === 1'b1 && reg_req === 1'b1)
+      collapse_cands(master_wdata[4:0]);
+  end
+
+  task automatic reg_write(input logic [5:0] addr, input logic [31:0] wdata);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, wdata, unused);
+  endtask
+
+  task automatic reg_read(input logic [5:0] addr, output logic [31:0] rdata);
+    reg_access(1'b0, addr, 32'h0, rdata);
+  endtask
+
+  task automatic reg_expect(input logic [5:0] addr, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== value)
+      fail($sformatf("register 0x%02h (%s) read 0x%08h, expected 0x%08h", addr, what, data, value));
+  endtask
+
+  task automatic ctrl_write(input logic [4:0] value);
+    reg_write(REG_CTRL, {27'd0, value});
+  endtask
+
+  // ==========================================================================
+  // Counter model
+  // ==========================================================================
+
+  longint model_tu_first  = 0;
+  longint model_tu_done   = 0;
+  longint model_beats_in  = 0;
+  longint model_beats_out = 0;
+  longint model_stall     = 0;
+  longint model_busy      = 0;
+  longint model_parity    = 0;
+  longint model_length    = 0;
+  int     busy_periods    = 0;
+  int     in_block        = 0;
+  bit     stall_cond_prev = 0;
+
+  function automatic void clear_counter_model();
+    model_tu_first  = 0;
+    model_tu_done   = 0;
+    model_beats_in  = 0;
+    model_beats_out = 0;
+    model_stall     = 0;
+    model_busy      = 0;
+    model_parity    = 0;
+    model_length    = 0;
+    busy_periods    = 0;
+    in_block        = 0;
+    stall_cond_prev = 0;
+  endfunction
+
+  function automatic void snap_bounds_low();
+    snap_low[REG_TU_COUNT]  = model_tu_done;
+    snap_low[REG_BEATS_IN]  = model_beats_in;
+    snap_low[REG_BEATS_OUT] = model_beats_out;
+    snap_low[REG_STALL]     = model_stall;
+    snap_low[REG_BUSY]      = model_busy;
+    snap_low[REG_ERRORS]    = model_parity + (model_length << 16);
+  endfunction
+
+  function automatic void snap_bounds_high();
+    snap_high[REG_TU_COUNT]  = model_tu_first;
+    snap_high[REG_BEATS_IN]  = model_beats_in;
+    snap_high[REG_BEATS_OUT] = model_beats_out;
+    snap_high[REG_STALL]     = model_stall;
+    snap_high[REG_BUSY]      = model_busy;
+    snap_high[REG_ERRORS]    = model_parity + (model_length << 16);
+  endfunction
+
+  // ==========================================================================
+  // Source and input monitor
+  // ==========================================================================
+
+  itx_tu     drv_q [$];
+  itx_tu     drv_cur     = null;
+  int        drv_beat    = 0;
+  int        src_gap_pct = 0;
+  bit        drv_restart = 0;
+  itx_record mon_rec     = null;
+  itx_record exp_q [$];
+  int        next_id     = 0;
+  int        single_config_tus = 0;
+  int        either_config_tus = 0;
+  longint    last_handshake = 0;
+
+  // completed TUs, in output order
+  longint done_cycle   [$];
+  int     done_tag     [$];
+  int     done_samples [$];
+  longint done_latency [$];
+
+  function automatic void finish_input(itx_record rec);
+    logic [63:0] beats [$];
+    bit          same;
+    int          count;
+    logic [4:0]  cfg;
+
+    count = res_beat_count(rec.desc);
+    rec.total_out = count;
+    rec.expects   = 0;
+    foreach (rec.cands[c]) begin
+      if (rec.expects == 4)
+        break;
+      cfg = rec.cands[c];
+      itx_model::residual_beats(rec.coef, rec.desc, cfg, beats);
+      same = 0;
+      for (int e = 0; e < rec.expects; e++) begin
+        same = 1;
+        for (int b = 0; b < count; b++)
+          if (rec.expected(e, b) != beats[b]) begin
+            same = 0;
+            break;
+          end
+        if (same)
+          break;
+      end
+      if (same)
+        continue;
+      case (rec.expects)
+        0:       rec.expect0 = beats;
+        1:       rec.expect1 = beats;
+        2:       rec.expect2 = beats;
+        default: rec.expect3 = beats;
+      endcase
+      rec.alive[rec.expects] = 1;
+      rec.expects++;
+    end
+    if (rec.expects == 0)
+      fail($sformatf("TU %0d: no configuration to check against", rec.id));
+    if (rec.cands.size() == 1)
+      single_config_tus++;
+    else
+      either_config_tus++;
+    if (rec.fixed.size() != 0 && rec.fixed.size() != count)
+      fail($sformatf("TU %0d (%s): independent expectation has %0d beats, descriptor gives %0d",
+                     rec.id, rec.origin, rec.fixed.size(), count));
+
+    // error counts
+    if (length_field_error(rec.desc) || rec.last_error) begin
+      if (model_length < 16'hFFFF)
+        model_length++;
+    end
+    if (rec.nonzero[0] != rec.desc[DESC_PARITY]) begin
+      if (model_parity < 16'hFFFF)
+        model_parity++;
+    end
+    model_tu_done++;
+    exp_q.push_back(rec);
+  endfunction
+
+  always @(posedge core_clk) begin : source
+    int row;
+    int column;
+    int total;
+    logic [4:0] snapshot [$];
+
+    // input monitor
+    if (coef_valid === 1'b1 && coef_ready === 1'b1) begin
+      last_handshake = core_cycle;
+      if (core_rst_n !== 1'b1)
+        fail("coefficient beat accepted while core_rst_n is low");
+      if (mon_rec == null) begin
+        mon_rec          = new();
+        mon_rec.id       = next_id++;
+        mon_rec.desc     = coef_desc;
+        mon_rec.tag      = (drv_cur != null) ? drv_cur.tag : -1;
+        mon_rec.origin   = (drv_cur != null) ? drv_cur.origin : "";
+        mon_rec.first_in = core_cycle;
+        mon_rec.first_valid = -1;
+        if (drv_cur != null && drv_beat == 0)
+          mon_rec.fixed = drv_cur.fixed;
+        snapshot = cands;
+        if ($realtime == collapse_time)
+          foreach (prev_cands[i])
+            snapshot.push_back(prev_cands[i]);
+        mon_rec.cands = snapshot;
+        mon_rec.clear();
+        mon_rec.beats_in   = 0;
+        mon_rec.nonzero    = 0;
+        mon_rec.last_error = 0;
+        model_tu_first++;
+        if (in_block == 0)
+          busy_periods++;
+        in_block++;
+      end
+      total = coef_beat_count(mon_rec.desc);
+      coef_position(mon_rec.desc, mon_rec.beats_in, row, column);
+      for (int i = 0; i < 4; i++) begin
+        mon_rec.coef[row][column + i] = int'($signed(coef_data[16 * i +: 16]));
+        if (coef_data[16 * i +: 16] != 16'h0)
+          mon_rec.nonzero++;
+      end
+      if (coef_last !== (mon_rec.beats_in == total - 1))
+        mon_rec.last_error = 1;
+      mon_rec.beats_in++;
+      model_beats_in++;
+      if (mon_rec.beats_in == total) begin
+        mon_rec.last_in = core_cycle;
+        finish_input(mon_rec);
+        mon_rec = null;
+      end
+    end
+
+    // source state
+    if (core_rst_n !== 1'b1 || drv_restart) begin
+      drv_beat    = 0;
+      drv_restart = 0;
+    end else if (coef_valid === 1'b1 && coef_ready === 1'b1) begin
+      drv_beat++;
+      if (drv_beat == drv_cur.beats.size()) begin
+        drv_cur  = null;
+        drv_beat = 0;
+      end
+    end
+
+    // next offer
+    if (drv_cur == null && drv_q.size() != 0) begin
+      drv_cur  = drv_q.pop_front();
+      drv_beat = 0;
+    end
+    if (drv_cur == null) begin
+      coef_valid <= 1'b0;
+      coef_last  <= 1'b0;
+      coef_data  <= 64'(rnd32()) << 32 | 64'(rnd32());
+    end else if (coef_valid === 1'b1 && coef_ready !== 1'b1 && core_rst_n === 1'b1) begin
+      coef_valid <= 1'b1;
+    end else if (core_rst_n === 1'b1 && src_gap_pct != 0 && rnd(100) < src_gap_pct) begin
+      coef_valid <= 1'b0;
+      coef_last  <= 1'b0;
+    end else begin
+      coef_valid <= 1'b1;
+      coef_data  <= drv_cur.beats[drv_beat][63:0];
+      coef_last  <= drv_cur.beats[drv_beat][64];
+      // the descriptor matters with the first beat only
+      coef_desc  <= (drv_beat == 0) ? drv_cur.desc : 17'(rnd32());
+    end
+  end
+
+  // ==========================================================================
+  // Sink and output checker
+  // ==========================================================================
+
+  localparam int SINK_READY    = 0;
+  localparam int SINK_RANDOM   = 1;
+  localparam int SINK_WAIT     = 2;
+  localparam int SINK_HOLD_LOW = 3;
+
+  int sink_mode  = SINK_HOLD_LOW;
+  int sink_pct   = 50;
+  int sink_delay = 0;
+
+  always @(posedge core_clk) begin : sink
+    case (sink_mode)
+      SINK_READY:
+        res_ready <= 1'b1;
+      SINK_RANDOM:
+        res_ready <= (rnd(100) < sink_pct);
+      SINK_WAIT: begin
+        // ready only after valid has been seen, for a random number of cycles
+        if (res_valid === 1'b1 && res_ready === 1'b1)
+          res_ready <= 1'b0;
+        else if (res_valid === 1'b1) begin
+          if (sink_delay == 0) begin
+            res_ready  <= 1'b1;
+            sink_delay  = rnd(4);
+          end else
+            sink_delay--;
+        end else
+          res_ready <= 1'b0;
+      end
+      default:
+        res_ready <= 1'b0;
+    endcase
+  end
+
+  always @(posedge core_clk) begin : output_check
+    itx_record rec;
+    logic [63:0] want;
+    bit any;
+    int left;
+
+    if (res_valid === 1'b1 && exp_q.size() != 0 && exp_q[0].beats_out == 0 && exp_q[0].first_valid < 0)
+      exp_q[0].first_valid = core_cycle;
+
+    if (res_valid === 1'b1 && res_ready === 1'b1) begin
+      last_handshake = core_cycle;
+      model_beats_out++;
+      if (exp_q.size() == 0)
+        fail($sformatf("residual beat 0x%016h with no TU expected", res_data));
+      else begin
+        rec = exp_q[0];
+        any  = 0;
+        left = 0;
+        for (int c = 0; c < rec.expects; c++)
+          if (rec.alive[c]) begin
+            if (rec.expected(c, rec.beats_out) !== res_data)
+              rec.alive[c] = 0;
+            else
+              any = 1;
+          end
+        for (int c = 0; c < rec.expects; c++)
+          left += rec.alive[c];
+        if (!any && left == 0 && rec.expects != 0) begin
+          want = rec.expected(0, rec.beats_out);
+          fail($sformatf("TU %0d (%s, %0dx%0d, desc 0x%05h, %0d configurations): beat %0d got 0x%016h, expected 0x%016h",
+                         rec.id, rec.origin, 1 << log2_width(rec.desc), 1 << log2_height(rec.desc), rec.desc,
+                         rec.cands.size(), rec.beats_out, res_data, want));
+          rec.expects = 0;
+        end
+        if (rec.fixed.size() > rec.beats_out && rec.fixed[rec.beats_out] !== res_data)
+          fail($sformatf("TU %0d (%s): beat %0d got 0x%016h, vector file expects 0x%016h",
+                         rec.id, rec.origin, rec.beats_out, res_data, rec.fixed[rec.beats_out]));
+        if (res_last !== (rec.beats_out == rec.total_out - 1))
+          fail($sformatf("TU %0d: res_last is %b on beat %0d of %0d", rec.id, res_last, rec.beats_out, rec.total_out));
+        rec.beats_out++;
+        if (rec.beats_out == rec.total_out) begin
+          done_cycle.push_back(core_cycle);
+          done_tag.push_back(rec.tag);
+          done_samples.push_back(4 * rec.total_out);
+          done_latency.push_back(rec.first_valid - rec.last_in);
+          void'(exp_q.pop_front());
+          in_block--;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Reset handling in the bench
+  // ==========================================================================
+
+  bit     core_reset_seen = 0;
+  bit     cfg_reset_seen  = 0;
+  bit     core_out_once   = 0;
+  bit     cfg_out_once    = 0;
+  int     core_release_edges = 99;
+  int     cfg_release_edges  = 99;
+  longint core_reset_count = 0;
+  longint cfg_reset_count  = 0;
+
+  // A core reset discards every TU in the block and clears the counters.
+  always @(negedge core_rst_n) begin
+    core_reset_seen = 1;
+    core_reset_count++;
+    core_reset_time = $realtime;
+    before_reset[REG_TU_COUNT]  = model_tu_first;
+    before_reset[REG_BEATS_IN]  = model_beats_in;
+    before_reset[REG_BEATS_OUT] = model_beats_out;
+    before_reset[REG_STALL]     = model_stall;
+    before_reset[REG_BUSY]      = model_busy;
+    before_reset[REG_ERRORS]    = model_parity + (model_length << 16);
+    exp_q.delete();
+    mon_rec     = null;
+    drv_restart = 1;
+    clear_counter_model();
+  end
+
+  always @(posedge core_rst_n) begin
+    if (core_reset_seen) begin
+      core_out_once      = 1;
+      core_release_edges = 0;
+    end
+  end
+
+  // A configuration reset restores CTRL, and a TU may take the reset value
+  // once it arrives.
+  always @(negedge cfg_rst_n) begin
+    cfg_reset_seen = 1;
+    cfg_reset_count++;
+    ctrl_model = CTRL_RESET;
+    add_cand(CTRL_RESET);
+  end
+
+  always @(posedge cfg_rst_n) begin
+    if (cfg_reset_seen) begin
+      cfg_out_once      = 1;
+      cfg_release_edges = 0;
+    end
+  end
+
+  // ==========================================================================
+  // Protocol checks
+  // ==========================================================================
+
+  bit          prev_res_valid  = 0;
+  bit          prev_res_ready  = 0;
+  logic [63:0] prev_res_data   = '0;
+  bit          prev_res_last   = 0;
+  bit          prev_coef_valid = 0;
+  bit          prev_coef_ready = 0;
+  logic [63:0] prev_coef_data  = '0;
+  bit          prev_coef_last  = 0;
+  longint      prev_core_resets = 0;
+
+  always @(posedge core_clk) begin : core_checks
+    bit in_reset;
+    in_reset = (core_rst_n !== 1'b1) || (core_release_edges < 2);
+
+    if (core_out_once) begin
+      control_known: assert (!$isunknown({coef_ready, res_valid, res_last}))
+        else fail($sformatf("control output unknown: coef_ready %b res_valid %b res_last %b",
+                            coef_ready, res_valid, res_last));
+    end
+
+    if (core_reset_seen && in_reset) begin
+      ready_in_reset: assert (coef_ready === 1'b0)
+        else fail("coef_ready is not low while the core domain is in reset");
+      valid_in_reset: assert (res_valid === 1'b0)
+        else fail("res_valid is not low while the core domain is in reset");
+    end
+
+    if (core_reset_seen) begin
+      last_with_valid: assert (!(res_last === 1'b1 && res_valid !== 1'b1))
+        else fail("res_last is high without res_valid");
+    end
+
+    if (prev_res_valid && !prev_res_ready && prev_core_resets == core_reset_count) begin
+      res_held: assert (res_valid === 1'b1 && res_data === prev_res_data && res_last === prev_res_last)
+        else fail($sformatf("residual beat changed before it was taken (valid %b data 0x%016h was 0x%016h)",
+                            res_valid, res_data, prev_res_data));
+    end
+
+    if (prev_coef_valid && !prev_coef_ready && prev_core_resets == core_reset_count && !in_reset) begin
+      coef_held: assert (coef_valid === 1'b1 && coef_data === prev_coef_data && coef_last === prev_coef_last)
+        else fail("source changed a coefficient beat before it was taken");
+    end
+
+    prev_res_valid   = (res_valid === 1'b1);
+    prev_res_ready   = (res_ready === 1'b1);
+    prev_res_data    = res_data;
+    prev_res_last    = (res_last === 1'b1);
+    prev_coef_valid  = (coef_valid === 1'b1);
+    prev_coef_ready  = (coef_ready === 1'b1);
+    prev_coef_data   = coef_data;
+    prev_coef_last   = (coef_last === 1'b1);
+    prev_core_resets = core_reset_count;
+    if (core_release_edges < 99)
+      core_release_edges++;
+  end
+
+  bit          prev_reg_ack   = 0;
+  bit          prev_reg_req   = 0;
+  bit          prev_reg_we    = 0;
+  logic [31:0] prev_reg_rdata = '0;
+  longint      prev_cfg_resets = 0;
+
+  always @(posedge cfg_clk) begin : cfg_checks
+    bit in_reset;
+    in_reset = (cfg_rst_n !== 1'b1) || (cfg_release_edges < 2);
+
+    if (cfg_out_once) begin
+      ack_known: assert (!$isunknown(reg_ack))
+        else fail("reg_ack is unknown");
+    end
+
+    if (cfg_reset_seen && in_reset) begin
+      ack_in_reset: assert (reg_ack === 1'b0)
+        else fail("reg_ack is not low while the configuration domain is in reset");
+    end
+
+    if (prev_cfg_resets == cfg_reset_count && !in_reset && cfg_out_once) begin
+      ack_rise: assert (!(reg_ack === 1'b1 && !prev_reg_ack && !prev_reg_req))
+        else fail("reg_ack rose without reg_req");
+      ack_hold: assert (!(prev_reg_ack && prev_reg_req && reg_ack !== 1'b1))
+        else fail("reg_ack fell while reg_req was high");
+      ack_fall: assert (!(prev_reg_ack && reg_ack === 1'b0 && prev_reg_req))
+        else fail("reg_ack fell before reg_req fell");
+      rdata_held: assert (!(prev_reg_ack && reg_ack === 1'b1 && !prev_reg_we && reg_rdata !== prev_reg_rdata))
+        else fail("reg_rdata changed while reg_ack was high");
+    end
+
+    prev_reg_ack    = (reg_ack === 1'b1);
+    prev_reg_req    = (reg_req === 1'b1);
+    prev_reg_we     = (reg_we === 1'b1);
+    prev_reg_rdata  = reg_rdata;
+    prev_cfg_resets = cfg_reset_count;
+    if (cfg_release_edges < 99)
+      cfg_release_edges++;
+  end
+
+  // ==========================================================================
+  // Stall response and counters
+  // ==========================================================================
+
+  longint stall_start  = -1;
+  longint stall_max    = 0;
+  int     stall_events = 0;
+
+  always @(posedge core_clk) begin : stall_measure
+    bit cond;
+    if (core_rst_n !== 1'b1) begin
+      stall_start     = -1;
+      stall_cond_prev = 0;
+    end else begin
+      if (stall_start >= 0 && coef_ready !== 1'b1) begin
+        if (core_cycle - stall_start > stall_max)
+          stall_max = core_cycle - stall_start;
+        stall_start = -1;
+      end
+      cond = (res_valid === 1'b1 && res_ready !== 1'b1);
+      if (cond && coef_ready === 1'b1 && stall_start < 0) begin
+        stall_start = core_cycle;
+        stall_events++;
+      end
+      if (stall_cond_prev)
+        model_stall++;
+      if (in_block > 0)
+        model_busy++;
+      stall_cond_prev = cond;
+    end
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  initial begin : watchdog
+    #1;
+    wait (watchdog_ns > 0);
+    #(watchdog_ns * 1.0);
+    fail($sformatf("watchdog: test %s did not finish within %0d ns", test_name, watchdog_ns));
+    report();
+  end
+
+  always @(posedge core_clk) begin : progress
+    if ((exp_q.size() != 0 || drv_cur != null || drv_q.size() != 0) && core_rst_n === 1'b1 &&
+        sink_mode != SINK_HOLD_LOW && core_cycle - last_handshake > 30000) begin
+      fail("no beat moved on either stream for 30000 cycles with work pending (deadlock)");
+      report();
+    end
+  end
+
+  // ==========================================================================
+  // Sequencing helpers
+  // ==========================================================================
+
+  task automatic push(itx_tu tu);
+    drv_q.push_back(tu);
+  endtask
+
+  task automatic wait_offered();
+    while (drv_q.size() != 0 || drv_cur != null)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_drained();
+    while (drv_q.size() != 0 || drv_cur != null || mon_rec != null || exp_q.size() != 0)
+      @(posedge core_clk);
+    repeat (4) @(posedge core_clk);
+  endtask
+
+  task automatic core_cycles(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic cfg_cycles(int n);
+    repeat (n) @(posedge cfg_clk);
+  endtask
+
+  // average cycles per TU over the TUs of a tag, after the first skip of them
+  function automatic real tag_rate(int tag, int skip, output int samples, output int intervals);
+    longint cycles [$];
+    samples = 0;
+    foreach (done_tag[i])
+      if (done_tag[i] == tag) begin
+        cycles.push_back(done_cycle[i]);
+        samples = done_samples[i];
+      end
+    intervals = cycles.size() - 1 - skip;
+    if (intervals < 1)
+      return -1.0;
+    return real'(cycles[cycles.size() - 1] - cycles[skip]) / intervals;
+  endfunction
+
+  function automatic longint tag_latency_max(int tag, output int count);
+    longint worst;
+    worst = -1;
+    count = 0;
+    foreach (done_tag[i])
+      if (done_tag[i] == tag) begin
+        count++;
+        if (done_latency[i] > worst)
+          worst = done_latency[i];
+      end
+    return worst;
+  endfunction
+
+  // the configuration has been transferred once cands holds a single value
+  task automatic settle_config();
+    logic [31:0] status;
+    cfg_cycles(40);
+    reg_read(REG_STATUS, status);
+    if (status[0] !== 1'b0)
+      fail($sformatf("STATUS reads 0x%08h, a configuration transfer is still in flight", status));
+    cands.delete();
+    cands.push_back(ctrl_model);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic core_reset_pulse(int cycles);
+    real offset;
+    @(posedge core_clk);
+    offset = core_period * (0.1 + 0.8 * rnd(1000) / 1000.0);
+    #(offset);
+    core_rst_n = 1'b0;
+    repeat (cycles) @(posedge core_clk);
+    #(offset);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic cfg_reset_pulse(int cycles);
+    real offset;
+    @(posedge cfg_clk);
+    offset = cfg_period * (0.1 + 0.8 * rnd(1000) / 1000.0);
+    #(offset);
+    cfg_rst_n = 1'b0;
+    repeat (cycles) @(posedge cfg_clk);
+    #(offset);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic both_reset_pulse();
+    fork
+      core_reset_pulse(4);
+      cfg_reset_pulse(4);
+    join
+  endtask
+
+  task automatic power_on_reset();
+    res_ready = 1'b0;
+    #(2.0);
+    core_rst_n = 1'b0;
+    cfg_rst_n  = 1'b0;
+    repeat (4) @(posedge cfg_clk);
+    #(0.7);
+    core_rst_n = 1'b1;
+    cfg_rst_n  = 1'b1;
+    cands.delete();
+    cands.push_back(CTRL_RESET);
+    ctrl_model = CTRL_RESET;
+    core_cycles(4);
+  endtask
+
+  // ==========================================================================
+  // Counter checks
+  // ==========================================================================
+
+  task automatic read_counters(output logic [31:0] value [4:9]);
+    reg_write(REG_SNAP, 32'h1);
+    for (int a = REG_TU_COUNT; a <= REG_ERRORS; a++)
+      reg_read(6'(a), value[a]);
+  endtask
+
+  // exact while the block is idle, except the busy count
+  task automatic check_counters_idle(string where);
+    logic [31:0] value [4:9];
+    longint      slack;
+    wait_drained();
+    read_counters(value);
+    if (value[REG_TU_COUNT] !== 32'(model_tu_done))
+      fail($sformatf("%s: TU_COUNT %0d, expected %0d", where, value[REG_TU_COUNT], model_tu_done));
+    if (value[REG_BEATS_IN] !== 32'(model_beats_in))
+      fail($sformatf("%s: BEATS_IN %0d, expected %0d", where, value[REG_BEATS_IN], model_beats_in));
+    if (value[REG_BEATS_OUT] !== 32'(model_beats_out))
+      fail($sformatf("%s: BEATS_OUT %0d, expected %0d", where, value[REG_BEATS_OUT], model_beats_out));
+    if (value[REG_STALL] !== 32'(model_stall))
+      fail($sformatf("%s: STALL_CYCLES %0d, expected %0d", where, value[REG_STALL], model_stall));
+    if (value[REG_ERRORS] !== {16'(model_length), 16'(model_parity)})
+      fail($sformatf("%s: ERRORS 0x%08h, expected %0d length and %0d parity errors", where,
+                     value[REG_ERRORS], model_length, model_parity));
+    // entry and exit of a TU may each count one cycle either way
+    slack = 2 * busy_periods + 2;
+    if (longint'(value[REG_BUSY]) < model_busy - slack || longint'(value[REG_BUSY]) > model_busy + slack)
+      fail($sformatf("%s: BUSY_CYCLES %0d, expected %0d within %0d", where, value[REG_BUSY], model_busy, slack));
+    $display("COUNTERS %s: TU %0d in %0d out %0d stall %0d busy %0d errors 0x%08h", where,
+             value[REG_TU_COUNT], value[REG_BEATS_IN], value[REG_BEATS_OUT], value[REG_STALL],
+             value[REG_BUSY], value[REG_ERRORS]);
+  endtask
+
+  // a snapshot taken during traffic lies between the counts at request and acknowledge
+  task automatic check_snapshot_bounds(string where, bit after_core_reset = 0);
+    logic [31:0] value [4:9];
+    longint      slack;
+    reg_write(REG_SNAP, 32'h1);
+    for (int a = REG_TU_COUNT; a <= REG_ERRORS; a++)
+      reg_read(6'(a), value[a]);
+    for (int a = REG_TU_COUNT; a <= REG_ERRORS; a++) begin
+      slack = (a == REG_BUSY || a == REG_STALL) ? 2 * busy_periods + 2 : 0;
+      if (after_core_reset)
+        snap_low[a] = 0;
+      if (a == REG_ERRORS) begin
+        if (value[a][15:0] < snap_low[a][15:0] || value[a][15:0] > snap_high[a][15:0] ||
+            value[a][31:16] < snap_low[a][31:16] || value[a][31:16] > snap_high[a][31:16])
+          fail($sformatf("%s: snapshot ERRORS 0x%08h outside 0x%08h to 0x%08h", where, value[a],
+                         snap_low[a], snap_high[a]));
+      end else if (longint'(value[a]) < snap_low[a] - slack || longint'(value[a]) > snap_high[a] + slack)
+        fail($sformatf("%s: snapshot of register 0x%02h is %0d, outside %0d to %0d", where, a, value[a],
+                       snap_low[a], snap_high[a]));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    real rate;
+    int  samples;
+    int  intervals;
+    sink_mode = SINK_READY;
+    for (int i = 0; i < 6; i++)
+      push(new_tu(make_desc(6, 6, flags_of(0, 0, 0, 0, 0, 0, 0, 0, 0, rnd(2))),
+                  (i == 2) ? STYLE_EXTREME : STYLE_DENSE, 1));
+    wait_drained();
+    rate = tag_rate(1, 1, samples, intervals);
+    if (rate < 0)
+      fail("workload: too few 64x64 TUs completed to measure the rate");
+    $display("FIGURE tu64_cycles %0d", longint'($ceil(rate)));
+    if (rate > 6600.0)
+      fail($sformatf("64x64 TUs take %0.1f cycles each, above 6600", rate));
+    if (rate > RATE_LIMIT * 4096)
+      fail($sformatf("64x64 TUs take %0.3f cycles per sample, above %0.3f", rate / 4096, RATE_LIMIT));
+  endtask
+
+  // ==========================================================================
+  // Test: back-to-back 4x4 with the secondary transform
+  // ==========================================================================
+
+  task automatic test_tu4();
+    real rate;
+    int  samples;
+    int  intervals;
+    sink_mode = SINK_READY;
+    for (int i = 0; i < 400; i++)
+      push(sec4_tu(1));
+    wait_drained();
+    rate = tag_rate(1, 8, samples, intervals);
+    if (rate < 0)
+      fail("tu4: too few TUs completed to measure the rate");
+    $display("FIGURE tu4_cycles %0d", longint'($ceil(rate)));
+    if (rate > 27.0)
+      fail($sformatf("4x4 TUs take %0.2f cycles each, above 27", rate));
+  endtask
+
+  // ==========================================================================
+  // Test: every size and kernel
+  // ==========================================================================
+
+  logic [4:0] ctrl_values_sizes [2] = '{5'h1E, 5'h1F};
+
+  task automatic size_burst(int log2w, int log2h, int bit_depth, int tag, bit check_rate);
+    int  count;
+    int  variants [$];
+    real rate;
+    int  samples;
+    int  intervals;
+    if (log2w == 6 || log2h == 6)
+      variants = '{0, 3, 10, 12};
+    else
+      variants = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11};
+    foreach (variants[v])
+      push(new_tu(make_desc(log2w, log2h, variant_flags(variants[v])),
+                  (v == 2) ? STYLE_EXTREME : ((v % 2) ? STYLE_DENSE : STYLE_SPARSE), tag));
+    wait_drained();
+    if (!check_rate)
+      return;
+    rate = tag_rate(tag, 1, samples, intervals);
+    $display("RATE %0dx%0d %0d-bit: %0.1f cycles per TU, %0.3f cycles per sample over %0d TUs",
+             1 << log2w, 1 << log2h, bit_depth, rate, rate / samples, intervals);
+    if (rate < 0)
+      fail($sformatf("%0dx%0d: too few TUs to measure the rate", 1 << log2w, 1 << log2h));
+    else if (rate > RATE_LIMIT * samples)
+      fail($sformatf("%0dx%0d TUs back to back take %0.3f cycles per sample, above %0.3f",
+                     1 << log2w, 1 << log2h, rate / samples, RATE_LIMIT));
+  endtask
+
+  task automatic test_sizes();
+    int  tag;
+    real rate;
+    int  samples;
+    int  intervals;
+    sink_mode = SINK_READY;
+    tag = 100;
+    foreach (ctrl_values_sizes[d]) begin
+      ctrl_write(ctrl_values_sizes[d]);
+      for (int lw = 2; lw <= 6; lw++)
+        for (int lh = 2; lh <= 6; lh++) begin
+          size_burst(lw, lh, ctrl_values_sizes[d][CTRL_BD10] ? 10 : 8, tag, d == 0 || (lw < 6 && lh < 6));
+          tag++;
+        end
+    end
+
+    // 32x4 and 4x32 alternating
+    for (int i = 0; i < 10; i++)
+      push(new_tu(make_desc((i % 2) ? 2 : 5, (i % 2) ? 5 : 2, variant_flags(rnd(12))), random_style(), 50));
+    wait_drained();
+    rate = tag_rate(50, 2, samples, intervals);
+    $display("RATE 32x4 and 4x32 alternating: %0.1f cycles per TU", rate);
+    if (rate < 0 || rate > 218.0)
+      fail($sformatf("32x4 and 4x32 back to back take %0.1f cycles per TU, above 218", rate));
+    check_counters_idle("sizes");
+  endtask
+
+  // ==========================================================================
+  // Test: secondary transform latency
+  // ==========================================================================
+
+  task automatic test_latency();
+    longint worst;
+    longint value;
+    int     count;
+    sink_mode = SINK_READY;
+    worst = -1;
+
+    // from an idle block
+    for (int i = 0; i < 6; i++) begin
+      push(sec4_tu(1));
+      wait_drained();
+      core_cycles(rnd(20));
+    end
+    value = tag_latency_max(1, count);
+    $display("LATENCY idle: %0d cycles over %0d TUs", value, count);
+    if (count != 6)
+      fail("latency: idle TUs missing");
+    worst = (value > worst) ? value : worst;
+
+    // back-to-back burst
+    for (int i = 0; i < 24; i++)
+      push(sec4_tu(2));
+    wait_drained();
+    value = tag_latency_max(2, count);
+    $display("LATENCY burst: %0d cycles over %0d TUs", value, count);
+    worst = (value > worst) ? value : worst;
+
+    // directly behind large TUs
+    for (int i = 0; i < 4; i++) begin
+      case (i)
+        0, 1:    push(new_tu(make_desc(6, 6, flags_of(0, 0, 0, 0, 0, 0, 0, 0, 0, 0)), STYLE_DENSE, 9));
+        2:       push(new_tu(make_desc(5, 5, flags_of(1, 0, 1, 1, 0, 0, 0, 0, 0, 1)), STYLE_DENSE, 9));
+        default: push(new_tu(make_desc(6, 4, flags_of(0, 0, 0, 0, 0, 0, 0, 0, 0, 0)), STYLE_SPARSE, 9));
+      endcase
+      push(sec4_tu(3));
+      push(sec4_tu(3));
+      wait_drained();
+    end
+    value = tag_latency_max(3, count);
+    $display("LATENCY behind large TUs: %0d cycles over %0d TUs", value, count);
+    worst = (value > worst) ? value : worst;
+
+    $display("FIGURE sec_latency_cycles %0d", worst);
+    if (worst < 0)
+      fail("latency: no 4x4 TU with the secondary transform completed");
+    if (worst > 32)
+      fail($sformatf("secondary transform latency %0d cycles, above 32", worst));
+  endtask
+
+  // ==========================================================================
+  // Test: backpressure
+  // ==========================================================================
+
+  task automatic test_stall();
+    int pcts [4] = '{50, 85, 15, 97};
+
+    // random backpressure at several densities
+    foreach (pcts[p]) begin
+      sink_mode   = SINK_RANDOM;
+      sink_pct    = pcts[p];
+      src_gap_pct = (p == 2) ? 30 : 0;
+      for (int i = 0; i < 24; i++)
+        push(random_tu(1, (i == 5) ? 6 : 4));
+      wait_drained();
+    end
+    src_gap_pct = 0;
+
+    // a sink that waits for res_valid before raising res_ready
+    sink_mode = SINK_WAIT;
+    for (int i = 0; i < 40; i++)
+      push((i % 3 == 0) ? sec4_tu(2) : random_tu(2, 4));
+    push(new_tu(make_desc(6, 6, variant_flags(0)), STYLE_SPARSE, 2));
+    wait_drained();
+
+    // long holds with a full output buffer
+    for (int i = 0; i < 6; i++) begin
+      sink_mode = SINK_HOLD_LOW;
+      for (int j = 0; j < 6; j++)
+        push(random_tu(3, 3));
+      core_cycles(300);
+      sink_mode = SINK_RANDOM;
+      sink_pct  = 60;
+      wait_drained();
+    end
+
+    $display("FIGURE stall_cycles %0d", stall_max);
+    if (stall_events == 0)
+      fail("stall: no cycle had res_valid high, res_ready low and coef_ready high");
+    if (stall_max != 1)
+      fail($sformatf("stall response %0d cycles, expected 1", stall_max));
+    check_counters_idle("stall");
+  endtask
+
+  // ==========================================================================
+  // Test: configuration written in mid-stream
+  // ==========================================================================
+
+  task automatic stream_random_tus(int count, int tag, int largest);
+    for (int i = 0; i < count; i++)
+      push(random_tu(tag, largest));
+  endtask
+
+  task automatic case_c();
+    itx_tu       tu;
+    logic [31:0] status;
+
+    // CTRL written while the core is held in reset
+    wait_drained();
+    ctrl_write(5'h00);
+    settle_config();
+    @(posedge core_clk);
+    #(0.3);
+    core_rst_n = 1'b0;
+    cfg_cycles(4);
+    reg_read(REG_STATUS, status);
+    if (status[1] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h during a core reset, bit 1 expected set", status));
+    ctrl_write(5'h1F);
+    if (core_rst_n !== 1'b0)
+      fail("case c: the core reset ended before the CTRL write was acknowledged");
+    core_cycles(2);
+    #(0.2);
+    core_rst_n = 1'b1;
+    if (cands.size() != 1 || cands[0] != 5'h1F)
+      fail("case c: bench candidates wrong");
+
+    // the TU after the release must be processed at 10 bits
+    tu = new_tu(make_desc(4, 4, flags_of(0, 0, 0, 0, 0, 0, 0, 0, 0, 0)), STYLE_EXTREME, 70);
+    itx_model::direct_beats(tu.coef, tu.desc, KERNEL_DCT2, KERNEL_DCT2, 10, tu.fixed);
+    tu.origin = "10-bit after CTRL written in core reset";
+    push(tu);
+    wait_drained();
+
+    // core reset alone after a normal configuration
+    ctrl_write(5'h01);
+    settle_config();
+    core_reset_pulse(4);
+    tu = new_tu(make_desc(3, 3, flags_of(1, 0, 1, 1, 0, 0, 0, 0, 0, 1)), STYLE_EXTREME, 71);
+    itx_model::direct_beats(tu.coef, tu.desc, KERNEL_DCT2, KERNEL_DCT2, 10, tu.fixed);
+    tu.origin = "configuration kept across a core reset";
+    push(tu);
+    wait_drained();
+    reg_expect(REG_CTRL, 32'h01, "CTRL after core reset");
+    ctrl_write(CTRL_RESET);
+    settle_config();
+  endtask
+
+  task automatic test_config();
+    logic [4:0] value;
+    int         writes;
+
+    // values written in mid-stream
+    sink_mode = SINK_READY;
+    writes = 0;
+    for (int round = 0; round < 3; round++) begin
+      sink_mode = (round == 1) ? SINK_RANDOM : SINK_READY;
+      sink_pct  = 70;
+      stream_random_tus(150, 1, 4);
+      while (drv_q.size() > 10) begin
+        cfg_cycles(rnd_range(0, 24));
+        value = 5'(rnd32());
+        value[CTRL_BD10] = ~ctrl_model[CTRL_BD10];
+        ctrl_write(value);
+        writes++;
+      end
+      wait_drained();
+    end
+    $display("CONFIG %0d CTRL writes in mid-stream", writes);
+
+    // 10 to 8 and back, with the rest fixed
+    for (int i = 0; i < 8; i++) begin
+      stream_random_tus(20, 2, 3);
+      cfg_cycles(rnd_range(2, 30));
+      ctrl_write((i % 2) ? 5'h1F : 5'h1E);
+    end
+    wait_drained();
+
+    case_c();
+    check_counters_idle("config");
+  endtask
+
+  // ==========================================================================
+  // Test: 4:2:0 stream
+  // ==========================================================================
+
+  task automatic test_yuv();
+    itx_tu tu;
+    int    horizontal;
+    int    vertical;
+    real   rate;
+    longint first;
+    longint last;
+    int    groups;
+    int    count;
+    int    bit_depth;
+    logic [16:0] luma;
+
+    sink_mode = SINK_READY;
+    groups = 8;
+    for (int pass = 0; pass < 2; pass++) begin
+      ctrl_write(pass ? 5'h1F : 5'h1E);
+      bit_depth = pass ? 10 : 8;
+      for (int g = 0; g < groups; g++) begin
+        // luma 32x32 intra with implicit selection
+        push(new_tu(make_desc(5, 5, flags_of(1, 0, rnd(2), rnd(2), 0, 0, 0, 0, 0, 1)),
+                    (g % 3 == 0) ? STYLE_DENSE : STYLE_SPARSE, 10 + pass));
+        // chroma with the same bits
+        for (int c = 0; c < 2; c++) begin
+          tu = new_tu(make_desc(4, 4, flags_of(1, 1, rnd(2), rnd(2), 0, 0, 0, 0, 0, 1)),
+                      (g % 2 == 0) ? STYLE_DENSE : STYLE_EXTREME, 10 + pass);
+          luma = tu.desc;
+          luma[DESC_CHROMA] = 1'b0;
+          select_kernels(luma, pass ? 5'h1F : 5'h1E, horizontal, vertical);
+          if (horizontal != KERNEL_DST7 || vertical != KERNEL_DST7)
+            fail("yuv: the chroma descriptor would not select DST-VII for luma");
+          itx_model::direct_beats(tu.coef, tu.desc, KERNEL_DCT2, KERNEL_DCT2, bit_depth, tu.fixed);
+          tu.origin = "chroma, DCT-II by rule 1";
+          push(tu);
+        end
+      end
+      wait_drained();
+
+      // rate over whole groups, from the end of the first group
+      first = -1;
+      last  = -1;
+      count = 0;
+      foreach (done_tag[i])
+        if (done_tag[i] == 10 + pass) begin
+          count++;
+          if (count == 3)
+            first = done_cycle[i];
+          if (count == 3 * groups)
+            last = done_cycle[i];
+        end
+      if (first < 0 || last < 0)
+        fail("yuv: stream incomplete");
+      else begin
+        rate = real'(last - first) / ((groups - 1) * 1536);
+        $display("RATE 4:2:0 stream %0d-bit: %0.3f cycles per sample", bit_depth, rate);
+        if (rate > RATE_LIMIT)
+          fail($sformatf("4:2:0 stream takes %0.3f cycles per sample, above %0.3f", rate, RATE_LIMIT));
+      end
+    end
+
+    // chroma with explicit and position bits set
+    for (int i = 0; i < 8; i++) begin
+      tu = new_tu(make_desc(rnd_range(2, 5), rnd_range(2, 5),
+                            flags_of(rnd(2), 1, 1, 1, rnd(2), rnd(2), rnd(2), rnd(2), rnd(4), rnd(2))),
+                  random_style(), 12);
+      itx_model::direct_beats(tu.coef, tu.desc, KERNEL_DCT2, KERNEL_DCT2, 10, tu.fixed);
+      tu.origin = "chroma with explicit or position bits";
+      push(tu);
+    end
+    wait_drained();
+    check_counters_idle("yuv");
+  endtask
+
+  // ==========================================================================
+  // Test: registers
+  // ==========================================================================
+
+  task automatic test_regs();
+    logic [31:0] data;
+    int          parity_tus;
+    int          length_tus;
+
+    sink_mode = SINK_READY;
+
+    // reset values
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_CTRL, 32'h1E, "CTRL reset value");
+    cfg_cycles(32);
+    reg_expect(REG_STATUS, 32'h0, "STATUS idle");
+    reg_expect(REG_SNAP, 32'h0, "SNAP read");
+    for (int a = REG_TU_COUNT; a <= REG_ERRORS; a++)
+      reg_expect(6'(a), 32'h0, "snapshot before any SNAP");
+    for (int a = 6'h0A; a <= 6'h3F; a++)
+      reg_expect(6'(a), 32'h0, "unused address");
+
+    // read-only and unused addresses ignore writes
+    reg_write(REG_ID, 32'hFFFF_FFFF);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    for (int a = REG_TU_COUNT; a <= REG_ERRORS; a++)
+      reg_write(6'(a), 32'hFFFF_FFFF);
+    for (int a = 6'h0A; a <= 6'h3F; a++)
+      reg_write(6'(a), (a % 2) ? 32'hFFFF_FFFF : 32'h0);
+    reg_expect(REG_ID, ID_VALUE, "ID after write");
+    reg_expect(REG_CTRL, 32'h1E, "CTRL after writes elsewhere");
+    reg_expect(REG_STATUS, 32'h0, "STATUS after write");
+    for (int a = REG_TU_COUNT; a <= REG_ERRORS; a++)
+      reg_expect(6'(a), 32'h0, "snapshot after write");
+    for (int a = 6'h0A; a <= 6'h3F; a++)
+      reg_expect(6'(a), 32'h0, "unused address after write");
+
+    // CTRL width
+    ctrl_write(5'h1F);
+    reg_write(REG_CTRL, 32'hFFFF_FFFF);
+    reg_expect(REG_CTRL, 32'h1F, "CTRL upper bits");
+    reg_write(REG_CTRL, 32'hFFFF_FFE0);
+    reg_expect(REG_CTRL, 32'h00, "CTRL upper bits only");
+    reg_write(REG_CTRL, 32'h0000_0015);
+    reg_expect(REG_CTRL, 32'h15, "CTRL pattern");
+    ctrl_write(CTRL_RESET);
+    reg_expect(REG_CTRL, 32'h1E, "CTRL restored");
+
+    // counters with known traffic and backpressure
+    sink_mode = SINK_RANDOM;
+    sink_pct  = 60;
+    for (int i = 0; i < 30; i++)
+      push(random_tu(1, 4));
+    check_counters_idle("traffic");
+    reg_expect(REG_SNAP, 32'h0, "SNAP read after traffic");
+
+    // parity and length errors
+    parity_tus = 0;
+    length_tus = 0;
+    for (int i = 0; i < 9; i++) begin
+      push(new_tu(make_desc(rnd_range(2, 4), rnd_range(2, 4), variant_flags(rnd(13))), random_style(), 2, 0));
+      parity_tus++;
+    end
+    push(new_tu(make_desc(3, 4, variant_flags(1)), STYLE_SPARSE, 3, 1, LAST_EARLY));
+    push(new_tu(make_desc(4, 2, variant_flags(0)), STYLE_SPARSE, 3, 1, LAST_MISSING));
+    push(new_tu(make_desc(7, 3, variant_flags(0)), STYLE_SPARSE, 3));
+    push(new_tu(make_desc(3, 1, variant_flags(1)), STYLE_SPARSE, 3));
+    push(new_tu(make_desc(0, 5, variant_flags(2)), STYLE_SPARSE, 3));
+    push(new_tu(make_desc(2, 2, variant_flags(1)), STYLE_SPARSE, 3, 1, LAST_MISSING));
+    push(new_tu(make_desc(5, 3, variant_flags(6)), STYLE_DENSE, 3, 0, LAST_EARLY));
+    length_tus = 7;
+    check_counters_idle("errors");
+    if (model_length < length_tus || model_parity < parity_tus)
+      fail("regs: error TUs were not all counted by the bench");
+
+    // snapshot during traffic
+    sink_mode = SINK_RANDOM;
+    for (int i = 0; i < 60; i++)
+      push(random_tu(4, 3));
+    while (drv_q.size() > 5) begin
+      check_snapshot_bounds("snapshot during traffic");
+      cfg_cycles(rnd(10));
+    end
+    wait_drained();
+
+    // STATUS during a core reset, counters cleared after it
+    @(posedge core_clk);
+    #(0.3);
+    core_rst_n = 1'b0;
+    cfg_cycles(4);
+    reg_read(REG_STATUS, data);
+    if (data[1] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h during a core reset, bit 1 expected set", data));
+    core_cycles(2);
+    #(0.1);
+    core_rst_n = 1'b1;
+    cfg_cycles(32);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after core reset");
+    check_counters_idle("after core reset");
+    push(random_tu(5, 3));
+    check_counters_idle("one TU after core reset");
+
+    // configuration reset restores CTRL and the snapshot
+    ctrl_write(5'h03);
+    cfg_reset_pulse(4);
+    reg_expect(REG_CTRL, 32'h1E, "CTRL after configuration reset");
+    for (int a = REG_TU_COUNT; a <= REG_ERRORS; a++)
+      reg_expect(6'(a), 32'h0, "snapshot after configuration reset");
+    settle_config();
+    push(random_tu(6, 4));
+    check_counters_idle("after configuration reset");
+  endtask
+
+  // ==========================================================================
+  // Test: resets of the core domain
+  // ==========================================================================
+
+  task automatic background_traffic(int count, int tag);
+    for (int i = 0; i < count; i++)
+      push(random_tu(tag, (rnd(6) == 0) ? 5 : 3));
+  endtask
+
+  task automatic check_resume(int tag, string where);
+    sink_mode = SINK_RANDOM;
+    sink_pct  = 75;
+    for (int i = 0; i < 3; i++)
+      push(random_tu(tag, 3));
+    wait_drained();
+    if (cands.size() != 1)
+      fail($sformatf("%s: configuration not settled after the sweep", where));
+  endtask
+
+  // cycles of a CTRL or SNAP write without resets, in the given clock
+  task automatic measure_access(input logic [5:0] addr, output int core_span, output int cfg_span,
+                                output int cfg_least);
+    longint start_core;
+    longint start_cfg;
+    core_span = 0;
+    cfg_span  = 0;
+    cfg_least = 1000;
+    repeat (4) begin
+      measure_one(addr, start_core, start_cfg);
+      core_span = (int'(start_core) > core_span) ? int'(start_core) : core_span;
+      cfg_span  = (int'(start_cfg) > cfg_span) ? int'(start_cfg) : cfg_span;
+      cfg_least = (int'(start_cfg) < cfg_least) ? int'(start_cfg) : cfg_least;
+      cfg_cycles(itx_gen::rnd(5));
+    end
+  endtask
+
+  task automatic measure_one(input logic [5:0] addr, output longint core_span, output longint cfg_span);
+    longint start_core;
+    longint start_cfg;
+    fork
+      reg_write(addr, (addr == REG_CTRL) ? {27'd0, ctrl_model} : 32'h1);
+      begin
+        @(posedge reg_req);
+        start_core = core_cycle;
+        start_cfg  = cfg_cycle;
+        @(posedge reg_ack);
+        core_span = core_cycle - start_core;
+        cfg_span  = cfg_cycle - start_cfg;
+      end
+    join
+  endtask
+
+  task automatic first_cycle_access(bit write_ctrl, logic [4:0] value);
+    logic [31:0] data;
+    master_immediate = !master_busy;
+    if (write_ctrl)
+      ctrl_write(value);
+    else
+      reg_read(REG_ID, data);
+  endtask
+
+  task automatic test_reset_core();
+    int         core_span;
+    int         cfg_span;
+    int         snap_core;
+    int         snap_cfg;
+    int         cfg_least;
+    logic [4:0] value;
+    logic [31:0] data;
+    longint     slack;
+
+    measure_access(REG_CTRL, core_span, cfg_span, cfg_least);
+    measure_access(REG_SNAP, snap_core, snap_cfg, cfg_least);
+    $display("RESET CTRL write up to %0d core cycles, SNAP write up to %0d core cycles", core_span, snap_core);
+
+    // core reset in each cycle of a CTRL transfer, in mid-traffic under backpressure
+    for (int k = 0; k <= core_span + 3; k++) begin
+      sink_mode = SINK_RANDOM;
+      sink_pct  = 40;
+      background_traffic(6, 1);
+      core_cycles(rnd_range(20, 120));
+      value = 5'(rnd32());
+      value[CTRL_BD10] = ~ctrl_model[CTRL_BD10];
+      fork
+        ctrl_write(value);
+        begin
+          @(posedge reg_req);
+          repeat (k) @(posedge core_clk);
+          if (drv_q.size() < 2)
+            background_traffic(2, 1);
+          core_reset_pulse(4);
+          // a beat is waiting at the release, and an access starts with it
+          if (drv_cur == null && drv_q.size() == 0)
+            fail("reset sweep: no beat offered after the release");
+          first_cycle_access(0, 0);
+        end
+      join
+      reg_expect(REG_CTRL, {27'd0, value}, "CTRL after core reset in transfer");
+      check_resume(2, $sformatf("core reset %0d cycles into a CTRL write", k));
+    end
+
+    // core reset in each cycle of a SNAP transfer
+    for (int k = 0; k <= snap_core + 3; k++) begin
+      sink_mode = SINK_RANDOM;
+      background_traffic(4, 3);
+      core_cycles(rnd_range(20, 60));
+      fork
+        reg_write(REG_SNAP, 32'h1);
+        begin
+          @(posedge reg_req);
+          repeat (k) @(posedge core_clk);
+          core_reset_pulse(4);
+        end
+      join
+      // counts from before the reset, zeros, or counts taken after the release
+      snap_bounds_high();
+      for (int a = REG_TU_COUNT; a <= REG_ERRORS && reset_met_access; a++) begin
+        reg_read(6'(a), data);
+        slack = (a == REG_BUSY || a == REG_STALL) ? 2 * busy_periods + 2 : 0;
+        if (longint'(data) > snap_high[a] + slack &&
+            (longint'(data) < snap_low[a] - slack || longint'(data) > before_reset[a] + slack))
+          fail($sformatf("SNAP with a core reset %0d cycles in: register 0x%02h is %0d, neither %0d to %0d before the reset nor at most %0d after it",
+                         k, a, data, snap_low[a], before_reset[a], snap_high[a]));
+      end
+      check_resume(4, $sformatf("core reset %0d cycles into a SNAP write", k));
+    end
+
+    // core reset with a full output buffer and res_ready low
+    for (int i = 0; i < 4; i++) begin
+      sink_mode = SINK_HOLD_LOW;
+      background_traffic(8, 5);
+      core_cycles(rnd_range(100, 400));
+      core_reset_pulse(4);
+      fork
+        first_cycle_access(1, 5'(rnd32()));
+      join
+      check_resume(6, "core reset under backpressure");
+    end
+
+    // core reset with nothing on the register port, then a CTRL write at once
+    background_traffic(5, 7);
+    core_cycles(50);
+    core_reset_pulse(4);
+    first_cycle_access(1, 5'h1F);
+    check_resume(8, "CTRL write at the core release");
+
+    case_c();
+    check_counters_idle("core resets");
+  endtask
+
+  // ==========================================================================
+  // Test: resets of the configuration domain, alone and with the core
+  // ==========================================================================
+
+  // A write that the reset dropped was restarted at the release and must
+  // land. One that completed before the reset was undone by it.
+  task automatic after_cfg_reset_write(logic [4:0] value, bit dropped, int k, int span, string where);
+    if (!dropped && k + 2 < span)
+      fail($sformatf("%s: the access was not dropped", where));
+    if (dropped)
+      reg_expect(REG_CTRL, {27'd0, value}, "CTRL after the restarted write");
+    else begin
+      reg_expect(REG_CTRL, 32'h1E, "CTRL after a reset that followed the write");
+      settle_config();
+    end
+  endtask
+
+  task automatic test_reset_cfg();
+    int         core_span;
+    int         cfg_span;
+    int         snap_core;
+    int         snap_cfg;
+    int         cfg_least;
+    logic [4:0] value;
+    int         dropped_before;
+
+    measure_access(REG_SNAP, snap_core, snap_cfg, cfg_least);
+    measure_access(REG_CTRL, core_span, cfg_span, cfg_least);
+    $display("RESET CTRL write %0d to %0d cfg cycles, SNAP write up to %0d cfg cycles", cfg_least, cfg_span, snap_cfg);
+
+    // configuration reset in each cycle of a CTRL transfer, traffic continuing
+    for (int k = 0; k <= cfg_span + 2; k++) begin
+      sink_mode = SINK_RANDOM;
+      sink_pct  = 40;
+      background_traffic(6, 1);
+      core_cycles(rnd_range(20, 100));
+      value = 5'(rnd32());
+      value[CTRL_BD10] = ~ctrl_model[CTRL_BD10];
+      dropped_before = accesses_dropped;
+      fork
+        ctrl_write(value);
+        begin
+          @(posedge reg_req);
+          repeat (k) @(posedge cfg_clk);
+          cfg_reset_pulse(4);
+        end
+      join
+      after_cfg_reset_write(value, accesses_dropped != dropped_before, k, cfg_least,
+                            $sformatf("configuration reset %0d cycles into a CTRL write", k));
+      check_resume(2, $sformatf("configuration reset %0d cycles into a CTRL write", k));
+    end
+
+    // configuration reset in each cycle of a SNAP transfer
+    for (int k = 0; k <= snap_cfg + 2; k++) begin
+      sink_mode = SINK_RANDOM;
+      background_traffic(4, 3);
+      core_cycles(rnd_range(20, 60));
+      fork
+        reg_write(REG_SNAP, 32'h1);
+        begin
+          @(posedge reg_req);
+          repeat (k) @(posedge cfg_clk);
+          cfg_reset_pulse(4);
+        end
+      join
+      settle_config();
+      wait_drained();
+      check_counters_idle($sformatf("configuration reset %0d cycles into a SNAP write", k));
+    end
+
+    // configuration reset alone, no access, traffic continuing
+    for (int i = 0; i < 4; i++) begin
+      ctrl_write((i % 2) ? 5'h01 : 5'h1F);
+      background_traffic(10, 5);
+      core_cycles(rnd_range(50, 200));
+      cfg_reset_pulse(4);
+      first_cycle_access(0, 0);
+      reg_expect(REG_CTRL, 32'h1E, "CTRL after configuration reset");
+      settle_config();
+      check_resume(6, "configuration reset alone");
+    end
+
+    // both resets in each cycle of a CTRL transfer
+    for (int k = 0; k <= cfg_span + 2; k++) begin
+      sink_mode = SINK_RANDOM;
+      background_traffic(5, 7);
+      core_cycles(rnd_range(20, 80));
+      value = 5'(rnd32());
+      value[CTRL_BD10] = ~ctrl_model[CTRL_BD10];
+      dropped_before = accesses_dropped;
+      fork
+        ctrl_write(value);
+        begin
+          @(posedge reg_req);
+          repeat (k) @(posedge cfg_clk);
+          both_reset_pulse();
+        end
+      join
+      after_cfg_reset_write(value, accesses_dropped != dropped_before, k, cfg_least,
+                            $sformatf("both resets %0d cycles into a CTRL write", k));
+      check_resume(8, $sformatf("both resets %0d cycles into a CTRL write", k));
+    end
+
+    // both resets with res_ready held low, and an access at the release
+    for (int i = 0; i < 3; i++) begin
+      sink_mode = SINK_HOLD_LOW;
+      background_traffic(8, 9);
+      core_cycles(rnd_range(100, 300));
+      both_reset_pulse();
+      first_cycle_access(0, 0);
+      reg_expect(REG_CTRL, 32'h1E, "CTRL after both resets");
+      settle_config();
+      check_resume(10, "both resets under backpressure");
+    end
+    check_counters_idle("configuration resets");
+  endtask
+
+  // ==========================================================================
+  // Test: random traffic
+  // ==========================================================================
+
+  task automatic test_random();
+    int action;
+    logic [4:0] value;
+    for (int round = 0; round < 40; round++) begin
+      sink_mode   = rnd(4) == 0 ? SINK_WAIT : (rnd(3) == 0 ? SINK_READY : SINK_RANDOM);
+      sink_pct    = rnd_range(10, 95);
+      src_gap_pct = rnd(3) == 0 ? rnd(40) : 0;
+      for (int i = 0; i < rnd_range(4, 14); i++)
+        push((rnd(5) == 0) ? sec4_tu(1) : random_tu(1, (rnd(8) == 0) ? 6 : 4));
+      action = rnd(12);
+      cfg_cycles(rnd(40));
+      if (action < 4) begin
+        value = 5'(rnd32());
+        ctrl_write(value);
+      end else if (action == 4) begin
+        core_reset_pulse(4);
+      end else if (action == 5) begin
+        cfg_reset_pulse(4);
+        settle_config();
+      end else if (action == 6) begin
+        both_reset_pulse();
+        settle_config();
+      end else if (action == 7) begin
+        check_snapshot_bounds("random snapshot");
+      end
+      if (rnd(3) == 0)
+        wait_drained();
+    end
+    src_gap_pct = 0;
+    sink_mode   = SINK_RANDOM;
+    check_counters_idle("random");
+  endtask
+
+  // ==========================================================================
+  // Test: vector files
+  // ==========================================================================
+
+  localparam int VECTOR_DEPTH = 1 << 18;
+  logic [127:0] vectors [VECTOR_DEPTH];
+
+  task automatic run_vector_file(string name);
+    int          handle;
+    int          line;
+    int          tus;
+    int          model_errors;
+    itx_tu       tu;
+    logic [4:0]  ctrl;
+    logic [7:0]  kind;
+    logic [63:0] model [$];
+    int          row;
+    int          column;
+    bit          ended;
+
+    handle = $fopen(name, "r");
+    if (handle == 0) begin
+      fail($sformatf("vector file %s is missing", name));
+      return;
+    end
+    $fclose(handle);
+    for (int i = 0; i < VECTOR_DEPTH; i++)
+      vectors[i] = '0;
+    $readmemh(name, vectors);
+
+    line         = 0;
+    tus          = 0;
+    model_errors = 0;
+    ended        = 0;
+    tu           = null;
+    while (line < VECTOR_DEPTH) begin
+      kind = vectors[line][127:120];
+      if (kind == 8'h01 || kind == 8'hFF) begin
+        if (tu != null) begin
+          // model against the file
+          itx_model::residual_beats(tu.coef, tu.desc, ctrl, model);
+          if (tu.fixed.size() != res_beat_count(tu.desc)) begin
+            model_errors++;
+            fail($sformatf("%s TU %0d: %0d residual beats, descriptor gives %0d", name, tus,
+                           tu.fixed.size(), res_beat_count(tu.desc)));
+          end else
+            for (int b = 0; b < tu.fixed.size(); b++)
+              if (model[b] !== tu.fixed[b]) begin
+                model_errors++;
+                if (model_errors <= 5)
+                  fail($sformatf("%s TU %0d beat %0d: reference model gives 0x%016h, file 0x%016h",
+                                 name, tus, b, model[b], tu.fixed[b]));
+                break;
+              end
+          if (tu.beats.size() != coef_beat_count(tu.desc))
+            fail($sformatf("%s TU %0d: %0d coefficient beats, descriptor gives %0d", name, tus,
+                           tu.beats.size(), coef_beat_count(tu.desc)));
+          if (ctrl != ctrl_model) begin
+            wait_offered();
+            ctrl_write(ctrl);
+          end
+          push(tu);
+          tus++;
+          while (drv_q.size() > 32)
+            @(posedge core_clk);
+        end
+        tu = null;
+        if (kind == 8'hFF) begin
+          ended = 1;
+          break;
+        end
+        tu        = new();
+        tu.tag    = 20;
+        tu.origin = $sformatf("%s line %0d", name, line);
+        ctrl      = vectors[line][4:0];
+        tu.desc   = vectors[line][21:5];
+        tu.clear();
+      end else if (kind == 8'h02 && tu != null) begin
+        coef_position(tu.desc, tu.beats.size(), row, column);
+        for (int i = 0; i < 4; i++)
+          tu.coef[row][column + i] = int'($signed(vectors[line][16 * i +: 16]));
+        tu.beats.push_back(vectors[line][64:0]);
+      end else if (kind == 8'h03 && tu != null) begin
+        if (vectors[line][64] !== (tu.fixed.size() == res_beat_count(tu.desc) - 1))
+          fail($sformatf("%s line %0d: res_last flag disagrees with the descriptor", name, line));
+        tu.fixed.push_back(vectors[line][63:0]);
+      end else begin
+        fail($sformatf("%s line %0d: unexpected line kind 0x%02h", name, line, kind));
+        break;
+      end
+      line++;
+    end
+    if (!ended)
+      fail($sformatf("%s: no end line", name));
+    if (tus == 0)
+      fail($sformatf("%s: no TU", name));
+    wait_drained();
+    $display("VECTORS %s: %0d TUs, %0d model mismatches", name, tus, model_errors);
+  endtask
+
+  task automatic test_vectors();
+    string files [6] = '{"sizes.hex", "extremes.hex", "sec4x4.hex", "yuv.hex", "tu64.hex", "errors.hex"};
+    sink_mode = SINK_RANDOM;
+    sink_pct  = 85;
+    foreach (files[f]) begin
+      run_vector_file({"tests/cases/", files[f]});
+      check_counters_idle(files[f]);
+    end
+  endtask
+
+  // ==========================================================================
+  // Verdict
+  // ==========================================================================
+
+  bit reported = 0;
+
+  task automatic report();
+    if (reported)
+      return;
+    reported = 1;
+    if (exp_q.size() != 0 || drv_q.size() != 0 || drv_cur != null)
+      fail($sformatf("%0d TUs still expected and %0d not offered at the end", exp_q.size(),
+                     drv_q.size() + (drv_cur != null)));
+    $display("SUMMARY test %s: %0d TUs checked (%0d with one configuration, %0d with either), %0d core resets, %0d configuration resets, %0d errors",
+             test_name, done_cycle.size(), single_config_tus, either_config_tus, core_reset_count, cfg_reset_count, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin : main
+    longint limit_us;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    itx_gen::state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hD1B54A32D192ED03);
+    void'(rnd32());
+    if (check_kernels() != 0)
+      fail("reference model kernel tables disagree with the closed forms");
+
+    case (test_name)
+      "workload":   limit_us = 100;
+      "sizes":      limit_us = 1500;
+      "vectors":    limit_us = 3000;
+      default:      limit_us = 400;
+    endcase
+    watchdog_ns = limit_us * 1000;
+
+    power_on_reset();
+    case (test_name)
+      "workload":    test_workload();
+      "tu4":         test_tu4();
+      "sizes":       test_sizes();
+      "latency":     test_latency();
+      "stall":       test_stall();
+      "reset_core":  test_reset_core();
+      "reset_cfg":   test_reset_cfg();
+      "config":      test_config();
+      "yuv":         test_yuv();
+      "regs":        test_regs();
+      "random":      test_random();
+      "vectors":     test_vectors();
+      default:       fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    wait_drained();
+    report();
+  end
+endmodule
