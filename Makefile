@@ -21,7 +21,7 @@ export NUM_CORES RESULTS_DIR SDC_FILE SYNTH_NETLIST
 export SHIFT_SDC_FILE := $(SHIFT_SDC)
 
 .PHONY: synth place ci-place route final signoff ci check-floorplan \
-        picture early eq-ci FORCE
+        picture picture-final early eq-ci FORCE
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -67,6 +67,15 @@ $(RESULTS_DIR)/$(DESIGN).gds: $(RESULTS_DIR)/final.odb scripts/merge_gds.py
 	python3 scripts/merge_gds.py $(RESULTS_DIR)/final.def $@ > $(LOG_DIR)/gds.log 2>&1 || { tail -40 $(LOG_DIR)/gds.log; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+FINAL_DEF     := $(RESULTS_DIR)/final.def
+FINAL_NETLIST := $(RESULTS_DIR)/final.v
+CHECK_RESULTS := $(RESULTS_DIR)
+CHECK_THREADS := $(NUM_CORES)
+include scripts/checks.mk
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 synth: $(SYNTH_NETLIST)
@@ -99,7 +108,17 @@ final: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/$(DESIGN).gds \
 picture: $(RESULTS_DIR)/place.odb
 	@mkdir -p $(RESULTS_DIR)/pictures
 	env PICTURE_DEF=$(RESULTS_DIR)/place.def PICTURE_PNG=$(RESULTS_DIR)/pictures/place.png \
-	    PICTURE_WIDTH=800 PICTURE_POWER=0 $(IMG_RUN) flow/picture.tcl
+	    PICTURE_WIDTH=800 $(IMG_RUN) flow/picture.tcl
 
+picture-final: $(RESULTS_DIR)/final.odb
+	@mkdir -p $(RESULTS_DIR)/pictures
+	env PICTURE_DEF=$(RESULTS_DIR)/final.def PICTURE_PNG=$(RESULTS_DIR)/pictures/final.png \
+	    PICTURE_WIDTH=800 $(IMG_RUN) flow/picture.tcl
+
+# The sign-off command runs after the project's own checks, whatever their
+# verdict, and the target fails if either failed.
 signoff: final check-floorplan
-	signoff run $(SIGNOFF_CFG)
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(SIGNOFF_CFG) || status=1; \
+	exit $$status

@@ -17,7 +17,7 @@ if {$step eq "global"} {
   foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_route -congestion_report_file $reports_dir/congestion.rpt
+  global_route -congestion_report_file $reports_dir/congestion.rpt -verbose
   estimate_parasitics -global_routing
 
   global_route -start_incremental
