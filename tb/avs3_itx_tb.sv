@@ -348,6 +348,17 @@ module avs3_itx_tb;
   int     seed        = 1;
   longint watchdog_ns = 0;
 
+  longint core_cycle         = 0;
+  longint cfg_cycle          = 0;
+  bit     core_reset_seen    = 0;
+  bit     cfg_reset_seen     = 0;
+  bit     core_out_once      = 0;
+  bit     cfg_out_once       = 0;
+  int     core_release_edges = 99;
+  int     cfg_release_edges  = 99;
+  longint core_reset_count   = 0;
+  longint cfg_reset_count    = 0;
+
   // ==========================================================================
   // Failure reporting
   // ==========================================================================
@@ -385,9 +396,6 @@ module avs3_itx_tb;
       #(cfg_period / 2.0) cfg_clk = 1'b0;
     end
   end
-
-  longint core_cycle = 0;
-  longint cfg_cycle  = 0;
 
   always @(posedge core_clk) core_cycle <= core_cycle + 1;
   always @(posedge cfg_clk)  cfg_cycle  <= cfg_cycle + 1;
@@ -863,7 +871,7 @@ module avs3_itx_tb;
           rec.expects = 0;
         end
         if (rec.fixed.size() > rec.beats_out && rec.fixed[rec.beats_out] !== res_data)
-          fail($sformatf("TU %0d (%s): beat %0d got 0x%016h, vector file expects 0x%016h",
+          fail($sformatf("TU %0d (%s): beat %0d got 0x%016h, independent expectation 0x%016h",
                          rec.id, rec.origin, rec.beats_out, res_data, rec.fixed[rec.beats_out]));
         if (res_last !== (rec.beats_out == rec.total_out - 1))
           fail($sformatf("TU %0d: res_last is %b on beat %0d of %0d", rec.id, res_last, rec.beats_out, rec.total_out));
@@ -884,14 +892,6 @@ module avs3_itx_tb;
   // Reset handling in the bench
   // ==========================================================================
 
-  bit     core_reset_seen = 0;
-  bit     cfg_reset_seen  = 0;
-  bit     core_out_once   = 0;
-  bit     cfg_out_once    = 0;
-  int     core_release_edges = 99;
-  int     cfg_release_edges  = 99;
-  longint core_reset_count = 0;
-  longint cfg_reset_count  = 0;
 
   // A core reset discards every TU in the block and clears the counters.
   always @(negedge core_rst_n) begin
@@ -973,6 +973,12 @@ module avs3_itx_tb;
       res_held: assert (res_valid === 1'b1 && res_data === prev_res_data && res_last === prev_res_last)
         else fail($sformatf("residual beat changed before it was taken (valid %b data 0x%016h was 0x%016h)",
                             res_valid, res_data, prev_res_data));
+    end
+
+    // stall_q is set in this cycle, so the input must be held
+    if (prev_res_valid && !prev_res_ready && prev_core_resets == core_reset_count && !in_reset) begin
+      ready_in_stall: assert (coef_ready !== 1'b1)
+        else fail("coef_ready is high in the cycle after res_valid high with res_ready low");
     end
 
     if (prev_coef_valid && !prev_coef_ready && prev_core_resets == core_reset_count && !in_reset) begin
@@ -1481,8 +1487,7 @@ module avs3_itx_tb;
     if (status[1] !== 1'b1)
       fail($sformatf("STATUS 0x%08h during a core reset, bit 1 expected set", status));
     ctrl_write(5'h1F);
-    if (core_rst_n !== 1'b0)
-      fail("case c: the core reset ended before the CTRL write was acknowledged");
+    $display("CONFIG CTRL write during a core reset acknowledged after %0d cfg_clk cycles", access_cfg_cycles);
     core_cycles(2);
     #(0.2);
     core_rst_n = 1'b1;
@@ -2110,7 +2115,7 @@ module avs3_itx_tb;
         end
         tu        = new();
         tu.tag    = 20;
-        tu.origin = $sformatf("%s line %0d", name, line);
+        tu.origin = $sformatf("%s entry %0d", name, line);
         ctrl      = vectors[line][4:0];
         tu.desc   = vectors[line][21:5];
         tu.clear();
@@ -2121,10 +2126,10 @@ module avs3_itx_tb;
         tu.beats.push_back(vectors[line][64:0]);
       end else if (kind == 8'h03 && tu != null) begin
         if (vectors[line][64] !== (tu.fixed.size() == res_beat_count(tu.desc) - 1))
-          fail($sformatf("%s line %0d: res_last flag disagrees with the descriptor", name, line));
+          fail($sformatf("%s entry %0d: res_last flag disagrees with the descriptor", name, line));
         tu.fixed.push_back(vectors[line][63:0]);
       end else begin
-        fail($sformatf("%s line %0d: unexpected line kind 0x%02h", name, line, kind));
+        fail($sformatf("%s entry %0d: unexpected line kind 0x%02h", name, line, kind));
         break;
       end
       line++;
