@@ -25,7 +25,23 @@ module itx_reset_sync (
     end
   end
 
-  // Scan bypass, so that the reset is controlled from the pin in test
-  assign rst_n_out = scan_mode ? rst_n_in : sync_q;
+  // Scan bypass, so that the reset is controlled from the pin in test. The
+  // multiplexer is built from kit cells because a mapped multiplexer may add
+  // a consensus term that joins the raw reset to the output with scan_mode
+  // held at 0.
+  logic scan_mode_n;
+
+  INVx1_ASAP7_75t_L u_bypass_inv (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass_mux (
+    .A1 (scan_mode),
+    .A2 (rst_n_in),
+    .B1 (scan_mode_n),
+    .B2 (sync_q),
+    .Y  (rst_n_out)
+  );
 
 endmodule
