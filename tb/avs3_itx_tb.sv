@@ -1242,7 +1242,7 @@ module avs3_itx_tb;
   endtask
 
   // a snapshot taken during traffic lies between the counts at request and acknowledge
-  task automatic check_snapshot_bounds(string where, bit after_core_reset = 0);
+  task automatic check_snapshot_bounds(string where);
     logic [31:0] value [4:9];
     longint      slack;
     reg_write(REG_SNAP, 32'h1);
@@ -1250,8 +1250,6 @@ module avs3_itx_tb;
       reg_read(6'(a), value[a]);
     for (int a = REG_TU_COUNT; a <= REG_ERRORS; a++) begin
       slack = (a == REG_BUSY || a == REG_STALL) ? 2 * busy_periods + 2 : 0;
-      if (after_core_reset)
-        snap_low[a] = 0;
       if (a == REG_ERRORS) begin
         if (value[a][15:0] < snap_low[a][15:0] || value[a][15:0] > snap_high[a][15:0] ||
             value[a][31:16] < snap_low[a][31:16] || value[a][31:16] > snap_high[a][31:16])
