@@ -552,9 +552,9 @@ module avs3_itx_tb;
       snap_bounds_high();
   endfunction
 
-  // the write's transfer has arrived when reg_ack rises
-  // A core reset counts as meeting a SNAP transfer when the configuration
-  // domain had three of its cycles to see it before reg_ack rose.
+  // A CTRL write's transfer has arrived when reg_ack rises. A core reset
+  // counts as meeting a SNAP transfer when the configuration domain had three
+  // of its cycles to see it before reg_ack rose.
   always @(posedge reg_ack) begin
     ack_core_resets = core_reset_count;
     reset_met_access = core_reset_time > request_time && $realtime - core_reset_time >= 3.0 * cfg_period;
