@@ -1083,10 +1083,28 @@ module avs3_itx_tb;
     report();
   end
 
+  function automatic string pending_state();
+    string text;
+    text = $sformatf("coef_ready %b res_valid %b, %0d TUs awaiting residuals", coef_ready, res_valid, exp_q.size());
+    if (exp_q.size() != 0)
+      text = {text, $sformatf(", oldest TU %0d %0dx%0d with %0d of %0d residual beats", exp_q[0].id,
+                              1 << log2_width(exp_q[0].desc), 1 << log2_height(exp_q[0].desc),
+                              exp_q[0].beats_out, exp_q[0].total_out)};
+    if (mon_rec != null)
+      text = {text, $sformatf(", TU %0d %0dx%0d in input with %0d of %0d beats", mon_rec.id,
+                              1 << log2_width(mon_rec.desc), 1 << log2_height(mon_rec.desc),
+                              mon_rec.beats_in, coef_beat_count(mon_rec.desc))};
+    else if (drv_cur != null)
+      text = {text, $sformatf(", next TU %0dx%0d not accepted", 1 << log2_width(drv_cur.desc),
+                              1 << log2_height(drv_cur.desc))};
+    return text;
+  endfunction
+
   always @(posedge core_clk) begin : progress
     if ((exp_q.size() != 0 || drv_cur != null || drv_q.size() != 0) && core_rst_n === 1'b1 &&
         sink_mode != SINK_HOLD_LOW && core_cycle - last_handshake > 30000) begin
-      fail("no beat moved on either stream for 30000 cycles with work pending (deadlock)");
+      fail($sformatf("no beat moved on either stream for 30000 cycles with work pending (deadlock): %s",
+                     pending_state()));
       report();
     end
   end
