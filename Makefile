@@ -63,14 +63,16 @@ $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib: $(VIEWS)/$(DESIGN)_%.li
 	@mkdir -p $(VIEWS) $(LOG_DIR)
 	env FINAL_STEP=view VIEW_CORNER=$* $(PNR_RUN) flow/final.tcl > $(LOG_DIR)/view_$*.log 2>&1 || { tail -40 $(LOG_DIR)/view_$*.log; exit 1; }
 
-$(RESULTS_DIR)/$(DESIGN).gds: $(RESULTS_DIR)/final.odb scripts/merge_gds.py
-	python3 scripts/merge_gds.py $(RESULTS_DIR)/final.def $@ > $(LOG_DIR)/gds.log 2>&1 || { tail -40 $(LOG_DIR)/gds.log; exit 1; }
+HANDOFF := $(RESULTS_DIR)/final
+
+$(HANDOFF)/$(DESIGN).gds: $(RESULTS_DIR)/final.odb scripts/merge_gds.py
+	python3 scripts/merge_gds.py $(HANDOFF)/$(DESIGN).def $@ > $(LOG_DIR)/gds.log 2>&1 || { tail -40 $(LOG_DIR)/gds.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Project checks
 # ----------------------------------------------------------------------------
-FINAL_DEF     := $(RESULTS_DIR)/final.def
-FINAL_NETLIST := $(RESULTS_DIR)/final.v
+FINAL_DEF     := $(HANDOFF)/$(DESIGN).def
+FINAL_NETLIST := $(HANDOFF)/$(DESIGN).v
 CHECK_RESULTS := $(RESULTS_DIR)
 CHECK_THREADS := $(NUM_CORES)
 include scripts/checks.mk
@@ -102,7 +104,7 @@ ci: check-floorplan early eq-ci
 
 route: $(RESULTS_DIR)/route.odb
 
-final: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/$(DESIGN).gds \
+final: $(RESULTS_DIR)/final.odb $(HANDOFF)/$(DESIGN).gds \
        $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
 
 picture: $(RESULTS_DIR)/place.odb
@@ -112,7 +114,7 @@ picture: $(RESULTS_DIR)/place.odb
 
 picture-final: $(RESULTS_DIR)/final.odb
 	@mkdir -p $(RESULTS_DIR)/pictures
-	env PICTURE_DEF=$(RESULTS_DIR)/final.def PICTURE_PNG=$(RESULTS_DIR)/pictures/final.png \
+	env PICTURE_DEF=$(HANDOFF)/$(DESIGN).def PICTURE_PNG=$(RESULTS_DIR)/pictures/final.png \
 	    PICTURE_WIDTH=800 $(IMG_RUN) flow/picture.tcl
 
 # The sign-off command runs after the project's own checks, whatever their

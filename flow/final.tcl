@@ -28,16 +28,22 @@ if {$step eq "fill"} {
 } elseif {$step eq "outputs"} {
   load_stage fill propagated
 
+  set handoff_dir $results_dir/final
+  file mkdir $handoff_dir $results_dir/views
   save_stage final
-  write_verilog $results_dir/final.v
-  write_sdc $results_dir/final.sdc
+  write_db      $handoff_dir/$design.odb
+  write_def     $handoff_dir/$design.def
+  write_verilog $handoff_dir/$design.v
+  write_sdc     $handoff_dir/$design.sdc
 
+  # The kit has one set of extraction rules, so both corners' files hold
+  # the same parasitics.
   extract_parasitics -ext_model_file $rcx_rules
   foreach corner {slow fast} {
-    write_spef $results_dir/final_$corner.spef
+    write_spef $handoff_dir/${design}_$corner.spef
   }
   foreach corner {slow fast} {
-    read_spef -corner $corner $results_dir/final_$corner.spef
+    read_spef -corner $corner $handoff_dir/${design}_$corner.spef
   }
   report_tns
   report_wns
@@ -46,8 +52,8 @@ if {$step eq "fill"} {
   report_clock_skew
   report_checks -path_delay max -group_path_count 10 -format end > $reports_dir/final_setup_ends.rpt
   report_checks -path_delay min -group_path_count 10 -format end > $reports_dir/final_hold_ends.rpt
+  report_worst_paths $reports_dir/final_worst_paths.rpt 20
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/final_electrical.rpt
-  file mkdir $results_dir/views
   write_abstract_lef -bloat_occupied_layers $results_dir/views/$design.lef
 
 # ----------------------------------------------------------------------------
@@ -62,7 +68,7 @@ if {$step eq "fill"} {
   foreach lib [dict get $corner_libs $corner] {
     read_liberty $lib
   }
-  read_db $results_dir/final.odb
+  read_db $results_dir/final/$design.odb
 
   set view_sdc $results_dir/views/view.sdc
   set source [open $sdc_file]
@@ -77,6 +83,6 @@ if {$step eq "fill"} {
   set ::clock_tree_built 1
   read_sdc $view_sdc
   set_propagated_clock [all_clocks]
-  read_spef $results_dir/final_$corner.spef
+  read_spef $results_dir/final/${design}_$corner.spef
   write_timing_model -library_name ${design}_$corner $results_dir/views/${design}_$corner.lib
 }

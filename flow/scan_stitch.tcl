@@ -309,7 +309,7 @@ foreach item $chains {
   foreach inst $chain {
     reconnect [$inst findITerm SI] $previous
     set previous [output_net $inst]
-    puts $chain_file "$index\t$clock\t$position\t[$inst getName]"
+    puts $chain_file "$index\t$clock\t$position\t[string map {\\ {}} [$inst getName]]"
     incr position
   }
   set out_port [$block findBTerm "scan_out\[$index\]"]
