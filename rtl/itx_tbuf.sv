@@ -1,0 +1,311 @@
+// ============================================================================
+// itx_tbuf.sv
+// Transpose buffer of two banks with bank control
+// ============================================================================
+
+module itx_tbuf (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  stall_q,
+  input  logic                  scan_en,
+
+  input  logic                  tu_req,
+  input  logic [8:0]            tu_words,
+  input  logic [2:0]            tu_log2_w,
+  input  logic [2:0]            tu_log2_h,
+  input  logic [1:0]            tu_kernel_h,
+  input  logic                  tu_bd10,
+  output logic                  tu_gnt,
+  output logic                  gnt_bank,
+  output logic [7:0]            gnt_base,
+  input  logic                  col_idle,
+  input  logic [1:0]            pend_bank,
+
+  input  logic [1:0]            wr_en,
+  input  logic                  wr_bank,
+  input  logic [1:0][7:0]       wr_addr,
+  input  logic [1:0][63:0]      wr_data,
+
+  output logic                  row_tu_valid,
+  output logic [2:0]            row_log2_w,
+  output logic [2:0]            row_log2_h,
+  output logic [1:0]            row_kernel_h,
+  output logic                  row_bd10,
+  output logic [7:0]            row_base,
+  output logic                  row_bank,
+  input  logic                  row_tu_pop,
+  input  logic                  row_tu_done,
+
+  input  logic [1:0]            rd_en,
+  input  logic                  rd_bank,
+  input  logic [1:0][7:0]       rd_addr,
+  output logic [1:0][63:0]      rd_word
+);
+
+  // --------------------------------------------------------------------------
+  // Bank states
+  // --------------------------------------------------------------------------
+  localparam logic [1:0] FREE   = 2'd0;
+  localparam logic [1:0] OPEN   = 2'd1;
+  localparam logic [1:0] CLOSED = 2'd2;
+  localparam logic [1:0] READ   = 2'd3;
+
+  // The number of TUs in one bank is held to the depth of the context queue
+  localparam logic [2:0] BANK_TUS = 3'd4;
+
+  // --------------------------------------------------------------------------
+  // Clock gate
+  // --------------------------------------------------------------------------
+  logic gclk;
+
+  itx_clock_gate u_cg (
+    .clk     (clk),
+    .en      (~stall_q | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Bank control
+  // --------------------------------------------------------------------------
+  logic [1:0][1:0] state_q;
+  logic [1:0][2:0] count_q;
+  logic [8:0]      fill_q;
+  logic            col_bank_q;
+  logic            row_bank_q;
+  logic            gnt_q;
+  logic            gnt_bank_q;
+  logic [7:0]      gnt_base_q;
+
+  logic [1:0][1:0] state_d;
+  logic [1:0][2:0] count_d;
+  logic [8:0]      fill_d;
+  logic            col_bank_d;
+  logic            row_bank_d;
+  logic            gnt_d;
+  logic [7:0]      gnt_base_d;
+  logic            push;
+
+  logic [1:0]      col_state;
+  logic [1:0]      row_state;
+  logic            row_waits;
+  logic            fits;
+  logic            head_ready;
+
+  logic [3:0]      fifo_count_q;
+  logic            head_bank;
+
+  assign col_state  = state_q[col_bank_q];
+  assign row_state  = state_q[row_bank_q];
+  assign row_waits  = (row_bank_q == col_bank_q) & (col_state == OPEN);
+  assign fits       = (10'(fill_q) + 10'(tu_words) <= 10'd256) & (count_q[col_bank_q] < BANK_TUS);
+  assign head_ready = (row_state == READ) | ((row_state == CLOSED) & ~pend_bank[row_bank_q]);
+
+  assign row_tu_valid = (fifo_count_q != 4'd0) & (head_bank == row_bank_q) & head_ready;
+
+  always_comb begin
+    state_d    = state_q;
+    count_d    = count_q;
+    fill_d     = fill_q;
+    col_bank_d = col_bank_q;
+    row_bank_d = row_bank_q;
+    gnt_d      = 1'b0;
+    gnt_base_d = gnt_base_q;
+    push       = 1'b0;
+
+    // Column side: place the next TU, or close the open bank
+    if (tu_req & ~gnt_q) begin
+      if (col_state == OPEN) begin
+        if (fits & ~row_waits) begin
+          gnt_d                = 1'b1;
+          push                 = 1'b1;
+          gnt_base_d           = fill_q[7:0];
+          fill_d               = fill_q + tu_words;
+          count_d[col_bank_q]  = count_q[col_bank_q] + 3'd1;
+        end else begin
+          state_d[col_bank_q] = CLOSED;
+          col_bank_d          = ~col_bank_q;
+        end
+      end else if (col_state == FREE) begin
+        gnt_d               = 1'b1;
+        push                = 1'b1;
+        gnt_base_d          = 8'd0;
+        fill_d              = tu_words;
+        count_d[col_bank_q] = 3'd1;
+        state_d[col_bank_q] = OPEN;
+      end
+    end else if (col_idle & row_waits) begin
+      state_d[col_bank_q] = CLOSED;
+      col_bank_d          = ~col_bank_q;
+    end
+
+    // Row side: take a closed bank, and free it after its last read
+    if (row_tu_pop & (row_state == CLOSED)) begin
+      state_d[row_bank_q] = READ;
+    end
+    if (row_tu_done) begin
+      count_d[row_bank_q] = count_q[row_bank_q] - 3'd1;
+      if (count_q[row_bank_q] == 3'd1) begin
+        state_d[row_bank_q] = FREE;
+        row_bank_d          = ~row_bank_q;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      state_q    <= {FREE, FREE};
+      count_q    <= '0;
+      fill_q     <= 9'd0;
+      col_bank_q <= 1'b0;
+      row_bank_q <= 1'b0;
+      gnt_q      <= 1'b0;
+    end else begin
+      state_q    <= state_d;
+      count_q    <= count_d;
+      fill_q     <= fill_d;
+      col_bank_q <= col_bank_d;
+      row_bank_q <= row_bank_d;
+      gnt_q      <= gnt_d;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (gnt_d) begin
+      gnt_bank_q <= col_bank_q;
+      gnt_base_q <= gnt_base_d;
+    end
+  end
+
+  assign tu_gnt   = gnt_q;
+  assign gnt_bank = gnt_bank_q;
+  assign gnt_base = gnt_base_q;
+
+  // --------------------------------------------------------------------------
+  // Context queue from the column engine to the row engine
+  // --------------------------------------------------------------------------
+  logic [7:0][17:0] fifo_q;
+  logic [2:0]       wr_ptr_q;
+  logic [2:0]       rd_ptr_q;
+  logic [17:0]      head;
+  logic             pop;
+
+  assign pop  = row_tu_pop & row_tu_valid;
+  assign head = fifo_q[rd_ptr_q];
+
+  always_ff @(posedge gclk) begin
+    if (push) begin
+      fifo_q[wr_ptr_q] <= {tu_log2_w, tu_log2_h, tu_kernel_h, tu_bd10, col_bank_q, gnt_base_d};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      wr_ptr_q     <= 3'd0;
+      rd_ptr_q     <= 3'd0;
+      fifo_count_q <= 4'd0;
+    end else begin
+      wr_ptr_q     <= wr_ptr_q + 3'(push);
+      rd_ptr_q     <= rd_ptr_q + 3'(pop);
+      fifo_count_q <= fifo_count_q + 4'(push) - 4'(pop);
+    end
+  end
+
+  assign row_log2_w   = head[17:15];
+  assign row_log2_h   = head[14:12];
+  assign row_kernel_h = head[11:10];
+  assign row_bd10     = head[9];
+  assign head_bank    = head[8];
+  assign row_bank     = head[8];
+  assign row_base     = head[7:0];
+
+  // --------------------------------------------------------------------------
+  // SRAMs
+  // --------------------------------------------------------------------------
+  // SRAM 2b+p holds rows of parity p in bank b. A bank is written by the
+  // column engine or read by the row engine, never both in one cycle.
+  logic [3:0][63:0] rd_out;
+  logic [3:0]       read_back_q;
+  logic [3:0][63:0] hold_q;
+  logic [3:0]       hold_sel_q;
+
+  for (genvar s = 0; s < 4; s++) begin : g_sram
+    localparam int B = s / 2;
+    localparam int P = s % 2;
+
+    logic       col_hit;
+    logic       row_hit;
+    logic       ce;
+    logic       we;
+    logic [7:0] addr;
+
+    assign col_hit = wr_en[P] & (wr_bank == 1'(B));
+    assign row_hit = rd_en[P] & (rd_bank == 1'(B));
+    assign ce      = (col_hit | row_hit) & ~stall_q;
+    assign we      = col_hit & ~stall_q;
+    assign addr    = col_hit ? wr_addr[P] : rd_addr[P];
+
+    itx_sram u_sram (
+      .clk     (clk),
+      .ce_in   (ce),
+      .we_in   (we),
+      .addr_in (addr),
+      .wd_in   (wr_data[P]),
+      .rd_out  (rd_out[s])
+    );
+
+    // Read data that return in a stalled cycle wait here for the pipeline
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_back_q[s] <= 1'b0;
+        hold_sel_q[s]  <= 1'b0;
+      end else begin
+        read_back_q[s] <= ce & ~we;
+        if (read_back_q[s] & stall_q) begin
+          hold_sel_q[s] <= 1'b1;
+        end else if (~stall_q) begin
+          hold_sel_q[s] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (read_back_q[s] & stall_q) begin
+        hold_q[s] <= rd_out[s];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read words for the row engine
+  // --------------------------------------------------------------------------
+  logic [1:0] rd_pipe_q;
+  logic       rd_pipe_bank_q;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      rd_pipe_q <= 2'b00;
+    end else begin
+      rd_pipe_q <= rd_en;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    rd_pipe_bank_q <= rd_bank;
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_word
+    logic [63:0] ret;
+    logic [1:0]  s;
+
+    assign s   = {rd_pipe_bank_q, 1'(p)};
+    assign ret = hold_sel_q[s] ? hold_q[s] : rd_out[s];
+
+    always_ff @(posedge gclk) begin
+      if (rd_pipe_q[p]) begin
+        rd_word[p] <= ret;
+      end
+    end
+  end
+
+endmodule
