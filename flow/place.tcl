@@ -13,6 +13,9 @@ set step $::env(PLACE_STEP)
 if {$step eq "global"} {
   load_stage scan_swap
 
+  # Each port that switches gets its own buffer, placed with the cells.
+  buffer_ports -inputs -outputs
+
   global_placement \
     -timing_driven \
     -routability_driven \
