@@ -99,6 +99,8 @@ module itx_col_eng #(
   logic       k_end;
   logic       tu_wait;
   logic       issue;
+  logic       bank;
+  logic [7:0] base;
 
   assign lw  = strip_log2_w[cur_q];
   assign lh  = strip_log2_h[cur_q];
@@ -112,8 +114,10 @@ module itx_col_eng #(
   assign group_last  = (8'(n0_q) + 8'(ROWS) >= height);
   assign k_end       = (k_q == k_last);
 
-  assign tu_wait = strip_valid[cur_q] & strip_first & ~granted_q;
-  assign issue   = strip_valid[cur_q] & granted_q & (6'(k_q) < rows_ready[cur_q]);
+  assign tu_wait = strip_valid[cur_q] & strip_first & ~granted_q & ~tu_gnt;
+  assign issue   = strip_valid[cur_q] & (granted_q | tu_gnt) & (6'(k_q) < rows_ready[cur_q]);
+  assign bank    = tu_gnt ? gnt_bank : bank_q;
+  assign base    = tu_gnt ? gnt_base : base_q;
 
   assign tu_req      = tu_wait;
   assign tu_words    = 9'd1 << (4'(lh - 3'd1) + 4'(lwc - 3'd2));
@@ -121,7 +125,7 @@ module itx_col_eng #(
   assign tu_log2_h   = lh;
   assign tu_kernel_h = strip_kernel_h[cur_q];
   assign tu_bd10     = strip_bd10[cur_q];
-  assign col_idle    = ~granted_q & ~tu_wait;
+  assign col_idle    = ~granted_q & ~tu_wait & ~tu_gnt;
   assign col_issue   = issue;
 
   always_comb begin
@@ -200,8 +204,8 @@ module itx_col_eng #(
       iss_lh_q    <= lh;
       iss_kv_q    <= strip_kernel_v[cur_q];
       iss_strip_q <= strip_index[cur_q];
-      iss_bank_q  <= bank_q;
-      iss_base_q  <= base_q;
+      iss_bank_q  <= bank;
+      iss_base_q  <= base;
     end
   end
 
@@ -443,15 +447,25 @@ module itx_col_eng #(
       pend_q <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        pend_q[b] <= pend_q[b] + {2'b00, issue & (k_q == 5'd0) & (bank_q == 1'(b))}
+        pend_q[b] <= pend_q[b] + {2'b00, issue & (k_q == 5'd0) & (bank == 1'(b))}
                                - {2'b00, drain_end & (wb_bank_q == 1'(b))};
       end
     end
   end
 
+  // A bank is in use from the grant of a TU on. It counts as written in the
+  // cycle of its last word, because the row engine reads it one cycle after
+  // it sees the bank free at the earliest.
+  logic [3:0] next_word;
+  logic       last_write;
+
+  assign next_word  = {1'b0, drain_step_q, 1'b0} + 4'd2;
+  assign last_write = drain_q & ~((next_word < 4'(ROWS)) & ((8'(wb_n0_q) + 8'(next_word)) < wb_height_q));
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      pend_bank[b] = (pend_q[b] != 3'd0);
+      pend_bank[b] = (pend_q[b] != {2'b00, last_write & (wb_bank_q == 1'(b))}) |
+                     ((granted_q | tu_gnt) & (bank == 1'(b)));
     end
   end
 

@@ -47,10 +47,9 @@ module itx_in #(
   // Admission limits
   // --------------------------------------------------------------------------
   // A 4x4 TU with the secondary transform is accepted only while the engine
-  // cycles queued ahead of it are within these limits, which keeps its
+  // cycles queued ahead of it are within this limit, which keeps its
   // latency bound behind any earlier work.
-  localparam int ADM_COL = 4;
-  localparam int ADM_ROW = 16;
+  localparam int ADM_WORK = 10;
 
   localparam int ROWS = LANES / 4;
 
@@ -372,7 +371,7 @@ module itx_in #(
   logic adm_next;
   logic ready_d;
 
-  assign adm_ok = (col_backlog_q <= 16'(ADM_COL)) & (row_backlog_q <= 16'(ADM_ROW));
+  assign adm_ok = (17'(col_backlog_q) + 17'(row_backlog_q) <= 17'(ADM_WORK));
 
   assign pend_small_sec = (desc_q[2:0] == 3'd2) & (desc_q[5:3] == 3'd2) &
                           desc_q[6] & ~desc_q[7] & (desc_q[8] | desc_q[9]) & cfg[1];

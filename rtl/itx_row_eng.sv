@@ -85,23 +85,44 @@ module itx_row_eng #(
   logic        start;
   logic [12:0] remain;
   logic [2:0]  beats;
+  logic        start_idle;
+  logic [2:0]  lw;
+  logic [2:0]  lh;
+  logic [1:0]  kh;
+  logic        bd10;
+  logic [7:0]  base;
+  logic        bank;
+  logic [12:0] p0;
+  logic [4:0]  k;
 
-  assign lwc        = (lw_q == 3'd6) ? 3'd5 : lw_q;
+  // A TU that finds the engine idle issues its first cycle straight from
+  // the queue head, one cycle before its context is registered.
+  assign start_idle = ~active_q & row_tu_valid;
+  assign lw         = active_q ? lw_q : row_log2_w;
+  assign lh         = active_q ? lh_q : row_log2_h;
+  assign kh         = active_q ? kh_q : row_kernel_h;
+  assign bd10       = active_q ? bd10_q : row_bd10;
+  assign base       = active_q ? base_q : row_base;
+  assign bank       = active_q ? bank_q : row_bank;
+  assign p0         = active_q ? p0_q : 13'd0;
+  assign k          = active_q ? k_q : 5'd0;
+
+  assign lwc        = (lw == 3'd6) ? 3'd5 : lw;
   assign k_last     = 5'((6'd1 << lwc) - 6'd1);
-  assign lanes_used = (lw_q >= 3'd4) ? 6'(LANES) : ((lw_q == 3'd3) ? 6'd16 : 6'd8);
-  assign tu_size    = 13'd1 << (4'(lw_q) + 4'(lh_q));
-  assign width      = 7'd1 << lw_q;
-  assign height     = 7'd1 << lh_q;
-  assign row_a      = 7'(p0_q >> lw_q);
-  assign offset     = 7'(p0_q) & (width - 7'd1);
+  assign lanes_used = (lw >= 3'd4) ? 6'(LANES) : ((lw == 3'd3) ? 6'd16 : 6'd8);
+  assign tu_size    = 13'd1 << (4'(lw) + 4'(lh));
+  assign width      = 7'd1 << lw;
+  assign height     = 7'd1 << lh;
+  assign row_a      = 7'(p0 >> lw);
+  assign offset     = 7'(p0) & (width - 7'd1);
   assign need_next  = (8'(offset) + 8'(lanes_used) > 8'(width)) & (row_a + 7'd1 < height);
-  assign group_last = (p0_q + 13'(lanes_used) >= tu_size);
-  assign k_end      = (k_q == k_last);
-  assign remain     = tu_size - p0_q;
+  assign group_last = (p0 + 13'(lanes_used) >= tu_size);
+  assign k_end      = (k == k_last);
+  assign remain     = tu_size - p0;
   assign beats      = group_last ? 3'(remain >> 2) : 3'(lanes_used >> 2);
 
-  assign issue  = active_q;
-  assign tu_end = issue & k_end & group_last;
+  assign issue  = active_q | start_idle;
+  assign tu_end = active_q & k_end & group_last;
   assign start  = (~active_q | tu_end) & row_tu_valid;
 
   assign row_tu_pop  = start;
@@ -116,8 +137,8 @@ module itx_row_eng #(
     end else if (start) begin
       active_q <= 1'b1;
       p0_q     <= 13'd0;
-      k_q      <= 5'd0;
-    end else if (issue) begin
+      k_q      <= {4'd0, start_idle};
+    end else if (active_q) begin
       if (k_end) begin
         k_q <= 5'd0;
         if (group_last) begin
@@ -153,7 +174,7 @@ module itx_row_eng #(
 
   assign half_even = 8'((row_a + 7'd1) >> 1);
   assign half_odd  = 8'(row_a >> 1);
-  assign read_now  = issue & (k_q[1:0] == 2'd0);
+  assign read_now  = issue & (k[1:0] == 2'd0);
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -166,9 +187,9 @@ module itx_row_eng #(
 
   always_ff @(posedge gclk) begin
     if (read_now) begin
-      rd_bank    <= bank_q;
-      rd_addr[0] <= base_q + (half_even << (lwc - 3'd2)) + 8'(k_q[4:2]);
-      rd_addr[1] <= base_q + (half_odd << (lwc - 3'd2)) + 8'(k_q[4:2]);
+      rd_bank    <= bank;
+      rd_addr[0] <= base + (half_even << (lwc - 3'd2)) + 8'(k[4:2]);
+      rd_addr[1] <= base + (half_odd << (lwc - 3'd2)) + 8'(k[4:2]);
     end
   end
 
@@ -198,15 +219,15 @@ module itx_row_eng #(
   end
 
   always_ff @(posedge gclk) begin
-    dl_first_q   <= {dl_first_q[2:1], (k_q == 5'd0)};
+    dl_first_q   <= {dl_first_q[2:1], (k == 5'd0)};
     dl_last_q    <= {dl_last_q[2:1], k_end};
-    dl_sample_q  <= {dl_sample_q[2:1], k_q[1:0]};
-    dl_p0_q      <= {dl_p0_q[2:1], p0_q};
-    dl_lw_q      <= {dl_lw_q[2:1], lw_q};
-    dl_kh_q      <= {dl_kh_q[2:1], kh_q};
+    dl_sample_q  <= {dl_sample_q[2:1], k[1:0]};
+    dl_p0_q      <= {dl_p0_q[2:1], p0};
+    dl_lw_q      <= {dl_lw_q[2:1], lw};
+    dl_kh_q      <= {dl_kh_q[2:1], kh};
     dl_beats_q   <= {dl_beats_q[2:1], beats};
     dl_tu_last_q <= {dl_tu_last_q[2:1], group_last};
-    dl_bd10_q    <= {dl_bd10_q[2:1], bd10_q};
+    dl_bd10_q    <= {dl_bd10_q[2:1], bd10};
   end
 
   // --------------------------------------------------------------------------

@@ -87,6 +87,8 @@ module itx_tbuf (
   logic            push;
 
   logic [1:0]      col_state;
+  logic [1:0]      other_state;
+  logic            row_leaves;
   logic [1:0]      row_state;
   logic            row_waits;
   logic            fits;
@@ -97,7 +99,9 @@ module itx_tbuf (
 
   assign col_state  = state_q[col_bank_q];
   assign row_state  = state_q[row_bank_q];
-  assign row_waits  = (row_bank_q == col_bank_q) & (col_state == OPEN);
+  assign other_state = state_q[~col_bank_q];
+  assign row_leaves  = row_tu_done & (count_q[row_bank_q] == 3'd1);
+  assign row_waits   = (col_state == OPEN) & ((row_bank_q == col_bank_q) | row_leaves);
   assign fits       = (10'(fill_q) + 10'(tu_words) <= 10'd256) & (count_q[col_bank_q] < BANK_TUS);
   assign head_ready = (row_state == READ) | ((row_state == CLOSED) & ~pend_bank[row_bank_q]);
 
@@ -125,6 +129,14 @@ module itx_tbuf (
         end else begin
           state_d[col_bank_q] = CLOSED;
           col_bank_d          = ~col_bank_q;
+          if (other_state == FREE) begin
+            gnt_d                = 1'b1;
+            push                 = 1'b1;
+            gnt_base_d           = 8'd0;
+            fill_d               = tu_words;
+            count_d[~col_bank_q] = 3'd1;
+            state_d[~col_bank_q] = OPEN;
+          end
         end
       end else if (col_state == FREE) begin
         gnt_d               = 1'b1;
@@ -172,7 +184,7 @@ module itx_tbuf (
 
   always_ff @(posedge gclk) begin
     if (gnt_d) begin
-      gnt_bank_q <= col_bank_q;
+      gnt_bank_q <= col_bank_d;
       gnt_base_q <= gnt_base_d;
     end
   end
@@ -195,7 +207,7 @@ module itx_tbuf (
 
   always_ff @(posedge gclk) begin
     if (push) begin
-      fifo_q[wr_ptr_q] <= {tu_log2_w, tu_log2_h, tu_kernel_h, tu_bd10, col_bank_q, gnt_base_d};
+      fifo_q[wr_ptr_q] <= {tu_log2_w, tu_log2_h, tu_kernel_h, tu_bd10, col_bank_d, gnt_base_d};
     end
   end
 
