@@ -14,8 +14,10 @@ set dbu   [$block getDefUnits]
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 # The tree builder puts macros on a tree of their own, clocked well ahead of
-# the registers. The SRAM clock pins are taken off before the tree is built
-# and joined to a register leaf next to each macro afterwards.
+# the registers. The SRAM clock pins are taken off before the tree is built.
+# Afterwards each gets a buffer of its own at the pin, fed from the net above
+# the nearest register leaf, so that it sits level with the leaf buffers and
+# adds no long wire to a leaf.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -35,6 +37,24 @@ clock_tree_synthesis \
 
 # A leaf for an SRAM is a net of the ungated tree of the same clock, driven
 # by a tree buffer, whose nearest register is the closest to the macro's pin.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc single_input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 proc ungated_leaf {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     if {[llength [$net getBTerms]] > 0} {
@@ -91,9 +111,20 @@ foreach item $srams {
   if {$best_net eq "NULL"} {
     error "no register leaf for [$inst getName]"
   }
-  $clock_pin connect $best_net
-  puts [format "cts: %s clocked from %s, %.1f um away" [$inst getName] [$best_net getName] [expr {$best_distance / double($dbu)}]]
+  set leaf_buffer [[driver_of $best_net] getInst]
+  set branch_net [[single_input_of $leaf_buffer] getNet]
+  $clock_pin connect $branch_net
+
+  set macro_box [$inst getBBox]
+  set side [expr {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax]) ? -1 : 1}]
+  set location [list [expr {($pin_x + $side * round(($sram_halo + 1.0) * $dbu)) / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+  set sram_pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == clk"]
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins $sram_pin -location $location \
+    -buffer_name sram_clkbuf -net_name sram_clknet
+  puts [format "cts: %s clocked beside %s, whose register is %.1f um away" [$inst getName] \
+    [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
 }
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Repair behind the tree
