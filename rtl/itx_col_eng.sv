@@ -432,7 +432,14 @@ module itx_col_eng #(
     assign word_used  = (word < 4'(ROWS));
     assign wr_en[p]   = drain_q & word_used & ((8'(wb_n0_q) + 8'(word)) < wb_height_q);
     assign wr_addr[p] = drain_addr_q[p];
-    assign wr_data[p] = word_used ? wb_q[word[2:0]] : 64'd0;
+    always_comb begin
+      wr_data[p] = 64'd0;
+      for (int j = 0; j < ROWS; j++) begin
+        if (word == 4'(j)) begin
+          wr_data[p] = wb_q[j];
+        end
+      end
+    end
   end
 
   assign wr_bank = wb_bank_q;
