@@ -73,6 +73,7 @@ $(HANDOFF)/$(DESIGN).gds: $(RESULTS_DIR)/final.odb scripts/merge_gds.py
 # ----------------------------------------------------------------------------
 FINAL_DEF     := $(HANDOFF)/$(DESIGN).def
 FINAL_NETLIST := $(HANDOFF)/$(DESIGN).v
+SCAN_CHAINS   := $(HANDOFF)/scan_chains.tsv
 CHECK_RESULTS := $(RESULTS_DIR)
 CHECK_THREADS := $(NUM_CORES)
 include scripts/checks.mk

@@ -35,6 +35,7 @@ if {$step eq "fill"} {
   write_def     $handoff_dir/$design.def
   write_verilog $handoff_dir/$design.v
   write_sdc     $handoff_dir/$design.sdc
+  file copy -force $results_dir/scan_chains.tsv $handoff_dir/scan_chains.tsv
 
   # The kit has one set of extraction rules, so both corners' files hold
   # the same parasitics.
