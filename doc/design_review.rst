@@ -26,7 +26,7 @@ names a run after them), and scripts by their path.
                  27.3 allowed, because 40 cycles of per-TU       every size is held to 1.708 cycles per        ``test=sizes`` (rate of every size)
                  overhead were allowed.                          sample.
    R2   serious  32x32 at 20 lanes took 1.75 cycles per sample   ``LANES`` is 24, at which unshared groups     bench ``test=sizes`` (32x32, 16x32, 8x32 rates)
-                 without groups shared between strips.           give 1.5 cycles per sample (section 2).
+                 without groups shared between strips.           give 1.5 cycles per sample.            
    R3   serious  A 4x4 secondary TU behind a 64x64 TU waited     Admission control in the input stage.         bench ``test=latency`` (``sec_latency_cycles``)
                  about 7,000 cycles, and a burst grew by 4 cycles
                  per TU.
@@ -61,7 +61,7 @@ specification and covered by a test.
    ID   Severity Failing case                                    Fix                                           Covered by
    ==== ======== =============================================== ============================================= ==============================================
    C1   serious  Y 32x32, U 16x16, V 16x16 repeated took 2.30    A bank holds several TUs, and the column      bench ``test=yuv``
-                 cycles per sample with banks swapped per TU.    engine fills it while TUs fit (section 6.3
+                 cycles per sample with banks swapped per TU.    engine fills it while TUs fit (section 4.3
                                                                  of the specification); admission applies only
                                                                  to 4x4 secondary TUs.
    C2   serious  A chroma TU with the same descriptor bits as a  ``chroma`` bit in the descriptor, and rule 1  bench ``test=yuv``, bench ``test=sizes``

@@ -32,9 +32,12 @@ macros. It supports:
   luma TUs,
 * 8-bit and 10-bit video.
 
+The ports, the stream formats and the registers are specified in
+*avs3_itx Interface*.
+
 The parameter ``LANES`` is the number of multiply lanes in each of the two
-1-D engines. It is 24 in this design (section 6.2 derives it). The RTL also
-builds with 20 lanes, at which five TU sizes exceed the rate of section 6.2.
+1-D engines. It is 24 in this design (section 4.2 derives it). The RTL also
+builds with 20 lanes, at which five TU sizes exceed the rate of section 4.2.
 
 2 Clocks, Resets and Modes
 ==========================
@@ -67,7 +70,7 @@ the sink holds ``res_ready`` low.
 The minimum reset lengths are listed below. The length covers the two
 synchronizer stages and the one synchronous reset edge that every control
 register needs. No handshake needs a longer reset, because each crossing
-recovers from its own levels (section 7.4).
+recovers from its own levels (*avs3_itx Interface*, section 3.4).
 
 .. table:: Minimum reset lengths
 
@@ -89,7 +92,7 @@ A reset of one domain alone has the effects below.
                      ``coef_ready`` are low from the assertion on. The counters
                      clear. After the release, ``coef_ready`` stays low until
                      the configuration held in the register ``CTRL`` has been
-                     transferred again (section 7.4). A register access in
+                     transferred again. A register access in
                      progress completes. A write of ``CTRL`` is acknowledged
                      without waiting for the core. A write of ``SNAP`` completes
                      with the counts of one cycle before the reset, with the
@@ -126,122 +129,14 @@ configuration has arrived.
 In ``scan_mode`` the reset synchronizers are bypassed, so the resets are
 controlled from the pins.
 
-3 Ports
-=======
-
-All inputs are sampled and all outputs change on the rising edge of the
-clock of their interface.
-
-.. table:: Ports
-
-   ================ ====== ===== ========== =========================================
-   Port             Dir    Width Clock      Function
-   ================ ====== ===== ========== =========================================
-   ``core_clk``     in     1     --         core clock
-   ``core_rst_n``   in     1     async      core reset, active low
-   ``cfg_clk``      in     1     --         configuration clock
-   ``cfg_rst_n``    in     1     async      configuration reset, active low
-   ``coef_valid``   in     1     core_clk   coefficient beat valid
-   ``coef_ready``   out    1     core_clk   coefficient beat accepted
-   ``coef_data``    in     64    core_clk   four coefficients, sample 0 in bits 15:0
-   ``coef_last``    in     1     core_clk   last beat of a TU
-   ``coef_desc``    in     17    core_clk   TU descriptor, sampled with the first beat
-   ``res_valid``    out    1     core_clk   residual beat valid
-   ``res_ready``    in     1     core_clk   residual beat taken
-   ``res_data``     out    64    core_clk   four residuals, sample 0 in bits 15:0
-   ``res_last``     out    1     core_clk   last beat of a TU
-   ``reg_req``      in     1     cfg_clk    register request
-   ``reg_we``       in     1     cfg_clk    write when 1, read when 0
-   ``reg_addr``     in     6     cfg_clk    register word address
-   ``reg_wdata``    in     32    cfg_clk    write data
-   ``reg_ack``      out    1     cfg_clk    register acknowledge
-   ``reg_rdata``    out    32    cfg_clk    read data, valid while ``reg_ack`` is high
-   ``scan_en``      in     1     --         scan shift enable
-   ``scan_mode``    in     1     --         scan test mode
-   ``scan_in``      in     16    --         scan chain inputs
-   ``scan_out``     out    16    --         scan chain outputs
-   ================ ====== ===== ========== =========================================
-
-Chains 0 to 14 are in the ``core_clk`` domain and chain 15 in the
-``cfg_clk`` domain. The RTL ties ``scan_out`` low; the chains are stitched
-after placement.
-
-4 Coefficient and Residual Streams
-==================================
-
-4.1 Handshake
--------------
-
-Both streams transfer a beat in each cycle in which valid and ready are both
-high. A source holds valid, data and last stable until the beat is taken.
-The block never waits for ``res_ready`` before raising ``res_valid``, so a
-sink may hold ``res_ready`` low until it sees ``res_valid``.
-
-4.2 Descriptor
---------------
-
-``coef_desc`` is sampled with the first beat of each TU and ignored with the
-other beats.
-
-.. table:: Fields of ``coef_desc``
-
-   ====== =============== =====================================================
-   Bits   Field           Meaning
-   ====== =============== =====================================================
-   2:0    ``log2_w``      log2 of the width, 2 to 6
-   5:3    ``log2_h``      log2 of the height, 2 to 6
-   6      ``intra``       1 for an intra TU
-   7      ``chroma``      1 for a chroma TU, 0 for luma
-   8      ``sec_h``       secondary transform in the horizontal direction
-   9      ``sec_v``       secondary transform in the vertical direction
-   10     ``exp``         explicit transform types given in bits 11 and 12
-   11     ``exp_h``       horizontal type, 0 DST-VII, 1 DCT-VIII
-   12     ``exp_v``       vertical type, 0 DST-VII, 1 DCT-VIII
-   13     ``pbt``         inter sub-block with position-based types
-   15:14  ``pos``         sub-block position, 0 top-left, 1 top-right,
-                          2 bottom-left, 3 bottom-right
-   16     ``parity``      parity of the number of nonzero coefficients
-   ====== =============== =====================================================
-
-A value of ``log2_w`` or ``log2_h`` outside 2 to 6 is taken as 2 (4 samples)
-and counted as a length error.
-
-4.3 Coefficient order
----------------------
-
-The coded region is ``Wc`` = min(W, 32) columns by ``Hc`` = min(H, 32)
-rows, because a 64-point dimension codes only its low 32 coefficients. It
-arrives in vertical strips four columns wide, strip 0 first. Within a strip
-the rows arrive in order, one row of the strip in each beat, and sample ``i``
-of a beat is column 4s + i of strip ``s``. A TU therefore has
-Wc x Hc / 4 beats.
-
-The block counts the beats of each TU from its descriptor. ``coef_last`` is
-compared with the count: a TU whose ``coef_last`` is not on its last beat, or
-that sets ``coef_last`` early, increments the length error count once. The count
-alone decides where the TU ends.
-
-The block also counts the nonzero coefficients of each TU as they arrive. A
-count whose parity differs from ``parity`` increments the parity error count.
-Kernel selection uses the descriptor's ``parity`` in either case.
-
-4.4 Residual order
-------------------
-
-The residuals of a TU leave in raster order, W x H / 4 beats. Beat ``b``
-holds row floor(4b / W), columns 4b mod W to 4b mod W + 3, sample 0 in bits
-15:0. Each sample is a two's complement residual sign-extended to 16 bits.
-``res_last`` is high with the last beat of each TU and low otherwise. TUs
-leave in the order in which they arrived.
-
-5 Transform
+3 Transform
 ===========
 
-5.1 Kernel selection
+3.1 Kernel selection
 --------------------
 
 The kernel type of each direction is chosen by the first rule that applies.
-``CTRL`` bits are those copied with the TU (section 7.4).
+``CTRL`` bits are those copied with the TU (*avs3_itx Interface*, section 3.4).
 
 .. table:: Kernel selection
 
@@ -263,7 +158,7 @@ position-based types to luma only.
 The secondary transform is applied when ``intra`` = 1, ``chroma`` = 0,
 ``SEC_EN`` is set and ``sec_h`` or ``sec_v`` is set.
 
-5.2 Arithmetic
+3.2 Arithmetic
 --------------
 
 Let ``x[k][c]`` be the coefficients (row ``k``, column ``c``), zero outside
@@ -271,7 +166,7 @@ the coded region. ``clip(a, lo, hi)`` limits ``a`` to the range, and ``>>``
 is an arithmetic shift.
 
 Secondary transform, on the top-left 4x4 only, with the matrix ``S`` of
-section 5.4. When both ``sec_h`` and ``sec_v`` are set, the horizontal pass
+section 3.4. When both ``sec_h`` and ``sec_v`` are set, the horizontal pass
 runs first::
 
    horizontal:  y[r][i] = clip((sum_k S[i][k] * x[r][k] + 64) >> 7, -32768, 32767)
@@ -291,7 +186,7 @@ kernel ``U`` of size W and bit depth ``bd`` (8 or 10)::
 Each product is 16 by 8 bits and each sum has at most 32 products, so a
 27-bit accumulator is exact.
 
-5.3 Kernels
+3.3 Kernels
 -----------
 
 Entry ``T[k][n]`` of an N-point kernel is indexed by the frequency ``k`` and
@@ -329,7 +224,7 @@ typed in from the standard's matrices:
             43 44 44 45 45 45
    ======== ===========================================================================
 
-5.4 Secondary transform matrix
+3.4 Secondary transform matrix
 ------------------------------
 
 ``S[i][k]``, output index ``i``, input index ``k``, from the standard's
@@ -346,10 +241,10 @@ secondary transform matrix:
    -3     10     -22    126
    ====== ====== ====== ======
 
-6 Throughput, Latency and Stall
+4 Throughput, Latency and Stall
 ===============================
 
-6.1 Engines
+4.1 Engines
 -----------
 
 The column engine works on one strip at a time. Its lanes form 4 columns by
@@ -362,7 +257,7 @@ order, so a group may span two rows. It broadcasts one intermediate of each of
 the two rows and ``LANES`` kernel entries in each of Wc cycles. Rows 8 wide
 use 16 lanes and rows 4 wide use 8, so a group never spans more than two rows.
 
-6.2 Rate
+4.2 Rate
 --------
 
 4K50 4:2:0 at 1.0625 GHz allows 1.708 cycles per sample. The engine cycles
@@ -393,7 +288,7 @@ cycles per sample back to back, and a stream that mixes luma and chroma TUs
 (such as 32x32, 16x16, 16x16 repeated) stays within 1.708 cycles per sample
 over the stream.
 
-6.3 Transpose buffer
+4.3 Transpose buffer
 --------------------
 
 The transpose buffer is two banks, each of two 256-word SRAMs. A word holds
@@ -409,7 +304,7 @@ The column engine then opens the other bank once the row engine has read all
 of it. The column engine and the row engine never use one bank at the same
 time.
 
-6.4 Latency and admission
+4.4 Latency and admission
 -------------------------
 
 From the last coefficient beat of a 4x4 intra TU with the secondary
@@ -419,7 +314,7 @@ the work queued ahead of it will clear in time. It may therefore hold
 ``coef_ready`` low before that first beat. Other TUs are accepted whenever the
 input stage has room.
 
-6.5 Stall
+4.5 Stall
 ---------
 
 ``stall_q`` is set in the cycle after one in which ``res_valid`` is high and
@@ -436,91 +331,7 @@ The figure ``stall_cycles`` is the largest number of cycles from a cycle with
 ``res_valid`` high, ``res_ready`` low and ``coef_ready`` high, to the first
 cycle with ``coef_ready`` low. It is 1.
 
-7 Registers
-===========
-
-7.1 Access
-----------
-
-The register port is a four-phase handshake in the ``cfg_clk`` domain. The
-master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
-stable, and holds them until ``reg_ack`` is high. It then lowers ``reg_req``,
-and the block lowers ``reg_ack``. A new request starts only after ``reg_ack``
-is low. Read data is valid while ``reg_ack`` is high. A write to a read-only
-register or an unused address is acknowledged and ignored, and a read of an
-unused address or of ``SNAP`` returns 0.
-
-7.2 Map
--------
-
-.. table:: Registers
-
-   ======= ================ ====== ============ ==================================================
-   Address Name             Access Reset        Contents
-   ======= ================ ====== ============ ==================================================
-   0x00    ``ID``           RO     0x49545831   block identifier
-   0x01    ``CTRL``         RW     0x0000001E   [0] ``BD10`` 10-bit video, [1] ``SEC_EN``,
-                                                [2] ``IST_EN``, [3] ``EXP_EN``, [4] ``PBT_EN``
-   0x02    ``STATUS``       RO     0            [0] configuration transfer in flight,
-                                                [1] core domain in reset
-   0x03    ``SNAP``         WO     --           any write takes a snapshot of the counters
-   0x04    ``TU_COUNT``     RO     0            TUs accepted
-   0x05    ``BEATS_IN``     RO     0            coefficient beats accepted
-   0x06    ``BEATS_OUT``    RO     0            residual beats sent
-   0x07    ``STALL_CYCLES`` RO     0            cycles with ``stall_q`` set
-   0x08    ``BUSY_CYCLES``  RO     0            cycles with at least one TU in the block
-   0x09    ``ERRORS``       RO     0            [15:0] parity errors, [31:16] length errors
-   ======= ================ ====== ============ ==================================================
-
-Bits of ``CTRL`` above bit 4 read 0. The counters live in the ``core_clk``
-domain, count modulo 2^32 (the error counts saturate at 0xFFFF) and clear in a
-core reset. Registers 0x04 to 0x09 read the snapshot registers in the
-``cfg_clk`` domain, which the last ``SNAP`` write loaded.
-
-7.3 Outcomes of meeting requests
---------------------------------
-
-.. table:: Requests that meet on one resource
-
-   ============================================ =====================================================
-   Case                                         Outcome
-   ============================================ =====================================================
-   ``CTRL`` write while a TU is in the block    The TU finishes with the configuration copied at its
-                                                first beat. TUs whose first beat is accepted after
-                                                the write's ``reg_ack`` use the new value. A TU whose
-                                                first beat is accepted while the write is in flight
-                                                uses either value.
-   ``CTRL`` write while the core is in reset    Acknowledged at once. The value reaches the core
-                                                after the release, before ``coef_ready`` rises.
-   ``SNAP`` write against counting              The snapshot holds all counters from one core cycle.
-   ``SNAP`` write that meets a core reset       Acknowledged. The snapshot registers hold the counts
-                                                of one core cycle before the reset, zeros, or counts
-                                                taken after the release (the order is free).
-   Core reset during a ``CTRL`` transfer        The access completes. The core receives ``CTRL``
-                                                again after the release.
-   Configuration reset during an access         The access is dropped and ``reg_ack`` stays low.
-   Beat offered in reset                        Not accepted (``coef_ready`` low).
-   ============================================ =====================================================
-
-7.4 Configuration transfer
---------------------------
-
-``CTRL`` is held in the ``cfg_clk`` domain and copied to the core through a
-four-phase request and acknowledge crossing. A transfer starts after each
-write of ``CTRL``, after the configuration reset ends, and whenever the core
-reports that it holds no valid configuration, which is the case after every
-core reset. The core marks its copy valid when a transfer arrives and holds
-``coef_ready`` low until then. The core copies the configuration into each
-TU's context when the TU's first beat is accepted, and the TU carries the copy
-to the output stage. A write of ``CTRL`` is acknowledged once its transfer has
-arrived, or at once if the core is in reset.
-
-The counter snapshot uses a second four-phase crossing in the other
-direction. The core copies all counters into holding registers in one cycle
-when it sees the request, and holds them while it acknowledges, so the
-``cfg_clk`` domain samples stable data.
-
-8 Memories
+5 Memories
 ==========
 
 The four ``fakeram_256x64`` macros are single-port, one 64-bit word per
@@ -532,7 +343,7 @@ outputs unknown after a cycle without ``ce_in``. ``ce_in`` is low whenever the
 SRAM is idle or the block is stalled. Each SRAM is taken at 1.5 mW at full
 access.
 
-9 Floorplan
+6 Floorplan
 ===========
 
 The die is a rectangle of 1.3:1, width to height, sized for 54% starting

@@ -6,8 +6,8 @@
 #
 # The arithmetic and the kernels follow IEEE Std 1857.10, Standard for Third
 # Generation Video Coding, clause on scaling and transformation, in the form
-# given by the avs3_itx AVS3 Inverse Transform Block specification, sections
-# 4 (streams) and 5 (transform).
+# given by the avs3_itx AVS3 Inverse Transform Block specification, section 3
+# (transform), and the avs3_itx Interface, section 2 (streams).
 
 import math
 from dataclasses import dataclass

@@ -46,7 +46,7 @@ The cell count by unit, from a run that kept the hierarchy, is listed below.
 
 ``LANES`` is set to 24. Its count lies nearer the planned 50,000 cells
 (1,499 over, against 4,079 under at 20 lanes), and at 20 lanes five TU sizes
-need 1.75 cycles per sample against 1.708 (specification, section 6.2).
+need 1.75 cycles per sample against 1.708 (specification, section 4.2).
 
 The worst paths at synthesis, timed with ideal clocks and unbuffered high
 fanout, were the horizontal secondary pass from the input register

@@ -5,7 +5,7 @@
 //
 // Kernel values follow IEEE Std 1857.10, Standard for Third Generation Video
 // Coding, clause on scaling and transformation, as typed into the AVS3
-// Inverse Transform Block specification, sections 5.3 and 5.4.
+// Inverse Transform Block specification, sections 3.3 and 3.4.
 
 package itx_ref_pkg;
 
