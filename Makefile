@@ -101,7 +101,7 @@ eq-ci: ci-place $(EQ_REF)
 	$(call eq_check,$(CI_DIR)/$(DESIGN).v,ci,$(dir $(SYNTH_NETLIST))hints)
 
 ci: check-floorplan early eq-ci
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 route: $(RESULTS_DIR)/route.odb
 
