@@ -76,6 +76,7 @@ FINAL_NETLIST := $(HANDOFF)/$(DESIGN).v
 SCAN_CHAINS   := $(HANDOFF)/scan_chains.tsv
 CHECK_RESULTS := $(RESULTS_DIR)
 CHECK_THREADS := $(NUM_CORES)
+LAYOUT_DIE_UM := 173.016 133.110
 include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
@@ -125,3 +126,8 @@ signoff: final check-floorplan
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(SIGNOFF_CFG) || status=1; \
 	exit $$status
+
+# The README's picture: the final layout, reduced to a small palette image.
+doc/layout.png: $(RESULTS_DIR)/final.odb flow/picture.tcl
+	$(MAKE) --no-print-directory picture-final
+	convert $(RESULTS_DIR)/pictures/final.png -resize 480x -colors 48 -strip $@

@@ -74,6 +74,13 @@ while {$high - $low > 0.001} {
 set core_sites [expr {round(($high - 2 * $core_margin) / $site_width)}]
 set die_width  [expr {$core_sites * $site_width + 2 * $core_margin}]
 set core_rows  [expr {round(($die_width / $aspect_ratio - 2 * $core_margin) / $row_height)}]
+if {[info exists frozen_core_sites]} {
+  puts [format "floorplan: sized for 54%%       %d sites x %d rows, frozen %d x %d" \
+    $core_sites $core_rows $frozen_core_sites $frozen_core_rows]
+  set core_sites $frozen_core_sites
+  set die_width  [expr {$core_sites * $site_width + 2 * $core_margin}]
+  set core_rows  $frozen_core_rows
+}
 set die_height [expr {$core_rows * $row_height + 2 * $core_margin}]
 
 # Keep-out edges are rounded outwards onto the site and row grid.

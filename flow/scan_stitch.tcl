@@ -277,6 +277,20 @@ proc prune_idle {net} {
 
 set pruned 0
 set released {}
+proc port_buffer_of {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+  }
+  return ""
+}
+
 proc reconnect {iterm net} {
   global released
   set old_net [$iterm getNet]
@@ -312,13 +326,20 @@ foreach item $chains {
     puts $chain_file "$index\t$clock\t$position\t[string map {\\ {}} [$inst getName]]"
     incr position
   }
+  # The port keeps the buffer that the placement gave it, and the chain's
+  # last flop drives that buffer, so the port never meets logic directly.
   set out_port [$block findBTerm "scan_out\[$index\]"]
-  set old_net [$out_port getNet]
-  if {$old_net ne "NULL"} {
-    $out_port disconnect
-    lappend released [$old_net getName]
+  set port_buffer [port_buffer_of $out_port]
+  if {$port_buffer ne ""} {
+    reconnect [$port_buffer findITerm A] $previous
+  } else {
+    set old_net [$out_port getNet]
+    if {$old_net ne "NULL"} {
+      $out_port disconnect
+      lappend released [$old_net getName]
+    }
+    $out_port connect $previous
   }
-  $out_port connect $previous
   incr index
 }
 close $chain_file

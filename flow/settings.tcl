@@ -63,6 +63,11 @@ set aspect_ratio       1.3
 set target_utilization 0.54
 set keepout_fraction   0.20
 
+# Outline frozen at RTL freeze: 173.016 x 133.110 um, sized for 54% by the
+# rule in the floorplan script. Later netlists keep it.
+set frozen_core_sites  3164
+set frozen_core_rows   485
+
 # SRAM cluster, fractions of the die width and height
 set sram_window_x      {0.31 0.62}
 set sram_bottom_y      0.08
