@@ -33,11 +33,14 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns $stack_columns -cut_pitc
 # SRAM grid
 # ----------------------------------------------------------------------------
 # M8 straps over each macro meet its M4 supply pins, which run the same way.
-# Each join is a full via array along the macro's width, because the thin M4
-# pins cannot carry the macro's current sideways to a short stack.
+# Each join runs along the macro's width, because the thin M4 pins cannot
+# carry the macro's current sideways to one short stack. The cuts are split
+# into single vias on M7, whose width rule allows no landing wider than
+# 0.64 um across the layer's direction.
 define_pdn_grid -name sram -macro -cells $sram_master -halo [list $sram_halo $sram_halo] -voltage_domains CORE
 add_pdn_stripe -grid sram -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset $m8_strap_offset
-add_pdn_connect -grid sram -layers {M4 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid sram -layers {M4 M8} -cut_pitch $stack_cut_pitch \
+  -split_cuts [list M7 $sram_split_pitch]
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 pdngen

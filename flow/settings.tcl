@@ -104,13 +104,14 @@ set unit_plan {
 # Power grid
 # ----------------------------------------------------------------------------
 set rail_width         0.018
-set m8_strap_width     0.768
-set m8_strap_pitch     4.608
-set m8_strap_offset    1.536
+set m8_strap_width     0.576
+set m8_strap_pitch     2.304
+set m8_strap_offset    0.768
 set m9_strap_width     1.2
 set m9_strap_pitch     10.8
 set m9_strap_offset    2.7
 set stack_cut_pitch    0.114
+set sram_split_pitch   0.128
 set stack_columns      2
 
 # M8 and M9 carry no resistance in the kit's estimates; these are the
