@@ -37,10 +37,23 @@ closes a region to all other cells, and only the registers carry their unit's
 name after flat synthesis, so the fenced run stopped at 113% utilization in
 the top-level region. The unit plan is now held by the pin edges and the SRAM
 cluster alone, and ``reports/place_units.rpt`` gives each unit's register
-centroid. The column engine lies at 0.35 of the width against 0.14 to 0.31 in
+centroid. The density of the placed cells by tile of the die, from
+``scripts/density_map.tcl`` on the placed DEF of the frozen outline, is shown
+below, north row first. A tile's density is its cells' area over its area
+free of SRAMs and keep-out, and ``--`` marks the keep-out::
+
+   density: 8 x 6 tiles of 21.6 x 22.2 um, percent of free area
+   density:    9.8   46.3   57.9   51.9   58.7   24.4    1.2     --
+   density:   53.8   58.1   58.1   57.8   53.6   42.2   45.9   21.7
+   density:   58.5   61.1   21.2   49.9   16.4   59.3   52.3   55.6
+   density:   54.0   62.0   34.4   52.0   14.2   59.6   56.4   50.4
+   density:   56.1   59.3   35.3   57.3   21.2   53.2   56.2   49.0
+   density:   18.7   46.6   51.2   52.1   17.4   45.3   44.2   25.5
+
+The column engine lies at 0.35 of the width against 0.14 to 0.31 in
 the plan, drawn east by the west bank's pins. This is the density record of
-finding R7: no region exceeded the placement density, and the west region held
-the input stage at 0.13 of the width.
+finding R7: the west tiles, which hold the input stage and the strip buffers,
+reach 62% against 85% in the plan as first written.
 
 The clock tree added about 5,700 hold buffers, most of them for the shift
 mode. The core clock latency is 247 to 272 ps. Hanging each SRAM clock pin
