@@ -131,3 +131,8 @@ signoff: final check-floorplan
 doc/layout.png: $(RESULTS_DIR)/final.odb flow/picture.tcl
 	$(MAKE) --no-print-directory picture-final
 	convert $(RESULTS_DIR)/pictures/final.png -resize 480x -colors 48 -strip $@
+
+# The placed layout's picture for the run records.
+runs/place.png: $(RESULTS_DIR)/place.odb flow/picture.tcl
+	$(MAKE) --no-print-directory picture
+	convert $(RESULTS_DIR)/pictures/place.png -resize 480x -colors 48 -strip $@

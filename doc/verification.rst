@@ -62,22 +62,31 @@ is not the top.
 The checks below cover what the sign-off command does not measure. ``make
 signoff`` runs them all. Each was seen to fail on a damaged input.
 
-.. table:: Project checks
+.. list-table:: Project checks
+   :header-rows: 1
+   :widths: 30 40 30
 
-   =================================== ================================================ =======================================
-   Check                               Target                                           Damaged input that failed
-   =================================== ================================================ =======================================
-   ``scripts/check_floorplan.tcl``     aspect, 54% utilization, keep-out, pin edges,    a cell moved into the keep-out
-                                       macro orientation, chains, routing layers
-   ``scripts/check_layout_targets.tcl`` frozen outline, empty keep-out, pin edges,      a filler in the keep-out, a pin moved,
-                                       signals on M1 to M7, supply on M8 and M9         an M7 wire moved to M8
-   ``scripts/scan_shift_sim``          a pattern through every chain, with inversion    one SI reconnected, one flop on the
-                                                                                        other clock
-   ``scripts/reset_xprop_sim``         no unknown control output after reset,           a reset cut at both synchronizer flops
-                                       ``res_ready`` low through reset
-   ``scripts/clock_skew.tcl``          core clock skew at 80 ps, each corner            a placed layout with no clock tree
-   ``scripts/vt_mix``                  SLVT at most 32% of cells                        a netlist renamed to SLVT
-   =================================== ================================================ =======================================
+   * - Check
+     - Target
+     - Damaged input that failed
+   * - ``scripts/check_floorplan.tcl``
+     - aspect, 54% utilization, keep-out, pin edges, macro orientation, chains, routing layers
+     - a cell moved into the keep-out
+   * - ``scripts/check_layout_targets.tcl``
+     - frozen outline, empty keep-out, pin edges, signals on M1 to M7, supply on M8 and M9
+     - a filler in the keep-out, a pin moved, an M7 wire moved to M8
+   * - ``scripts/scan_shift_sim``
+     - a pattern through every chain, with its inversion
+     - one SI reconnected, one flop on the other clock
+   * - ``scripts/reset_xprop_sim``
+     - no unknown control output after reset, ``res_ready`` low through reset
+     - a reset cut at both synchronizer flops
+   * - ``scripts/clock_skew.tcl``
+     - core clock skew within 80 ps at each corner
+     - a placed layout with no clock tree
+   * - ``scripts/vt_mix``
+     - SLVT at most 32% of cells
+     - a netlist renamed to SLVT
 
 4 Mutants and Coverage
 ======================
@@ -95,8 +104,10 @@ no port test reaches them.
    ``u_core_rst_sync.meta_q`` stuck at 1            The core leaves reset one cycle early, but
                                                     ``coef_ready`` then waits about 25 ``cfg_clk`` cycles
                                                     for the configuration, so no port shows the edge.
-   ``beat_valid`` stuck at 1 in one strip-buffer    The row is rewritten with the held beat data, which
-   row enable                                       is that row's own data whenever the row can be read.
+   ``beat_valid`` stuck at 1 in one strip-buffer    Not reached: the row is rewritten with the held beat
+   row enable                                       data, which no run changes while that row waits for
+                                                    its beat. A source that pauses inside a strip is the
+                                                    missing test.
    bit 21 of the ``BEATS_IN`` increment stuck at 0  Needs two million beats, beyond the bench's runs.
    ================================================ =====================================================
 

@@ -4,9 +4,9 @@
    First synthesis at 20 and 24 lanes
    ==========================================================================
 
-==========================================
+============================================
 Run 001: First Synthesis at 20 and 24 Lanes
-==========================================
+============================================
 
 The full RTL was synthesized at the slow corner with the functional
 constraints, once with ``LANES`` = 20 and once with ``LANES`` = 24, to set the

@@ -60,3 +60,6 @@ mode. The core clock latency is 247 to 272 ps. Hanging each SRAM clock pin
 directly on a register leaf put 26 register clock pins over the 60 ps slew
 limit at the typical corner, so each SRAM now has its own buffer beside its
 clock pin.
+
+The placed layout of the frozen outline is drawn in ``place.png`` beside this
+record (``make runs/place.png``).

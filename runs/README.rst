@@ -1,0 +1,29 @@
+..
+   ==========================================================================
+   README.rst
+   Table of implementation runs
+   ==========================================================================
+
+====
+Runs
+====
+
+Each run that decided something has a record in this folder. The table below
+gives the stage each run reached and its figures: setup and hold slack at the
+slow and fast corners, global-route overflow, DRC markers of the sign-off deck
+and the standard-cell area. ``signoff.csv`` holds the figures of the last
+sign-off run written with ``--record``.
+
+.. table:: Runs
+
+   ===== ===================================== ================ ========= ======== ======= ========= ===== ============
+   Run   Change                                Stage reached    WNS (ps)  TNS (ps) Hold    Overflow  DRC   Area (um2)
+   ===== ===================================== ================ ========= ======== ======= ========= ===== ============
+   001   first synthesis at 20 and 24 lanes    synthesis        +1 [1]_   0        --      --        --    7,856
+   002   first layout of the 24-lane netlist   routed           +24.9     0        +5.3    0         --    9,569
+   003   first whole sign-off, RTL freeze      sign-off, FAIL   +29.8     0        +5.2    0         0     9,569
+   004   scan-out buffers, SRAM via arrays     sign-off, FAIL   +23.1     0        +5.5    0         17    9,552
+   005   SRAM joins split on M7                sign-off, PASS   +24.1     0        +3.8    0         0     9,546
+   ===== ===================================== ================ ========= ======== ======= ========= ===== ============
+
+.. [1] Synthesis's own estimate of wire load, ideal clocks.
