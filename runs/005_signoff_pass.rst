@@ -9,7 +9,7 @@ Run 005: Whole Sign-off, Passed
 ==================================
 
 The layout with the split SRAM supply joins of run 004 was rebuilt by ``make
-signoff`` from commit ``606c709`` on 8 threads. The project's checks passed,
+signoff`` from commit ``346e2a2`` on 8 threads. The project's checks passed,
 and the sign-off command gave SIGNOFF PASS on all 29 checks it judges, in both
 modes at the SS, TT and FF corners. It took 21 minutes, 4 of them for the
 project's checks. Lines from the report::
