@@ -82,3 +82,10 @@ max    = 32
 [[goal]]
 figure = "bench_max_stall_cycles"
 max    = 1
+
+# outline fixed at RTL freeze: 173.016 x 133.110 um (1.3:1, 54% starting
+# utilization of the core less the northeast keep-out)
+[[goal]]
+figure = "die_area_um2"
+min    = 23020
+max    = 23040
