@@ -1,9 +1,14 @@
 # ============================================================================
 # cts.tcl
-# Clock trees and repair behind them
+# Clock trees, or the repair behind them
 # ============================================================================
 
 source flow/settings.tcl
+
+# The scan chains are stitched again between the two steps, in the order of
+# the tree's leaves.
+set step $::env(CTS_STEP)
+if {$step eq "tree"} {
 
 load_stage place
 
@@ -125,15 +130,16 @@ foreach item $srams {
     [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
 }
 detailed_placement
+save_stage clock_tree
 
 # ----------------------------------------------------------------------------
 # Repair behind the tree
 # ----------------------------------------------------------------------------
 # Port budgets count from the mean arrival of the tree, so the constraints
-# are read again once it stands.
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+# are read with the tree built.
+} elseif {$step eq "repair"} {
+
+load_stage scan_order propagated
 add_shift_mode
 
 estimate_parasitics -placement
@@ -154,3 +160,7 @@ report_worst_paths $reports_dir/cts_worst_paths.rpt 20
 report_checks -path_delay min -group_path_count 10 -format end > $reports_dir/cts_hold_ends.rpt
 
 save_stage cts
+
+} else {
+  error "unknown clock tree step $step"
+}

@@ -1,11 +1,20 @@
 # ============================================================================
 # scan_stitch.tcl
-# Scan chains stitched by placed location
+# Scan chains stitched by place, then by clock leaf
 # ============================================================================
 
 source flow/settings.tcl
 
-load_stage global_place
+# The chains are stitched twice: by place after global placement, and again
+# once the clock tree stands, in the order of its leaves.
+set step $::env(STITCH_STEP)
+if {$step eq "place"} {
+  load_stage global_place
+} elseif {$step eq "tree"} {
+  load_stage clock_tree
+} else {
+  error "unknown stitch step $step"
+}
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
@@ -186,11 +195,84 @@ proc end_off_first_stage {chain} {
   error "chain holds synchronizer first stages only"
 }
 
+# Behind the tree, a link between flops of two branches sees the skew
+# between them on its hold check. The order then runs through the flops of one
+# leaf buffer, the leaves of one branch and the branches in turn, each by
+# place, so that few links cross a branch.
+proc clock_leaf {inst} {
+  set driver [driver_iterm [[$inst findITerm CLK] getNet]]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+proc clock_branch {leaf} {
+  if {$leaf eq ""} {
+    return ""
+  }
+  if {[string match ICG* [[$leaf getMaster] getName]]} {
+    set input [$leaf findITerm CLK]
+  } else {
+    set input [single_input $leaf]
+  }
+  if {$input eq "NULL"} {
+    return ""
+  }
+  set driver [driver_iterm [$input getNet]]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+proc centroid {insts} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $insts]
+  return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
+proc tree_order {insts} {
+  set leaves [dict create]
+  foreach inst $insts {
+    dict lappend leaves [clock_leaf $inst] $inst
+  }
+  set branches [dict create]
+  dict for {leaf members} $leaves {
+    dict lappend branches [clock_branch $leaf] $leaf
+  }
+  set branch_items {}
+  dict for {branch branch_leaves} $branches {
+    set leaf_items {}
+    set branch_flops {}
+    foreach leaf $branch_leaves {
+      set members [dict get $leaves $leaf]
+      lappend leaf_items [concat [centroid $members] [list [serpentine [located $members]]]]
+      lappend branch_flops {*}$members
+    }
+    lappend branch_items [concat [centroid $branch_flops] [list [concat {*}[serpentine $leaf_items]]]]
+  }
+  return [concat {*}[serpentine $branch_items]]
+}
+
+if {$step eq "place"} {
+  set core_order [serpentine [located [dict get $flops core_clk]]]
+  set cfg_order  [serpentine [located [dict get $flops cfg_clk]]]
+} else {
+  set core_order [tree_order [dict get $flops core_clk]]
+  set cfg_order  [tree_order [dict get $flops cfg_clk]]
+}
 set chains {}
-foreach chain [split_chains [serpentine [located [dict get $flops core_clk]]] $scan_core_chains] {
+foreach chain [split_chains $core_order $scan_core_chains] {
   lappend chains [list core_clk [end_off_first_stage $chain]]
 }
-lappend chains [list cfg_clk [end_off_first_stage [serpentine [located [dict get $flops cfg_clk]]]]]
+lappend chains [list cfg_clk [end_off_first_stage $cfg_order]]
 
 # ----------------------------------------------------------------------------
 # Connections
@@ -305,15 +387,15 @@ set scan_enable [port_net $scan_enable_port]
 set gates 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^SDF[HL]x} $master] || [string match ICG* $master]} {
+  if {[string match ICG* $master]} {
+    incr gates
+  }
+  if {$step eq "place" && ([regexp {^SDF[HL]x} $master] || [string match ICG* $master])} {
     reconnect [$inst findITerm SE] $scan_enable
-    if {[string match ICG* $master]} {
-      incr gates
-    }
   }
 }
 
-set chain_file [open $results_dir/scan_chains.tsv w]
+set chain_file [open $results_dir/[expr {$step eq "place" ? "scan_chains_placed.tsv" : "scan_chains.tsv"}] w]
 puts $chain_file "chain\tclock\tposition\tinstance"
 set index 0
 foreach item $chains {
@@ -382,8 +464,10 @@ proc buffer_tree {net_name cell fanout} {
     incr level
   }
 }
-set tree_levels [buffer_tree [$scan_enable getName] $scan_tree_buffer $scan_tree_fanout]
-detailed_placement
+if {$step eq "place"} {
+  set tree_levels [buffer_tree [$scan_enable getName] $scan_tree_buffer $scan_tree_fanout]
+  detailed_placement
+}
 
 # ----------------------------------------------------------------------------
 # Report
@@ -399,7 +483,28 @@ puts [format "scan_stitch: core_clk balance %.2f %%" [expr {100.0 * ($longest - 
 puts "scan_stitch: cfg_clk chain length [llength [lindex $chains end 1]]"
 puts "scan_stitch: [dict size $first_stages] flops capture a crossing, none at a chain end"
 puts "scan_stitch: $gates clock gates on $scan_enable_port, $pruned idle cells removed"
-puts "scan_stitch: $scan_enable_port tree of $tree_levels levels"
-
-save_stage scan_stitch
-write_verilog $results_dir/scan_stitch.v
+if {$step eq "place"} {
+  puts "scan_stitch: $scan_enable_port tree of $tree_levels levels"
+  save_stage scan_stitch
+  write_verilog $results_dir/scan_stitch.v
+} else {
+  set links [dict create same_leaf 0 same_branch 0 other_branch 0]
+  foreach item $chains {
+    set chain [lindex $item 1]
+    for {set i 1} {$i < [llength $chain]} {incr i} {
+      set launch_leaf  [clock_leaf [lindex $chain [expr {$i - 1}]]]
+      set capture_leaf [clock_leaf [lindex $chain $i]]
+      if {$launch_leaf eq $capture_leaf} {
+        dict incr links same_leaf
+      } elseif {[clock_branch $launch_leaf] eq [clock_branch $capture_leaf]} {
+        dict incr links same_branch
+      } else {
+        dict incr links other_branch
+      }
+    }
+  }
+  dict for {relation count} $links {
+    puts "scan_stitch: links $relation $count"
+  }
+  save_stage scan_order
+}

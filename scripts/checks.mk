@@ -23,7 +23,7 @@ LAYOUT_DIE_UM  ?=
 
 CHECK_ENV := NUM_CORES=$(CHECK_THREADS) SIM_RUN="$(SIM_RUN)"
 
-.PHONY: check-scan check-xprop check-skew check-vt check-layout own-checks
+.PHONY: check-scan check-xprop check-skew check-vt check-layout check-final-floorplan own-checks
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -65,6 +65,16 @@ $(CHECK_DIR):
 check-skew: | $(CHECK_DIR)
 
 # ----------------------------------------------------------------------------
+# Floorplan and chains of the routed layout
+# ----------------------------------------------------------------------------
+# The chains are stitched again after the clock tree, so the chain, balance
+# and edge targets of the placed stage are checked once more on the final
+# layout.
+check-final-floorplan: | $(CHECK_DIR)
+	env $(CHECK_ENV) CHECK_STAGE=placed CHECK_DEF=$(FINAL_DEF) RESULTS_DIR=$(CHECK_DIR)/floorplan \
+	    $(PNR_RUN) scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
 # Vt mix
 # ----------------------------------------------------------------------------
 check-vt:
@@ -82,7 +92,7 @@ check-layout:
 # All of them
 # ----------------------------------------------------------------------------
 # Each check runs even after another has failed, so one pass shows every miss.
-OWN_CHECKS := check-scan check-xprop check-skew check-vt check-layout
+OWN_CHECKS := check-scan check-xprop check-skew check-vt check-layout check-final-floorplan
 
 own-checks:
 	@failed=""; \
