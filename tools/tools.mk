@@ -47,3 +47,4 @@ build/avs3_itx/synth/trial-%/avs3_itx.v: $(RTL_SOURCES) constraints/func.sdc too
 	cat $(@D)/vt.txt
 
 include tools/eq.mk
+include tools/regs.mk
