@@ -103,7 +103,7 @@ early: ci-place
 eq-ci: ci-place $(EQ_REF)
 	$(call eq_check,$(CI_DIR)/$(DESIGN).v,ci,$(dir $(SYNTH_NETLIST))hints)
 
-ci: check-floorplan early eq-ci
+ci: regs-bench check-floorplan early eq-ci
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 route: $(RESULTS_DIR)/route.odb

@@ -422,6 +422,8 @@ module itx_regs_tb;
   // --------------------------------------------------------------------------
   // SNAP write and read-back
   // --------------------------------------------------------------------------
+  int snap_latency;
+
   task automatic snapshot(input bit exact, output bit acked);
     automatic logic [31:0]      unused_data;
     automatic logic [5:0][31:0] values;
@@ -436,6 +438,7 @@ module itx_regs_tb;
     automatic bit               zeros_allowed;
     automatic int               resets = cfg_resets;
     access(1'b1, 6'h03, $urandom, unused_data, acked, latency);
+    snap_latency = latency;
     if (!acked) begin
       return;
     end
@@ -720,6 +723,126 @@ module itx_regs_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // CTRL written in a core reset
+  // --------------------------------------------------------------------------
+  // The reset leaves a transfer of the old value waiting at the core, so the
+  // first value presented after the release shows which data the core took.
+  task automatic ctrl_in_core_reset(input int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      automatic bit         acked;
+      automatic logic [4:0] old_value;
+      automatic logic [4:0] value;
+      automatic longint     release_time;
+      phase = $sformatf("ctrl in core reset round %0d", round);
+      new_clocks();
+      cfg_align();
+      old_value = cfg_value();
+      value     = old_value;
+      core_rst_pin = 1'b0;
+      repeat (2) begin
+        @(posedge core_clk);
+      end
+      repeat (12) begin
+        @(posedge cfg_clk);
+      end
+      #1;
+
+      for (int write = 0; write <= round % 2; write++) begin
+        automatic logic [4:0] last_value = value;
+        while (value == old_value || value == last_value) begin
+          value = 5'($urandom);
+        end
+        write_ctrl(value, acked);
+        if (!acked) begin
+          fail("CTRL write in core reset dropped");
+        end
+      end
+
+      core_rst_pin = 1'b1;
+      release_time = $time;
+      forever begin
+        @(posedge core_clk);
+        if (core_cfg_valid === 1'b1) begin
+          checks++;
+          if (core_cfg !== value) begin
+            fail($sformatf("first configuration after the core reset is 0x%02h, CTRL written in reset is 0x%02h",
+                           core_cfg, value));
+          end
+          break;
+        end
+        if ($time - release_time > 60 * cfg_period) begin
+          fail("no configuration reached the core after the reset");
+          break;
+        end
+      end
+      quiet_check();
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // SNAP written in each cycle after a core reset
+  // --------------------------------------------------------------------------
+  // One period of each pair is a whole multiple of the other, so all rounds of
+  // a pair see the same phases and the steps of one cfg cycle meet the first
+  // cycle in which the core is seen out of reset. The holding registers are
+  // loaded just before each reset, so a snapshot acknowledged without a copy
+  // returns older counts.
+  task automatic snap_after_core_reset();
+    automatic int core_periods [6] = '{1000, 5000,  500, 3000, 6000, 1250};
+    automatic int cfg_periods  [6] = '{4000, 5000, 6000, 1500, 1500, 5000};
+    for (int pair = 0; pair < 12; pair++) begin
+      automatic int offset;
+      automatic int at_once = 0;
+      automatic int waited  = 0;
+      core_period = core_periods[pair % 6];
+      cfg_period  = cfg_periods[pair % 6];
+      offset      = (pair / 6) * cfg_period / 2 + 137;
+      repeat (4) begin
+        @(posedge cfg_clk);
+      end
+      for (int cycle = 0; cycle < 48 && waited < 3; cycle++) begin
+        automatic bit acked;
+        phase = $sformatf("snap after core reset pair %0d cycle %0d", pair, cycle);
+        repeat (64) begin
+          @(posedge core_clk);
+        end
+        repeat (8) begin
+          @(posedge cfg_clk);
+        end
+        cfg_align();
+        snapshot(1'b0, acked);
+
+        // Reset, then the write a whole number of cycles after the release
+        cfg_align();
+        #(offset);
+        core_reset(4);
+        @(posedge core_rst_n);
+        repeat (cycle) begin
+          @(posedge cfg_clk);
+        end
+        #1;
+        snapshot(1'b0, acked);
+        if (!acked) begin
+          fail("SNAP write after the core reset dropped");
+        end else if (snap_latency <= 3 && snap_expect == '0) begin
+          at_once++;
+        end else begin
+          waited++;
+        end
+        if (cycle == 0 && waited != 0) begin
+          fail("sweep after the core reset starts after the core is seen out of reset");
+        end
+      end
+      if (at_once == 0 || waited == 0) begin
+        fail($sformatf("sweep after the core reset missed a side: %0d at once, %0d waited",
+                       at_once, waited));
+      end
+    end
+    new_clocks();
+    quiet_check();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Error count saturation
   // --------------------------------------------------------------------------
   task automatic saturation();
@@ -872,6 +995,8 @@ module itx_regs_tb;
     first_cycle_accesses();
     phase = "long core reset";
     long_core_reset();
+    ctrl_in_core_reset(16);
+    snap_after_core_reset();
     for (int which = 0; which < 3; which++) begin
       sweep(0, which, 80);
       sweep(1, which, 80);
