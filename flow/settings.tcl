@@ -136,7 +136,10 @@ set scan_tree_fanout   24
 set place_density      0.62
 set place_seed         1
 set setup_margin       0.0
-set hold_margin        5.0
+
+# The block must leave 6 ps of hold at sign-off for timing inside the SoC's
+# own top, and sign-off reads about 1 ps less than the repair after routing.
+set hold_margin        10.0
 
 # ----------------------------------------------------------------------------
 # Clock tree
