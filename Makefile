@@ -80,6 +80,7 @@ CHECK_RESULTS := $(RESULTS_DIR)
 CHECK_THREADS := $(NUM_CORES)
 LAYOUT_DIE_UM := 173.016 133.110
 include scripts/checks.mk
+include scripts/risk.mk
 
 # ----------------------------------------------------------------------------
 # Targets
