@@ -18,6 +18,7 @@ module avs3_itx_tb;
     int          coef [32][32];
     logic [64:0] beats [$];
     logic [63:0] fixed [$];
+    int          pause [$];
     string       origin;
 
     function void clear();
@@ -101,6 +102,17 @@ module avs3_itx_tb;
 
     static function int rnd_range(int low, int high);
       return low + rnd(high - low + 1);
+    endfunction
+
+    // Line values while coef_valid is low come from their own generator, so
+    // that they leave the stimulus drawn from the main one unchanged.
+    static logic [63:0] noise_state = 64'h2545F4914F6CDD1D;
+
+    static function logic [63:0] noise();
+      noise_state = noise_state ^ (noise_state << 13);
+      noise_state = noise_state ^ (noise_state >> 7);
+      noise_state = noise_state ^ (noise_state << 17);
+      return noise_state;
     endfunction
 
     static function logic [16:0] make_desc(int log2w, int log2h, logic [10:0] flags);
@@ -208,6 +220,13 @@ module avs3_itx_tb;
       return STYLE_DC;
     endfunction
 
+    // cycles with coef_valid low ahead of each beat but the first
+    static function void add_pauses(itx_tu tu, int pct, int longest);
+      tu.pause.delete();
+      for (int b = 0; b < tu.beats.size(); b++)
+        tu.pause.push_back((b != 0 && rnd(100) < pct) ? rnd_range(1, longest) : 0);
+    endfunction
+
     static function itx_tu sec4_tu(int tag);
       int sec;
       sec = rnd_range(1, 3);
@@ -264,6 +283,11 @@ module avs3_itx_tb;
 
   function automatic itx_tu sec4_tu(int tag);
     return itx_gen::sec4_tu(tag);
+  endfunction
+
+  function automatic itx_tu paused(itx_tu tu, int pct, int longest);
+    itx_gen::add_pauses(tu, pct, longest);
+    return tu;
   endfunction
 
   function automatic itx_tu random_tu(int tag, int largest = 5);
@@ -377,14 +401,13 @@ module avs3_itx_tb;
   // Clocks
   // ==========================================================================
 
+  // core_period may be changed by a test, and takes effect from the next cycle
   initial begin : core_clock
     real high;
-    real low;
     void'($value$plusargs("period_ns=%f", core_period));
-    high = $floor(core_period * 500.0) / 1000.0;
-    low  = core_period - high;
     forever begin
-      #(low)  core_clk = 1'b1;
+      high = $floor(core_period * 500.0) / 1000.0;
+      #(core_period - high) core_clk = 1'b1;
       #(high) core_clk = 1'b0;
     end
   end
@@ -439,6 +462,7 @@ module avs3_itx_tb;
   int          access_cfg_cycles = 0;
   longint      access_req_core_cycle = 0;
   longint      access_ack_core_cycle = 0;
+  realtime     access_ack_time = 0.0;
   longint      req_core_resets = 0;
   longint      ack_core_resets = 0;
   realtime     request_time = 0.0;
@@ -514,6 +538,7 @@ module avs3_itx_tb;
         end
         access_cfg_cycles     = waited;
         access_ack_core_cycle = core_cycle;
+        access_ack_time       = $realtime;
         master_rdata = reg_rdata;
         request_acknowledged();
         #(0.5);
@@ -639,6 +664,11 @@ module avs3_itx_tb;
   int        drv_beat    = 0;
   int        src_gap_pct = 0;
   bit        drv_restart = 0;
+  bit        drv_pause_due  = 1;
+  int        drv_pause_left = 0;
+  bit        gap_seen       = 0;
+  bit        pause_rows [32] = '{default: 1'b0};
+  int        paused_beats   = 0;
   itx_record mon_rec     = null;
   itx_record exp_q [$];
   int        next_id     = 0;
@@ -722,6 +752,13 @@ module avs3_itx_tb;
       last_handshake = core_cycle;
       if (core_rst_n !== 1'b1)
         fail("coefficient beat accepted while core_rst_n is low");
+      // a beat inside a TU after a cycle without coef_valid, by row of its strip
+      if (mon_rec != null && gap_seen) begin
+        coef_position(mon_rec.desc, mon_rec.beats_in, row, column);
+        pause_rows[row] = 1;
+        paused_beats++;
+      end
+      gap_seen = 0;
       if (mon_rec == null) begin
         mon_rec          = new();
         mon_rec.id       = next_id++;
@@ -762,14 +799,19 @@ module avs3_itx_tb;
         finish_input(mon_rec);
         mon_rec = null;
       end
+    end else if (coef_valid !== 1'b1 && core_rst_n === 1'b1) begin
+      gap_seen = 1;
     end
 
     // source state
     if (core_rst_n !== 1'b1 || drv_restart) begin
-      drv_beat    = 0;
-      drv_restart = 0;
+      drv_beat      = 0;
+      drv_restart   = 0;
+      drv_pause_due = 1;
+      gap_seen      = 0;
     end else if (coef_valid === 1'b1 && coef_ready === 1'b1) begin
       drv_beat++;
+      drv_pause_due = 1;
       if (drv_beat == drv_cur.beats.size()) begin
         drv_cur  = null;
         drv_beat = 0;
@@ -778,18 +820,30 @@ module avs3_itx_tb;
 
     // next offer
     if (drv_cur == null && drv_q.size() != 0) begin
-      drv_cur  = drv_q.pop_front();
-      drv_beat = 0;
+      drv_cur       = drv_q.pop_front();
+      drv_beat      = 0;
+      drv_pause_due = 1;
+    end
+    if (drv_cur != null && drv_pause_due) begin
+      drv_pause_left = (drv_beat < drv_cur.pause.size()) ? drv_cur.pause[drv_beat] : 0;
+      drv_pause_due  = 0;
     end
     if (drv_cur == null) begin
       coef_valid <= 1'b0;
-      coef_last  <= 1'b0;
+      coef_last  <= itx_gen::noise() >> 63;
       coef_data  <= 64'(rnd32()) << 32 | 64'(rnd32());
+      coef_desc  <= 17'(itx_gen::noise());
     end else if (coef_valid === 1'b1 && coef_ready !== 1'b1 && core_rst_n === 1'b1) begin
       coef_valid <= 1'b1;
-    end else if (core_rst_n === 1'b1 && src_gap_pct != 0 && rnd(100) < src_gap_pct) begin
+    end else if (core_rst_n === 1'b1 && (drv_pause_left > 0 ||
+                                         (src_gap_pct != 0 && rnd(100) < src_gap_pct))) begin
+      // the lines carry other values while valid is low
+      if (drv_pause_left > 0)
+        drv_pause_left--;
       coef_valid <= 1'b0;
-      coef_last  <= 1'b0;
+      coef_last  <= itx_gen::noise() >> 63;
+      coef_data  <= itx_gen::noise();
+      coef_desc  <= 17'(itx_gen::noise());
     end else begin
       coef_valid <= 1'b1;
       coef_data  <= drv_cur.beats[drv_beat][63:0];
@@ -1327,6 +1381,7 @@ module avs3_itx_tb;
   // ==========================================================================
 
   logic [4:0] ctrl_values_sizes [2] = '{5'h1E, 5'h1F};
+  localparam int PAUSED_TAG = 99;
 
   task automatic size_burst(int log2w, int log2h, int bit_depth, int tag, bit check_rate);
     int  count;
@@ -1342,16 +1397,38 @@ module avs3_itx_tb;
       push(new_tu(make_desc(log2w, log2h, variant_flags(variants[v])),
                   (v == 2) ? STYLE_EXTREME : ((v % 2) ? STYLE_DENSE : STYLE_SPARSE), tag));
     wait_drained();
-    if (!check_rate)
-      return;
-    rate = tag_rate(tag, 1, samples, intervals);
-    $display("RATE %0dx%0d %0d-bit: %0.1f cycles per TU, %0.3f cycles per sample over %0d TUs",
-             1 << log2w, 1 << log2h, bit_depth, rate, rate / samples, intervals);
-    if (rate < 0)
-      fail($sformatf("%0dx%0d: too few TUs to measure the rate", 1 << log2w, 1 << log2h));
-    else if (rate > RATE_LIMIT * samples)
-      fail($sformatf("%0dx%0d TUs back to back take %0.3f cycles per sample, above %0.3f",
-                     1 << log2w, 1 << log2h, rate / samples, RATE_LIMIT));
+    if (check_rate) begin
+      rate = tag_rate(tag, 1, samples, intervals);
+      $display("RATE %0dx%0d %0d-bit: %0.1f cycles per TU, %0.3f cycles per sample over %0d TUs",
+               1 << log2w, 1 << log2h, bit_depth, rate, rate / samples, intervals);
+      if (rate < 0)
+        fail($sformatf("%0dx%0d: too few TUs to measure the rate", 1 << log2w, 1 << log2h));
+      else if (rate > RATE_LIMIT * samples)
+        fail($sformatf("%0dx%0d TUs back to back take %0.3f cycles per sample, above %0.3f",
+                       1 << log2w, 1 << log2h, rate / samples, RATE_LIMIT));
+    end
+
+    // The same size from a source that pauses, one TU before every beat and
+    // one at random beats. These are sent after the rate burst has drained
+    // and are checked for their residuals only.
+    push(paused(new_tu(make_desc(log2w, log2h, variant_flags(variants[rnd(variants.size())])),
+                       STYLE_DENSE, PAUSED_TAG), 100, 3));
+    push(paused(new_tu(make_desc(log2w, log2h, variant_flags(variants[rnd(variants.size())])),
+                       random_style(), PAUSED_TAG), 30, 8));
+    wait_drained();
+  endtask
+
+  // every row position of a strip had a beat that followed a pause
+  task automatic check_pause_rows(string where, int rows);
+    int missing;
+    missing = 0;
+    for (int r = 0; r < rows; r++)
+      if (!pause_rows[r])
+        missing++;
+    $display("PAUSES %s: %0d beats after a pause, %0d of %0d strip rows reached", where, paused_beats,
+             rows - missing, rows);
+    if (missing != 0)
+      fail($sformatf("%s: %0d strip rows never followed a pause of the source", where, missing));
   endtask
 
   task automatic test_sizes();
@@ -1378,6 +1455,7 @@ module avs3_itx_tb;
     $display("RATE 32x4 and 4x32 alternating: %0.1f cycles per TU", rate);
     if (rate < 0 || rate > 218.0)
       fail($sformatf("32x4 and 4x32 back to back take %0.1f cycles per TU, above 218", rate));
+    check_pause_rows("sizes", 32);
     check_counters_idle("sizes");
   endtask
 
@@ -1389,6 +1467,10 @@ module avs3_itx_tb;
     longint worst;
     longint value;
     int     count;
+    itx_tu  ahead;
+    itx_tu  sec;
+    int     ahead_sizes [10][2] = '{'{6, 6}, '{5, 5}, '{5, 2}, '{2, 5}, '{4, 4},
+                                   '{3, 3}, '{6, 4}, '{4, 6}, '{3, 5}, '{5, 3}};
     sink_mode = SINK_READY;
     worst = -1;
 
@@ -1425,6 +1507,35 @@ module avs3_itx_tb;
     end
     value = tag_latency_max(3, count);
     $display("LATENCY behind large TUs: %0d cycles over %0d TUs", value, count);
+    worst = (value > worst) ? value : worst;
+
+    // behind TUs whose source paused inside them
+    for (int i = 0; i < 32; i++) begin
+      ahead = new_tu(make_desc(ahead_sizes[i % 10][0], ahead_sizes[i % 10][1], variant_flags(rnd(13))),
+                     random_style(), 9);
+      case (i % 4)
+        0: void'(paused(ahead, 25, 6));
+        1: void'(paused(ahead, 100, 3));
+        default: begin
+          // one pause late in the TU, its place and length swept
+          void'(paused(ahead, 0, 1));
+          ahead.pause[ahead.beats.size() - 1 - (i / 4) % 4] = 1 + 5 * (i / 4);
+        end
+      endcase
+      if (i % 5 == 4)
+        push(paused(random_tu(9, 4), 40, 4));
+      push(ahead);
+      if (i % 3 == 2)
+        push(paused(random_tu(9, 3), 50, 3));
+      // the first 4x4 follows at once or after a gap
+      sec = paused(sec4_tu(4), 0, 1);
+      sec.pause[0] = (i % 3 == 1) ? (7 * i) % 40 : 0;
+      push(sec);
+      push((i % 2) ? paused(sec4_tu(4), 100, 2) : sec4_tu(4));
+      wait_drained();
+    end
+    value = tag_latency_max(4, count);
+    $display("LATENCY behind paused TUs: %0d cycles over %0d TUs", value, count);
     worst = (value > worst) ? value : worst;
 
     $display("FIGURE sec_latency_cycles %0d", worst);
@@ -1642,6 +1753,117 @@ module avs3_itx_tb;
   endtask
 
   // ==========================================================================
+  // STATUS during a configuration transfer
+  // ==========================================================================
+
+  realtime ready_rise_time  = -1.0;
+  bit      ready_rise_armed = 0;
+
+  always @(posedge coef_ready) begin
+    if (ready_rise_armed && ready_rise_time < 0)
+      ready_rise_time = $realtime;
+  end
+
+  // A CTRL write in a core reset starts a transfer that can reach the core
+  // only after the release, and coef_ready rises only once it has. Bit 0 must
+  // therefore read 1 in every access acknowledged before coef_ready rises.
+  // Its fall is given 40 cfg_clk and 8 core_clk cycles for the return of the
+  // four-phase handshake, and the fall of bit 1 four cfg_clk cycles. A slow
+  // core clock widens the transfer so that several reads fall inside it.
+  task automatic status_in_transfer(logic [4:0] value, real period);
+    logic [31:0] data;
+    realtime     started [$];
+    realtime     acked [$];
+    logic [1:0]  seen [$];
+    realtime     release_time;
+    realtime     fall;
+    realtime     settle;
+    real         usual;
+    int          in_flight;
+    itx_tu       tu;
+
+    wait_drained();
+    usual       = core_period;
+    core_period = period;
+    settle      = 40.0 * cfg_period + 8.0 * period;
+    settle_config();
+
+    // CTRL written with the core held in reset
+    @(posedge core_clk);
+    #(0.3);
+    core_rst_n = 1'b0;
+    cfg_cycles(4);
+    ctrl_write(value);
+    repeat (4) begin
+      reg_read(REG_STATUS, data);
+      if (data !== 32'h3)
+        fail($sformatf("STATUS 0x%08h in a core reset after a CTRL write, expected 0x00000003", data));
+    end
+
+    // reads back to back from the release until well after the transfer
+    ready_rise_time  = -1.0;
+    ready_rise_armed = 1;
+    @(posedge core_clk);
+    #(core_period * (0.1 + 0.8 * rnd(1000) / 1000.0));
+    core_rst_n   = 1'b1;
+    release_time = $realtime;
+    while ((ready_rise_time < 0 && $realtime - release_time < 200.0 * cfg_period + 100.0 * period) ||
+           (ready_rise_time >= 0 && $realtime - ready_rise_time < settle + 20.0 * cfg_period)) begin
+      reg_read(REG_STATUS, data);
+      started.push_back(request_time);
+      acked.push_back(access_ack_time);
+      seen.push_back(data[1:0]);
+      if (data[31:2] !== '0)
+        fail($sformatf("STATUS 0x%08h, bits above 1 set", data));
+    end
+    ready_rise_armed = 0;
+    if (ready_rise_time < 0) begin
+      fail("status: coef_ready did not rise within 200 cfg_clk and 100 core_clk cycles of the core release");
+      core_period = usual;
+      return;
+    end
+
+    fall      = -1.0;
+    in_flight = 0;
+    foreach (seen[i]) begin
+      if (acked[i] < ready_rise_time) begin
+        in_flight++;
+        if (seen[i][0] !== 1'b1)
+          fail($sformatf("STATUS bit 0 read 0 %0.1f cfg_clk cycles after the core release, before coef_ready rose",
+                         (acked[i] - release_time) / cfg_period));
+      end else if (seen[i][0] === 1'b0) begin
+        if (fall < 0)
+          fall = started[i];
+      end else if (fall >= 0)
+        fail("STATUS bit 0 set again after the transfer, with no new one started");
+      if (started[i] - ready_rise_time >= settle && seen[i][0] !== 1'b0)
+        fail($sformatf("STATUS bit 0 still set %0.1f cfg_clk cycles after coef_ready rose",
+                       (started[i] - ready_rise_time) / cfg_period));
+      if (started[i] - ready_rise_time >= 4.0 * cfg_period && seen[i][1] !== 1'b0)
+        fail($sformatf("STATUS bit 1 still set %0.1f cfg_clk cycles after coef_ready rose",
+                       (started[i] - ready_rise_time) / cfg_period));
+    end
+    if (in_flight == 0)
+      fail("status: no STATUS read completed between the core release and coef_ready rising");
+    if (fall < 0)
+      fail("status: bit 0 never read 0 after the transfer");
+    else
+      $display("STATUS core_clk %0.3f ns: %0d reads in flight, coef_ready rose %0.1f and bit 0 read 0 from %0.1f cfg_clk cycles after the release",
+               period, in_flight, (ready_rise_time - release_time) / cfg_period, (fall - release_time) / cfg_period);
+
+    // the next TU uses the value written in the reset
+    if (cands.size() != 1 || cands[0] != value)
+      fail("status: bench candidates wrong after the CTRL write in reset");
+    tu = new_tu(make_desc(3, 4, flags_of(0, 0, 0, 0, 0, 0, 0, 0, 0, 0)), STYLE_DENSE, 72);
+    itx_model::direct_beats(tu.coef, tu.desc, KERNEL_DCT2, KERNEL_DCT2, value[CTRL_BD10] ? 10 : 8, tu.fixed);
+    tu.origin = "CTRL written in a core reset, read back by STATUS";
+    push(tu);
+    wait_drained();
+    core_period = usual;
+    core_cycles(2);
+  endtask
+
+  // ==========================================================================
   // Test: registers
   // ==========================================================================
 
@@ -1742,6 +1964,12 @@ module avs3_itx_tb;
     check_counters_idle("after core reset");
     push(random_tu(5, 3));
     check_counters_idle("one TU after core reset");
+
+    // STATUS while the configuration crosses after a core reset
+    status_in_transfer(5'h01, core_period);
+    status_in_transfer(5'h1F, 12.0);
+    status_in_transfer(CTRL_RESET, 5.3);
+    check_counters_idle("after CTRL writes in core resets");
 
     // configuration reset restores CTRL and the snapshot
     ctrl_write(5'h03);
@@ -2027,13 +2255,20 @@ module avs3_itx_tb;
 
   task automatic test_random();
     int action;
+    int pause_pct;
     logic [4:0] value;
+    itx_tu tu;
     for (int round = 0; round < 40; round++) begin
       sink_mode   = rnd(4) == 0 ? SINK_WAIT : (rnd(3) == 0 ? SINK_READY : SINK_RANDOM);
       sink_pct    = rnd_range(10, 95);
       src_gap_pct = rnd(3) == 0 ? rnd(40) : 0;
-      for (int i = 0; i < rnd_range(4, 14); i++)
-        push((rnd(5) == 0) ? sec4_tu(1) : random_tu(1, (rnd(8) == 0) ? 6 : 4));
+      pause_pct   = rnd(2) == 0 ? rnd_range(5, 60) : 0;
+      for (int i = 0; i < rnd_range(4, 14); i++) begin
+        tu = (rnd(5) == 0) ? sec4_tu(1) : random_tu(1, (rnd(8) == 0) ? 6 : 4);
+        if (pause_pct != 0 && rnd(4) != 0)
+          void'(paused(tu, pause_pct, rnd_range(1, 6)));
+        push(tu);
+      end
       action = rnd(12);
       cfg_cycles(rnd(40));
       if (action < 4) begin
@@ -2055,6 +2290,7 @@ module avs3_itx_tb;
     end
     src_gap_pct = 0;
     sink_mode   = SINK_RANDOM;
+    check_pause_rows("random", 16);
     check_counters_idle("random");
   endtask
 
