@@ -123,11 +123,14 @@ picture-final: $(RESULTS_DIR)/final.odb
 	    PICTURE_WIDTH=800 $(IMG_RUN) flow/picture.tcl
 
 # The sign-off command runs after the project's own checks, whatever their
-# verdict, and the target fails if either failed.
+# verdict, and the target fails if either failed. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: final check-floorplan
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run $(SIGNOFF_CFG) || status=1; \
+	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # The README's picture: the final layout, reduced to a small palette image.

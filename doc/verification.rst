@@ -35,9 +35,10 @@ ones.
    ``test=workload``       64x64 DCT-II TUs back to back, ``tu64_cycles``, power activity
    ``test=tu4``            4x4 intra TUs with the secondary transform, ``tu4_cycles``
    ``test=sizes``          all 25 sizes and every kernel type, 8 and 10 bits, each
-                           size's rate against 1.708 cycles per sample
-   ``test=latency``        4x4 secondary TUs from idle, in a burst and behind a 64x64
-                           TU, ``sec_latency_cycles``
+                           size's rate against 1.708 cycles per sample, and two TUs of
+                           each size with source pauses inside the TU
+   ``test=latency``        4x4 secondary TUs from idle, in a burst, behind a 64x64 TU
+                           and behind large TUs whose source pauses, ``sec_latency_cycles``
    ``test=stall``          random backpressure and a sink that waits for ``res_valid``,
                            ``stall_cycles``
    ``test=reset_core``     core reset alone and with the configuration reset, at the
@@ -46,21 +47,34 @@ ones.
    ``test=reset_cfg``      configuration reset alone, swept likewise
    ``test=config``         ``CTRL`` written in mid-stream, and written during a core reset
    ``test=yuv``            Y 32x32, U 16x16, V 16x16 repeated, chroma kernels
-   ``test=regs``           register map, counters, snapshot, parity and length errors
-   ``test=random +seed=1`` random sizes, types, configuration, backpressure and resets
+   ``test=regs``           register map, counters, snapshot, parity and length errors,
+                           ``STATUS`` read during a configuration transfer
+   ``test=random +seed=1`` random sizes, types, configuration, backpressure, resets and
+                           source pauses inside TUs
    ``test=vectors``        every file of ``tests/cases``
    ======================= ==============================================================
 
+Whenever ``coef_valid`` is low, the source drives random values on the other
+coefficient lines. The paused TUs of ``test=sizes`` and ``test=random`` must
+between them put a pause before every one of the 32 strip rows, or the run
+fails. The rate of each size is judged on TUs sent without pauses.
+
 The register block also has its own bench (``tb/itx_regs_tb.sv``), which runs
 random accesses against random clock ratios and resets in each cycle of both
-crossings. It is run by hand and is not part of sign-off, because its device
-is not the top.
+crossings. It also writes ``CTRL`` during a core reset and checks the first
+configuration that the core takes, and writes ``SNAP`` in each ``cfg_clk``
+cycle after a core reset at six clock ratios. ``make regs-bench`` runs it with
+eight seeds, and ``make ci`` runs that target. It is not part of sign-off,
+because its device is not the top.
 
 3 Project Checks
 ================
 
 The checks below cover what the sign-off command does not measure. ``make
-signoff`` runs them all. Each was seen to fail on a damaged input.
+signoff`` runs all but the register bench, which ``make ci`` runs. Each was
+seen to fail on a damaged input. The floorplan check runs on the placed
+layout and again on the routed layout, since the chains are stitched a second
+time behind the clock tree.
 
 .. list-table:: Project checks
    :header-rows: 1
@@ -87,41 +101,97 @@ signoff`` runs them all. Each was seen to fail on a damaged input.
    * - ``scripts/vt_mix``
      - SLVT at most 32% of cells
      - a netlist renamed to SLVT
+   * - ``make regs-bench``
+     - every seed ends with its pass line, no error, within 30 s
+     - a wrong expected ID, a removed pass line, a bench that never ends, a
+       simulator that crashes
+
+Timing across levels of hierarchy is not checked, because the block is one
+flat level. Its only macros are the four SRAMs, which are timed from their own
+Liberty view, and sign-off times the whole routed netlist with its own
+parasitics in each mode and corner. The sign-off command reports its check of
+levels as not applicable.
 
 4 Mutants and Coverage
 ======================
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic. In
-the run of RTL freeze 29 of 30 and 18 of 20 were caught, and line and branch
-coverage were 99.9% and 99.8%. The survivors are listed below with the reason
-no port test reaches them.
+the run of record 007, 29 of 30 and 19 of 20 were caught, and line and branch
+coverage were 99.9% and 99.8%. The strip-buffer row enable that survived
+earlier runs is caught since the source pauses inside strips. The two
+survivors are listed below with the reason no port test reaches them.
 
 .. table:: Surviving mutants
 
    ================================================ =====================================================
    Mutant                                           Reason
    ================================================ =====================================================
-   ``u_core_rst_sync.meta_q`` stuck at 1            The core leaves reset one cycle early, but
-                                                    ``coef_ready`` then waits about 25 ``cfg_clk`` cycles
-                                                    for the configuration, so no port shows the edge.
-   ``beat_valid`` stuck at 1 in one strip-buffer    Not reached: the row is rewritten with the held beat
-   row enable                                       data, which no run changes while that row waits for
-                                                    its beat. A source that pauses inside a strip is the
-                                                    missing test.
-   bit 21 of the ``BEATS_IN`` increment stuck at 0  Needs two million beats, beyond the bench's runs.
+   ``u_core_rst_sync.meta_q`` stuck at 1            The core domain leaves reset one cycle early, which
+                                                    no port can show (section 5.1).
+   bit 21 of the ``BEATS_IN`` increment stuck at 0  Shows only past 2^21 beats, about 2.1 million
+                                                    cycles, beyond the 40 s budget of the bench runs.
    ================================================ =====================================================
 
 5 Known Gaps
 ============
 
-* The 32-bit counter wrap and the saturation of the error counts at 0xFFFF
-  are not reached.
-* ``STATUS`` bit 0 is read only as 0, never during a transfer.
-* The register bench leaves two changes uncaught: a configuration copy gated
-  by the "alive" level instead of the armed state, and holding registers reset
-  by the core reset. Both rest on the crossing's design and its bound.
-* The admission limit of the input stage (10 queued engine cycles) was set
-  by simulation. A source that pauses inside earlier TUs was not tried.
+5.1 Reset synchronizer
+----------------------
+
+With the first stage of the core reset synchronizer stuck at 1, the core
+domain leaves reset one ``core_clk`` cycle after the release instead of two.
+The block specification fixes only that the domain is out of reset two cycles
+after the release and that ``coef_ready`` stays low until the configuration
+has arrived. The configuration reaches the core through synchronizers that
+the core reset clears, and ``coef_ready`` rose 11 to 33 ``core_clk`` cycles
+after the release, with or without the fault, at every clock pair tried
+(``cfg_clk`` 0.1 to 4.0 ns, ``core_clk`` 0.941 to 12 ns). No TU enters before
+``coef_ready`` rises, so ``res_valid`` and the counters are unchanged either
+way, and the arrival of the configuration is specified only to within a few
+cycles. The fault can be seen only inside the block, for example by an
+assertion on the synchronizer output.
+
+5.2 Register crossing
+---------------------
+
+Two changes of the crossing behave exactly like the design at the ports, so
+no access sequence of the register bench can catch them.
+
+* A counter copy gated by the "alive" level instead of the armed state changes
+  only the holding registers between the two. The core does not acknowledge a
+  snapshot in those cycles, and at the armed edge both designs copy the same
+  counts, so every value that the ``cfg_clk`` side samples is the same.
+* Holding registers reset by the core reset can reach the ``cfg_clk`` side
+  only when a core reset falls between the copy and the sample, and zeros are
+  then an allowed outcome (*avs3_itx Interface*, section 3.3). The registers
+  have no reset so that they cannot change while they are sampled. An RTL
+  simulation loads and samples every bit at one instant, so that hazard can be
+  checked only by timing or by a rule on the holding registers, which the
+  project does not have. The same holds for the held copy of ``CTRL`` on the
+  ``cfg_clk`` side.
+
+The capture of the configuration gated by the alive level, and the snapshot
+acknowledge gated by it, are caught. The acknowledge form shows only when
+``core_clk`` is slower than ``cfg_clk``. The documents give the crossings no
+range of clock ratios, so the bench's ratios are its own choice.
+
+5.3 Other gaps
+--------------
+
+* The 32-bit counter wrap needs 2^32 ``core_clk`` cycles (about 4 s of
+  operation, many hours of simulation), and the saturation of the error
+  counts at 0xFFFF needs 65,535 TUs with each error. Neither fits the budget
+  of the bench runs, and the counters have no preload.
+* At the functional clock pair only one ``STATUS`` read falls inside a
+  configuration transfer, so a busy bit that follows only the request is
+  caught only at the slower core clocks that ``test=regs`` also runs. The
+  bench's bounds for bits 0 and 1 to clear after a transfer are its own, since
+  the interface gives none, and one changed rule for bit 1 was not caught.
+* With ``cfg_clk`` faster than 1 ns, some snapshot and ``STATUS`` checks of the
+  top-level bench fail on the design, because their waits are fixed. The bench
+  runs at the specified periods only.
+* The register bench accepts zeros from any snapshot within a fixed time after
+  a core reset, not only while ``STATUS`` shows the core in reset.
 * The output clip range follows the block specification (-2^bd to
   2^bd - 1); only a DC-only TU reaches the lower limit.
 * The skew check judges the clock arrivals without the OCV derate; with the
