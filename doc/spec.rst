@@ -346,12 +346,526 @@ access.
 6 Floorplan
 ===========
 
-The die is a rectangle of 1.3:1, width to height, sized for 54% starting
-utilization of the scan-inserted standard cells and the four SRAMs over the
-core area less the keep-out. The square at the northeast corner, one fifth of
-the die width on a side, holds no cells, routing or power straps. Pins are
-placed by interface: coefficients and descriptor on the west edge, residuals on
-the east edge, the register port, clocks, resets and test on the south edge,
-all outside the keep-out. Signals route on M1 to M7 and power on M8 and M9.
-The sizes of the first synthesis and the placed design are recorded in
-``runs/``.
+The layout follows the data flow from west to east. Coefficients enter on the
+west edge and pass the input stage, the strip buffers and the column engine.
+They are transposed in the SRAM cluster at the centre and leave through the
+row engine and the output stage on the east edge. The register port, the
+clocks, the resets and the test pins are on the south edge. Signals route on
+M2 to M7 and clocks on M4 to M7. The supplies use M1 and M2 for the rails and
+M8 and M9 for the straps.
+
+6.1 Die and Core
+----------------
+
+The die is sized from the synthesized netlist for 54% starting utilization of
+the core less the keep-out, at 1.3:1, width to height. Each ``DFFHQN`` flop is
+counted at the area of the ``SDFH`` scan flop that replaces it after the
+floorplan. With the core margin m = 1.080 um, the usable area of a die of
+width W is (W - 2m)(W/1.3 - 2m) - (W/5 - m)^2. It grows with W, so the width
+that gives the needed area is found by bisection, rounded to whole sites of
+0.054 um, and the height is rounded to whole rows of 0.270 um. The outline was
+frozen at this size with the RTL (run 003), and later netlists keep it.
+
+The sizing of the netlist of run 005 is listed below.
+
+.. table:: Die sizing
+
+   ====================================== ====================================
+   Item                                   Run 005
+   ====================================== ====================================
+   Standard cells of the netlist          51,476 cells, 7,858.9 um2
+   Standard-cell area, scan flops counted 8,663.1 um2 (11,032 flops)
+   SRAMs                                  4 x 16.720 x 42.000 um, 2,809.0 um2
+   Area needed at 54%                     21,244.6 um2
+   Core                                   3,164 sites by 485 rows,
+                                          170.856 x 130.950 um
+   Die                                    173.016 x 133.110 um, 23,030.2 um2,
+                                          aspect 1.2998
+   Core less keep-out                     21,241.8 um2
+   Utilization at the floorplan           54.01%
+   Standard-cell area, routed             9,545.9 um2
+   ====================================== ====================================
+
+The routed area includes the clock trees, the hold buffers and the buffers
+added by timing repair.
+
+6.2 Keep-out
+------------
+
+The northeast corner of the die is reserved for the process and voltage
+monitor of the SoC. The keep-out is a square one fifth of the die width on a
+side (34.603 um). Its west and south edges are rounded outward onto the site
+and row grids of the core, to x = 1.080 + 2,543 x 0.054 = 138.402 um and
+y = 1.080 + 360 x 0.270 = 98.280 um. It measures 34.614 x 34.830 um.
+
+The keep-out holds no cell, wire, via, pin or strap of the block. It is a
+placement blockage and a routing obstruction on every routing and cut layer.
+The rows that reach into it, or whose rail runs along its south edge, end at
+its west edge, so that no rail, tap or filler is drawn inside it. The M9
+straps that would cross it end at y = 97.280 um, 1 um below it.
+
+6.3 SRAM Cluster
+----------------
+
+The four SRAMs stand in two columns of two. The west column is transpose
+bank 0 and the east column bank 1, each with its even-row SRAM below
+(section 4.3). The macro has all its signal pins on its west edge, on M4,
+in R0. The west column is mirrored, so the pins of all four macros face the
+15 um channel between the columns. The logic of the transpose buffer is
+placed in the channel, where its wires to the pins of both banks stay short,
+and each engine reaches the channel from its own side. In run 005 all 580
+registers of the transpose buffer, the read-data hold registers among them,
+lie in the channel.
+
+The cluster is centred on the window 0.31 to 0.62 of the die width
+(80.452 um). The west column is placed at
+floor((80.452 - 7.5 - 16.720) / 0.054) x 0.054 = 56.214 um, and the east
+column 16.720 + 15 um further east. The lower macros are at 0.08 of the die
+height, rounded to the 2.16 um track step, and the upper ones 2.016 um above
+the lower macros. Each macro has a halo of 1 um that holds no cell and no
+rail. With the halos, the cluster spans 0.319 to 0.611 of the width. The rows
+of the channel are 13 um long, shorter than the tap step of 25 um. A row
+under 14 um that the tap step leaves without a tap gets one in its middle
+(none did in run 005).
+
+The placement of the SRAMs is listed below.
+
+.. table:: SRAM placement
+
+   ============================== ====== =========== ==================== =========
+   Instance                       Bank   Orientation Origin (um), run 005 Pins face
+   ============================== ====== =========== ==================== =========
+   ``u_tbuf.g_sram[0].u_sram``    0 even MY          (56.214, 10.800)     east
+   ``u_tbuf.g_sram[1].u_sram``    0 odd  MY          (56.214, 54.816)     east
+   ``u_tbuf.g_sram[2].u_sram``    1 even R0          (87.934, 10.800)     west
+   ``u_tbuf.g_sram[3].u_sram``    1 odd  R0          (87.934, 54.816)     west
+   ============================== ====== =========== ==================== =========
+
+6.4 Units
+---------
+
+Each unit is planned along the data flow. The input stage and the strip
+buffers lie by the west pins, the secondary transform and the column engine
+east of them, the transpose buffer in the SRAM cluster, the row engine east of
+the cluster and the output stage by the east pins. The register block lies by
+the register pins on the south edge.
+
+The units are not fenced. The placer closes a fenced region to all other
+cells, and after flat synthesis only the registers and clock gates carry their
+unit's name. The plan is therefore held by the pin edges and the SRAM
+cluster, and it is checked after placement by the centroid of each unit's
+named instances. The centroids of run 005 against the plan are listed below,
+as fractions of the die width and height.
+
+.. table:: Unit centroids after placement
+
+   ======================================= ========= ============ ========= =========
+   Unit                                    Instances Planned x    Run 005 x Run 005 y
+   ======================================= ========= ============ ========= =========
+   Input stage and strip buffers           4,370     0.00 to 0.18 0.13      0.53
+   Secondary transform and column engine   2,569     0.14 to 0.31 0.35      0.65
+   Transpose buffer, with the SRAMs        585       0.31 to 0.62 0.46      0.29
+   Row engine                              2,286     0.62 to 0.92 0.77      0.39
+   Output stage                            642       0.80 to 1.00 0.88      0.36
+   Register block                          656       0.28 to 0.66 0.35      0.06
+   ======================================= ========= ============ ========= =========
+
+Every centroid lies within its plan except that of the column engine, which
+the pins of the west bank draw east to 0.35 of the width (run 002 found the
+same).
+
+6.5 Pins
+--------
+
+The pins are placed by group within the span that the floorplan gives each
+group. Within a group the pin placer orders the pins by the place of the
+logic that each one connects to, so the bits are not in index order. The LEF gives the
+position of every pin. No pin is on the north edge, and none is on the east
+edge above y = 97.200 um, level with the keep-out.
+
+The pins of run 005 are listed below, from south to north on the west and
+east edges and from west to east on the south edge.
+
+.. table:: Pin placement
+
+   ====== ===== ============================== ==================== ===========================
+   Edge   Layer Pins                           Allowed span         Run 005 span (um)
+   ====== ===== ============================== ==================== ===========================
+   West   M4    coefficient port, 84 pins      whole edge           y = 17.484 to 36.684
+   East   M4    ``res_ready``, ``res_valid``,  y = 1.080 to 97.200  y = 22.860 to 23.052
+                ``res_last``
+   East   M4    ``res_data``, 64 pins          y = 1.080 to 97.200  y = 24.012 to 84.588
+   South  M5    register port, 73 pins         0.28 to 0.50 of W    x = 48.492 to 86.412
+   South  M5    ``cfg_clk``, ``core_clk``,     0.50 to 0.56 of W    x = 86.508 to 94.572
+                ``cfg_rst_n``, ``core_rst_n``
+   South  M5    test, 34 pins                  0.60 to 0.85 of W    x = 103.884 to 146.988
+   ====== ===== ============================== ==================== ===========================
+
+7 Power Grid
+============
+
+7.1 Grid
+--------
+
+``VDD`` and ``VSS`` run on M1 and M2 rails along every row. The rails reach
+the M9 straps through via stacks at every crossing with a strap of their own
+net. M8 carries straps over the SRAMs only, because an M8 strap over the rows
+would cut the stacks of the other net. The M9 straps are the block's supply
+pins. The layers of the grid are listed below.
+
+.. table:: Supply layers
+
+   ====== ===================== ======== ============= ============================================
+   Layer  Shape                 Width    Pitch per net Place
+   ====== ===================== ======== ============= ============================================
+   M1, M2 rail, east to west    0.018 um 0.540 um      every row edge, ending 1 um from each SRAM
+                                                       and at the west edge of the keep-out
+   M8     strap, east to west   0.576 um 2.304 um      over each SRAM, 16.624 um long, 18 of each
+                                                       net, ``VSS`` at 0.768 um and ``VDD`` at
+                                                       1.920 um above the macro's south edge
+   M9     strap, south to north 1.200 um 10.800 um     16 of each net, the first ``VSS`` strap
+                                                       centred 2.700 um from the core's west edge
+                                                       (x = 3.780 um) and each ``VDD`` strap
+                                                       5.400 um east of a ``VSS`` strap, from the
+                                                       core's south edge to its north edge or to
+                                                       y = 97.280 um below the keep-out
+   ====== ===================== ======== ============= ============================================
+
+The vias between the layers are listed below. The cuts of each via array
+stand 0.114 um apart, because the pitch that the grid generator picks by
+itself breaks the spacing rules of V6 and V8.
+
+.. table:: Supply vias
+
+   ============ ============================================== ============================================
+   Join         Where                                          Cuts
+   ============ ============================================== ============================================
+   M1 to M2     along each rail                                one row at a 0.036 um pitch
+   M2 to M9     every crossing of a rail and an M9 strap of    two on V2 to V4 and on V6 to V8, one on V5
+                its net, 3,302 for ``VDD`` and 3,044 for
+                ``VSS`` (run 005)
+   M4 to M8     each M8 strap over the M4 supply pin of its    146 on V4 along the pin, one on V5 at the
+                net (one pin in three)                         macro's centre, and single cuts on V6 and
+                                                               V7 at a 0.128 um pitch along the strap
+   M8 to M9     each crossing of an M8 strap and an M9 strap   5 by 11 on V8
+                of its net, one ``VDD`` and two ``VSS`` straps
+                over each SRAM
+   ============ ============================================== ============================================
+
+The V6 and V7 cuts of the SRAM joins are single vias, each with its own
+landing 0.032 um wide on M7, because the width rule of M7 allows no landing
+wider than 0.64 um across the layer (run 004). Only the centre stack of each
+strap has a V5 cut. The M6 landings of the other stacks reach M8 alone, so
+the current of each strap passes one V5 cut to the M5 strip above the pin.
+
+7.2 Static Drop
+---------------
+
+The static drop of each rail is held to 2% of the 0.7 V supply, 14.0 mV,
+counted from the M9 straps held at the supply. In the workload run of run 005
+the block takes 40.2 mW at TT, 22.2 mW in the standard cells and 18.0 mW in
+the SRAMs. The SRAM figures rest on the typical-only model and are estimates
+(section 5).
+
+The strap pitch follows from the share of the budget left to the rows. A
+``VDD`` rail draws j = 0.96 uA per um in the mean (31.7 mA over 33,175 um of
+rail). M1 and M2 together have r = 27.9 ohm per um with the kit's
+resistances. With a stack every L = 10.8 um along the rail, the rail drops
+j r L^2 / 8 = 0.39 mV midway between two stacks. Each stack has about 46 ohm
+and carries about 10 uA, which adds 0.48 mV. The rows thus take about 0.9 mV
+of the 14.0 mV on average, and the rest is left to the SRAM joins and to the
+rails fed from one side only.
+
+The drop of run 005 is listed below.
+
+.. table:: Static drop, run 005
+
+   ============================================ ======================= =======================
+   Place                                        ``VDD``                 ``VSS``
+   ============================================ ======================= =======================
+   Mean over all instances                      0.81 mV                 0.86 mV
+   Worst SRAM                                   11.07 mV (1.58%),       11.36 mV (1.62%),
+                                                ``g_sram[0]`` and [1]   ``g_sram[2]`` and [3]
+   Worst standard cell, below the keep-out      10.25 mV (1.46%)        8.78 mV (1.25%)
+   Worst standard cell elsewhere                5.51 mV, west edge      7.28 mV, at x = 106 um,
+                                                at y = 34 um            y = 19 um
+   ============================================ ======================= =======================
+
+The drop at the SRAMs is set by the current of each strap, about 0.36 mA,
+which passes its single V5 cut (about 4.2 mV at 11.8 ohm) and spreads from
+the macro's centre along the M5 strip and the M4 pin. Below the
+keep-out, the seven straps that end at y = 97.280 um leave the three rails at
+y = 97.47, 97.74 and 98.01 um without a stack east of x = 128 um (``VDD``) or
+133 um (``VSS``), so those rails are fed from the west only. The worst rail
+takes 1.62% of the budget of 2%, which leaves 0.38% (2.64 mV) to the grid of
+the level above.
+
+8 Clocks and Resets
+===================
+
+8.1 Clock Trees
+---------------
+
+Each clock has a tree of its own from its port, built with ``BUFx12``,
+``BUFx8`` and ``BUFx4`` buffers, a ``BUFx12`` at the root and a skew bound of
+40 ps. The skew of ``core_clk`` over the register and SRAM clock pins is held
+to 80 ps at each corner. The trees of run 005 are listed below.
+
+.. table:: Clock trees
+
+   ============================== ================================ ==========================
+   Item, run 005                  ``core_clk``                     ``cfg_clk``
+   ============================== ================================ ==========================
+   Root buffer                    ``BUFx12`` at (84.1, 21.6) um    ``BUFx12`` at (67.3, 1.4) um
+   Buffers                        1,107 (441 ``BUFx12``, 214       11
+                                  ``BUFx8``, 452 ``BUFx4``)
+   Clock gates                    376                              1
+   Register clock pins            10,780                           256
+   Buffers from port to register  4 to 6 (5 for 10,745 pins)       1 to 2
+   Skew, registers and SRAMs      39.3 ps at SS, 22.9 ps at FF     --
+   ============================== ================================ ==========================
+
+The arrival of each clock at its register pins is listed below, midway
+between the early and the late arrival, with the derates of section 9.1.
+
+.. table:: Clock arrival at the registers, run 005
+
+   ============ ====== ========= ========= =========
+   Clock        Corner Earliest  Mean      Latest
+   ============ ====== ========= ========= =========
+   ``core_clk`` SS     225.6 ps  237.5 ps  252.3 ps
+   ``core_clk`` TT     166.2 ps  175.6 ps  187.5 ps
+   ``core_clk`` FF     132.0 ps  140.3 ps  150.6 ps
+   ``cfg_clk``  SS     82.6 ps   89.7 ps   91.5 ps
+   ``cfg_clk``  TT     59.9 ps   65.8 ps   68.0 ps
+   ``cfg_clk``  FF     47.2 ps   52.2 ps   54.7 ps
+   ============ ====== ========= ========= =========
+
+8.2 SRAM Clocks
+---------------
+
+The tree builder would put the macros on a tree of their own, clocked well
+ahead of the registers. The SRAM clock pins are therefore taken off before
+the tree is built. Each SRAM then gets a ``BUFx4`` of its own in the channel,
+2 um from its clock pin, fed from the net above the register leaf nearest to
+the pin. The SRAM pin sits five buffers below the port like most register
+pins, and no long wire is added to a leaf. Hanging the SRAM pins on register
+leaves directly put 26 register clock pins over the slew limit of 60 ps
+(run 002).
+
+The SRAM clock buffers of run 005 and the arrival at the SRAM clock pins are
+listed below.
+
+.. table:: SRAM clocks, run 005
+
+   ========================= =============== =========== ===========
+   SRAM                      Buffer (um)     Arrival, SS Arrival, FF
+   ========================= =============== =========== ===========
+   ``u_tbuf.g_sram[0]``      (75.0, 52.7)    263.0 ps    152.2 ps
+   ``u_tbuf.g_sram[1]``      (74.9, 96.7)    267.6 ps    156.3 ps
+   ``u_tbuf.g_sram[2]``      (86.0, 52.4)    262.9 ps    152.3 ps
+   ``u_tbuf.g_sram[3]``      (86.0, 96.4)    267.0 ps    155.8 ps
+   ========================= =============== =========== ===========
+
+The SRAMs are clocked 25 to 30 ps after the mean register arrival at SS and
+12 to 16 ps after it at FF. The delay adds to the time of the address and
+write data into the SRAM, and takes as much from the read into the hold
+registers.
+
+8.3 Clock Gates
+---------------
+
+Synthesis turns register enables into 300 ``ICGx1`` clock gates and keeps the
+77 gates of the RTL, 377 in all, of which one is on ``cfg_clk``. The gates
+that synthesis adds have their test enable tied low, and the scan step joins
+the test enable of every gate to ``scan_en``. In ``shift`` mode every gate is
+therefore open.
+
+8.4 Stall Copies
+----------------
+
+``stall_q`` is held in five copies of one register, so that no single
+register drives every pipeline and SRAM enable of section 4.5. Each copy
+samples ``res_ready`` through one gate and is held, like the port registers,
+to the port-register skew limit of sign-off (5% of the period). The copies
+are not fenced. Their regions and their places in run 005 are listed below.
+
+.. table:: Stall copies
+
+   ===================== ================================================== =================
+   Copy                  Region                                             Run 005 (um)
+   ===================== ================================================== =================
+   ``u_stall_in``        input stage                                        (48.2, 19.7)
+   ``u_stall_col``       secondary transform, strip buffers, column engine  (53.7, 35.9)
+   ``u_stall_mem``       transpose buffer and SRAM enables                  (79.9, 35.9)
+   ``u_stall_row``       row engine                                         (106.5, 35.9)
+   ``u_stall_out``       output stage and the stall counter                 (51.1, 12.7)
+   ===================== ================================================== =================
+
+Each copy drives its region through a buffer tree. The trees and the worst
+path of each copy are given in the closure record.
+
+8.5 Reset Synchronizers
+-----------------------
+
+Each reset passes a two-stage synchronizer of ``DFFASRHQNx1`` flops in its own
+domain (``u_core_rst_sync``, ``u_cfg_rst_sync``). The flops keep their
+asynchronous clear, so the reset is asserted at once and released on the
+second clock edge. While ``scan_mode`` is 1, a bypass passes the reset pin
+instead of the synchronized reset, so that the tester controls the resets.
+The bypass is built from kit cells (``INVx1`` and ``AO22``), because a mapped
+multiplexer may add a consensus term that joins the raw reset to the output
+with ``scan_mode`` held at 0. The four synchronizer flops are the only flops
+outside the scan chains. They lie by the reset pins on the south edge, in
+run 005 at (90.3, 9.5) and (85.4, 18.9) um for the core and at (92.7, 9.2)
+and (92.8, 8.9) um for the configuration domain.
+
+9 Timing Budgets
+================
+
+9.1 Ports
+---------
+
+Every port budget counts from the mean clock arrival at the block's registers
+(section 8.1). The constraints refer each budget to the register whose
+arrival lies nearest that mean at every corner. A top that clocks its own
+port registers at that arrival thus sees the budgets as given. The inputs are
+driven by ``BUFx2_ASAP7_75t_L`` and every output drives 10 fF. The setup
+uncertainty is 30 ps and the hold uncertainty 10 ps. Cells and wires are
+derated by 5% each way, and the SRAMs by 10%.
+
+The share of each interface in ``func`` mode is listed below. The outside
+share is the specification's limit. The block's share is the period less the
+outside share and the setup uncertainty. The minimum outside delay is 0 on
+every port.
+
+.. table:: Port budgets in ``func`` mode
+
+   ================================== ============ ======== ======== ============ ============
+   Ports                              Clock        Outside  Block    Setup slack, Hold slack,
+                                                                     SS, run 005  FF, run 005
+   ================================== ============ ======== ======== ============ ============
+   ``coef_valid``, ``coef_data``,     ``core_clk`` 425 ps   486 ps   71.6 ps      14.8 ps
+   ``coef_last``, ``coef_desc``
+   ``res_ready``                      ``core_clk`` 425 ps   486 ps   43.4 ps      26.7 ps
+   ``coef_ready``                     ``core_clk`` 375 ps   536 ps   243.4 ps     75.9 ps
+   ``res_valid``, ``res_data``,       ``core_clk`` 375 ps   536 ps   226.2 ps     45.3 ps
+   ``res_last``
+   ``reg_req``, ``reg_we``,           ``cfg_clk``  1,800 ps 2,170 ps 1,588.6 ps   5.3 ps
+   ``reg_addr``, ``reg_wdata``
+   ``reg_ack``, ``reg_rdata``         ``cfg_clk``  1,800 ps 2,170 ps 1,954.3 ps   48.2 ps
+   ``scan_in`` of chains 0 to 14      ``core_clk`` 425 ps   486 ps   294.1 ps     11.7 ps
+   ``scan_out`` of chains 0 to 14     ``core_clk`` 375 ps   536 ps   208.3 ps     58.4 ps
+   ``scan_in[15]``                    ``cfg_clk``  1,800 ps 2,170 ps 2,074.5 ps   3.8 ps
+   ``scan_out[15]``                   ``cfg_clk``  1,800 ps 2,170 ps 1,990.2 ps   67.7 ps
+   ================================== ============ ======== ======== ============ ============
+
+The worst hold of the block in run 005, 3.8 ps at FF in both modes, is the
+path from ``scan_in[15]`` to the first flop of chain 15. In ``shift`` mode the
+scan ports take 2,000 ps each way at the 5 ns period, and every other port
+keeps its ``func`` budget.
+
+9.2 Crossings
+-------------
+
+The two clocks are asynchronous. Every path between them is a synchronized
+level or data held stable under a handshake (*avs3_itx Interface*,
+section 3.4). Each is bounded to one ``core_clk`` period of 941 ps, counted
+without clock latency. The bound lies far inside the latency of the two-stage
+synchronizers, and hold is not checked. The reset pins are bounded to one period of their own
+domain. In ``shift`` mode every such bound is 5,000 ps.
+
+The crossings and their bounds in ``func`` mode are listed below. Sign-off
+found the 208 crossings of run 005, and every one is listed with its scheme
+in the sign-off configuration.
+
+.. table:: Crossings
+
+   ================================================= ============== ===== ======== ================
+   Crossing                                          Direction      Paths Bound    Slack, SS,
+                                                                                   run 005
+   ================================================= ============== ===== ======== ================
+   Request, acknowledge and state levels into        both           7     941 ps   788.3 ps
+   two-stage synchronizers
+   ``CTRL``, held from request to acknowledge        cfg to core    5     941 ps   736.2 ps
+   Counter copies, held while the snapshot           core to cfg    192   941 ps   809.8 ps
+   acknowledge is high
+   ``core_rst_n`` into its synchronizer              pin to core    2     941 ps   923.0 ps
+   ``cfg_rst_n`` into its synchronizer               pin to cfg     2     4,000 ps 3,994.1 ps
+   ================================================= ============== ===== ======== ================
+
+9.3 Critical Paths
+------------------
+
+Three classes of path set the period: the stall reaching every enable in one
+cycle (section 4.5), the broadcast of coefficients and kernel entries to the
+lanes of each engine (section 4.1), and the SRAM read into the multiplexers of
+the transpose banks (section 5). The split of the period on the worst path of
+each class at SS is listed below. Figures through an SRAM rest on its
+typical-only model and are estimates.
+
+.. table:: Split of the period on the critical paths
+
+   ============ ======================== ======================== ======================== ========================
+   Class        Clock to output          Logic and wires          Setup, uncertainty,      Slack
+                                                                  clock skew
+   ============ ======================== ======================== ======================== ========================
+   Stall        see the closure record   see the closure record   see the closure record   see the closure record
+   Broadcasts   see the closure record   see the closure record   see the closure record   see the closure record
+   SRAM read    see the closure record   see the closure record   see the closure record   see the closure record
+   ============ ======================== ======================== ======================== ========================
+
+10 Scan
+=======
+
+The 11,032 flops outside the reset synchronizers are ``SDFH`` scan flops,
+swapped in after the floorplan. Chains 0 to 14 hold the 10,778 ``core_clk``
+flops, cut into chains of equal length, and chain 15 the 254 ``cfg_clk``
+flops. No chain mixes the two clocks. No chain ends on a flop that captures a
+crossing, because its output is not settled at capture. The scan enable
+reaches every scan flop and every clock gate through a tree of ``BUFx4``
+buffers with at most 24 loads each, because it is a constant in both modes and
+no timing repair buffers it. Each ``scan_out`` leaves through a buffer.
+
+The chains are stitched twice. After global placement they are stitched by
+place, along horizontal bands 5.4 um high, so that placement sees short scan
+nets. Once the clock tree is built they are stitched again in the order of
+its leaves: the flops of one leaf buffer by place, then the other leaves of
+the same branch, then the next branch. A link between flops of different
+branches takes the skew between the branches on its hold check, and the
+first order left 6,403 of the 11,032 links so and cost 5,310 hold buffers
+(run 006). In the final order 10,076 links lie under one leaf buffer, 531
+under one branch and 409 across branches. The description of the final order
+is handed over with the netlist.
+
+The chains are listed below.
+
+.. table:: Scan chains
+
+   ========= ============ ===== ========
+   Chain     Clock        Flops Inverts
+   ========= ============ ===== ========
+   0         ``core_clk`` 718   no
+   1         ``core_clk`` 719   yes
+   2         ``core_clk`` 718   no
+   3         ``core_clk`` 719   yes
+   4         ``core_clk`` 718   no
+   5         ``core_clk`` 719   yes
+   6         ``core_clk`` 718   no
+   7         ``core_clk`` 719   yes
+   8         ``core_clk`` 718   no
+   9         ``core_clk`` 719   yes
+   10        ``core_clk`` 718   no
+   11        ``core_clk`` 719   yes
+   12        ``core_clk`` 718   no
+   13        ``core_clk`` 719   yes
+   14        ``core_clk`` 719   yes
+   15        ``cfg_clk``  254   no
+   ========= ============ ===== ========
+
+The scan flop has only an inverted output, so each flop inverts the shifted
+data, and a chain of odd length returns the pattern inverted. The chains
+shift in ``shift`` mode (``scan_en`` = 1, ``scan_mode`` = 1, both clocks at
+5 ns). The library's SI hold check has no scan-enable condition, so hold on
+every link is timed in both modes, at the SS and FF corners, and repaired
+with the rest of the design to a margin of 10 ps.
