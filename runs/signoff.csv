@@ -3,16 +3,16 @@ avs3_itx,bench_sec_latency_cycles,27
 avs3_itx,bench_stall_cycles,1
 avs3_itx,bench_tu4_cycles,14
 avs3_itx,bench_tu64_cycles,5472
-avs3_itx,cell_area_um2,9551.55
+avs3_itx,cell_area_um2,9153.89
 avs3_itx,core_area_um2,22373.6
 avs3_itx,die_area_um2,23030.2
 avs3_itx,excepted_endpoints,3026
 avs3_itx,exceptions,17
-avs3_itx,hold_slack_ns,0.005501
+avs3_itx,hold_slack_ns,0.007056
 avs3_itx,max_delays_ns,9.941
 avs3_itx,period_ns,0.941
-avs3_itx,power_mw,40.3264
-avs3_itx,setup_slack_ns,0.023075
+avs3_itx,power_mw,40.1615
+avs3_itx,setup_slack_ns,0.028956
 avs3_itx,synth_cells,51476
 avs3_itx,timed_endpoints,45718
-avs3_itx,wire_length_um,279696
+avs3_itx,wire_length_um,298473
