@@ -24,6 +24,10 @@ sign-off run written with ``--record``.
    003   first whole sign-off, RTL freeze      sign-off, FAIL   +29.8     0        +5.2    0         0     9,569
    004   scan-out buffers, SRAM via arrays     sign-off, FAIL   +23.1     0        +5.5    0         17    9,552
    005   SRAM joins split on M7                sign-off, PASS   +24.1     0        +3.8    0         0     9,546
+   006   chains re-stitched in clock-leaf      timing, power    +29.9     0        +7.8    --        --    9,149
+         order
+   007   10 ps hold margin, fresh clone,       sign-off, PASS   +29.0     0        +7.1    1         0     9,154
+         outline goal
    ===== ===================================== ================ ========= ======== ======= ========= ===== ============
 
 .. [1] Synthesis's own estimate of wire load, ideal clocks.
