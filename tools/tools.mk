@@ -10,6 +10,8 @@ TOOL_THREADS ?= 4
 
 PNR_RUN := laypnr -no_init -no_splash -threads $(TOOL_THREADS) -exit
 IMG_RUN := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit
+TIMER_RUN := openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit
+STA_RUN := sta -no_init -no_splash -threads $(TOOL_THREADS) -exit
 SIM_RUN := poppy sim
 EQ_RUN  := eqcheck
 
