@@ -58,17 +58,147 @@ $(eval $(call stage,final,flow/final.tcl,$(RESULTS_DIR)/fill.odb,FINAL_STEP=outp
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Each corner's timing view is written in a session with that corner alone.
-VIEWS := $(RESULTS_DIR)/views
+# Each view is written by its own session into $(VIEWS), and copied into
+# the hand-off folder once its check passes. Timing views and constraints
+# are written at one corner a session.
+VIEWS        := $(RESULTS_DIR)/views
+HANDOFF      := $(RESULTS_DIR)/final
+DELIVERY     := $(RESULTS_DIR)/handoff
+VIEW_CORNERS := slow fast
+VIEW_MODES   := func shift
+KEEPOUT_UM   := 138.402 98.280
 
-$(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib: $(VIEWS)/$(DESIGN)_%.lib: $(RESULTS_DIR)/final.odb flow/final.tcl $(SETTINGS)
-	@mkdir -p $(VIEWS) $(LOG_DIR)
-	env FINAL_STEP=view VIEW_CORNER=$* $(PNR_RUN) flow/final.tcl > $(LOG_DIR)/view_$*.log 2>&1 || { tail -40 $(LOG_DIR)/view_$*.log; exit 1; }
+VIEW_SDCS     := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(mode)_$(corner).sdc))
+FINAL_COPIES  := $(DESIGN).v scan_chains.tsv
+HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib \
+                 $(DESIGN).v $(DESIGN)_slow.spef $(DESIGN)_fast.spef scan_chains.tsv $(VIEW_SDCS)
 
-HANDOFF := $(RESULTS_DIR)/final
+.PHONY: handoff handoff-readback check-lef-keepout
 
 $(HANDOFF)/$(DESIGN).gds: $(RESULTS_DIR)/final.odb scripts/merge_gds.py
+	@mkdir -p $(LOG_DIR)
 	python3 scripts/merge_gds.py $(HANDOFF)/$(DESIGN).def $@ > $(LOG_DIR)/gds.log 2>&1 || { tail -40 $(LOG_DIR)/gds.log; exit 1; }
+
+$(VIEWS)/$(DESIGN)_bloated.lef: $(RESULTS_DIR)/final.odb flow/views.tcl $(SETTINGS)
+	@mkdir -p $(VIEWS) $(LOG_DIR)
+	env VIEW_STEP=abstract $(PNR_RUN) flow/views.tcl > $(LOG_DIR)/view_abstract.log 2>&1 || { tail -40 $(LOG_DIR)/view_abstract.log; exit 1; }
+
+# The hand-off parasitics come from the open extraction that sign-off runs.
+# The layout tool's own extraction read 11% more wire capacitance, and its
+# parasitics put the flat setup slack 5.4 ps off sign-off's.
+$(VIEWS)/$(DESIGN).spef: $(RESULTS_DIR)/final.odb flow/views.tcl $(SETTINGS)
+	@mkdir -p $(VIEWS) $(LOG_DIR)
+	env VIEW_STEP=parasitics $(TIMER_RUN) flow/views.tcl > $(LOG_DIR)/view_parasitics.log 2>&1 || { tail -40 $(LOG_DIR)/view_parasitics.log; exit 1; }
+
+$(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib: $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef flow/views.tcl $(SETTINGS) $(SDC_FILE)
+	@mkdir -p $(VIEWS) $(LOG_DIR)
+	env VIEW_STEP=timing VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(LOG_DIR)/view_$*.log 2>&1 || { tail -40 $(LOG_DIR)/view_$*.log; exit 1; }
+
+# The constraints are resolved by the open timer, which picks the reference
+# registers as sign-off does.
+$(addprefix $(VIEWS)/,$(VIEW_SDCS)): $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN).spef flow/views.tcl $(SETTINGS) \
+                                     $(SDC_FILE) $(SHIFT_SDC) scripts/timer_liberty.tcl
+	@mkdir -p $(VIEWS) $(LOG_DIR)
+	env VIEW_STEP=constraints VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	    $(TIMER_RUN) flow/views.tcl > $(LOG_DIR)/view_$*.log 2>&1 || { tail -40 $(LOG_DIR)/view_$*.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Hand-off folder
+# ----------------------------------------------------------------------------
+# The LEF and the timing views are committed under views/ as well, so each
+# gets its header line here and nothing that varies between builds. The
+# block draws nothing on Pad, where its only shape is the keep-out's
+# blockage, so Pad stays open for the top to reach the M9 supply straps.
+$(DELIVERY)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_bloated.lef scripts/lef_keepout.py scripts/check_lef_keepout.tcl
+	@mkdir -p $(@D)
+	{ echo "# $(@F): block abstract with the keep-out open, written by make handoff (flow/views.tcl, scripts/lef_keepout.py)"; \
+	  python3 scripts/lef_keepout.py --keepout $(KEEPOUT_UM) --open Pad $<; } > $@.part
+	@$(call lef_keepout,$@.part)
+	mv $@.part $@
+
+$(DELIVERY)/$(DESIGN)_slow.lib $(DELIVERY)/$(DESIGN)_fast.lib: $(DELIVERY)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.lib
+	@mkdir -p $(@D)
+	{ echo "/* $(@F): timing view of the $* corner, written by make handoff (flow/views.tcl) */"; \
+	  sed -n '/^library *(/,$$p' $<; } > $@.part
+	grep -q '^library *(' $@.part
+	mv $@.part $@
+
+$(addprefix $(DELIVERY)/,$(VIEW_SDCS)): $(DELIVERY)/%: $(VIEWS)/% scripts/check_sdc_portable.py
+	@mkdir -p $(@D)
+	python3 scripts/check_sdc_portable.py $<
+	cp $< $@
+
+$(DELIVERY)/$(DESIGN).gds: $(HANDOFF)/$(DESIGN).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(DELIVERY)/$(DESIGN)_slow.spef $(DELIVERY)/$(DESIGN)_fast.spef: $(VIEWS)/$(DESIGN).spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(DELIVERY)/,$(FINAL_COPIES)): $(DELIVERY)/%: $(RESULTS_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $(HANDOFF)/$* $@
+
+# The manifest names the commit of every run, even one that rebuilt nothing.
+$(DELIVERY)/MANIFEST: $(addprefix $(DELIVERY)/,$(HANDOFF_FILES)) scripts/handoff_manifest.sh FORCE
+	scripts/handoff_manifest.sh $(DELIVERY) $(DESIGN) $(HANDOFF_FILES) > $@.part
+	mv $@.part $@
+
+handoff: $(RESULTS_DIR)/final.odb $(DELIVERY)/MANIFEST
+
+# ----------------------------------------------------------------------------
+# Hand-off checks
+# ----------------------------------------------------------------------------
+# $(call lef_keepout,LEF) reads LEF back in a fresh session and fails if an
+# obstruction or pin shape meets the keep-out.
+define lef_keepout
+mkdir -p $(VIEWS) $(LOG_DIR); \
+env CHECK_LEF=$(1) CHECK_WORK=$(VIEWS) KEEPOUT_UM="$(KEEPOUT_UM)" \
+    $(PNR_RUN) scripts/check_lef_keepout.tcl > $(LOG_DIR)/lef_keepout.log 2>&1; \
+status=$$?; grep '^lef_keepout:' $(LOG_DIR)/lef_keepout.log || tail -20 $(LOG_DIR)/lef_keepout.log; exit $$status
+endef
+
+CHECK_LEF ?= $(DELIVERY)/$(DESIGN).lef
+
+check-lef-keepout:
+	@$(call lef_keepout,$(CHECK_LEF))
+
+# The views are read as the integration reads them: netlist, parasitics and
+# constraints in a fresh timer per mode and corner, against sign-off's
+# figures, and the timing view in a top netlist against that flat timing.
+# The flat bound covers the hand-off parasitics, which lack the via
+# resistances of sign-off's extraction. A view may be pessimistic by more
+# than it may be optimistic: where a long port wire is driven from outside,
+# the view takes the wire as a lumped load of the driver.
+READBACK_FROM      ?= $(DELIVERY)
+READBACK_WORK      ?= $(RESULTS_DIR)/readback
+SIGNOFF_REPORT     ?= build/signoff/$(DESIGN)/report.json
+FLAT_BOUND_PS      ?= 5
+VIEW_BOUND_PS      ?= 5
+VIEW_PESSIMISM_PS  ?= 10
+READBACK_ENV        = READBACK_FROM=$(READBACK_FROM) READBACK_WORK=$(READBACK_WORK)
+
+handoff-readback: handoff
+	@mkdir -p $(READBACK_WORK)
+	@rm -f $(READBACK_WORK)/*.tsv $(READBACK_WORK)/table.txt
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  for mode in $(VIEW_MODES); do \
+	    env $(READBACK_ENV) READBACK_STEP=flat READBACK_MODE=$$mode READBACK_CORNER=$$corner \
+	        $(STA_RUN) scripts/view_readback.tcl > $(READBACK_WORK)/flat_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(READBACK_WORK)/flat_$${mode}_$$corner.log; status=1; }; \
+	  done; \
+	  env $(READBACK_ENV) READBACK_STEP=model READBACK_MODE=func READBACK_CORNER=$$corner \
+	      $(STA_RUN) scripts/view_readback.tcl > $(READBACK_WORK)/model_func_$$corner.log 2>&1 \
+	    || { tail -20 $(READBACK_WORK)/model_func_$$corner.log; status=1; }; \
+	done; \
+	python3 scripts/readback_table.py --signoff $(SIGNOFF_REPORT) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
+	    --view-mode func --flat-bound-ps $(FLAT_BOUND_PS) --view-bound-ps $(VIEW_BOUND_PS) \
+	    --view-pessimism-ps $(VIEW_PESSIMISM_PS) $(READBACK_WORK) \
+	    > $(READBACK_WORK)/table.txt || status=1; \
+	cat $(READBACK_WORK)/table.txt; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Project checks
@@ -123,11 +253,12 @@ picture-final: $(RESULTS_DIR)/final.odb
 	    PICTURE_WIDTH=800 $(IMG_RUN) flow/picture.tcl
 
 # The sign-off command runs after the project's own checks, whatever their
-# verdict, and the target fails if either failed. SIGNOFF_FLAGS=--record
+# verdict, and the target fails if either failed. It holds the committed
+# views to those of the hand-off folder. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: final check-floorplan
+signoff: final handoff check-floorplan
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS) || status=1; \

@@ -1,6 +1,6 @@
 # ============================================================================
 # final.tcl
-# Fill, hand-off netlist, parasitics and timing views
+# Fill, hand-off netlist and parasitics
 # ============================================================================
 
 source flow/settings.tcl
@@ -55,35 +55,7 @@ if {$step eq "fill"} {
   report_checks -path_delay min -group_path_count 10 -format end > $reports_dir/final_hold_ends.rpt
   report_worst_paths $reports_dir/final_worst_paths.rpt 20
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/final_electrical.rpt
-  write_abstract_lef -bloat_occupied_layers $results_dir/views/$design.lef
 
-# ----------------------------------------------------------------------------
-# Timing view of one corner
-# ----------------------------------------------------------------------------
-# One corner alone is loaded, because with both the fast view takes the
-# slow clock-to-output. The constraints are read without the driving cells,
-# which would count the clock port's driver into every arc.
 } else {
-  set corner $::env(VIEW_CORNER)
-  file mkdir $results_dir/views
-  foreach lib [dict get $corner_libs $corner] {
-    read_liberty $lib
-  }
-  read_db $results_dir/final/$design.odb
-
-  set view_sdc $results_dir/views/view.sdc
-  set source [open $sdc_file]
-  set target [open $view_sdc w]
-  foreach line [split [read $source] "\n"] {
-    if {![string match "set_driving_cell*" [string trim $line]]} {
-      puts $target $line
-    }
-  }
-  close $source
-  close $target
-  set ::clock_tree_built 1
-  read_sdc $view_sdc
-  set_propagated_clock [all_clocks]
-  read_spef $results_dir/final/${design}_$corner.spef
-  write_timing_model -library_name ${design}_$corner $results_dir/views/${design}_$corner.lib
+  error "final.tcl: unknown FINAL_STEP $step"
 }

@@ -150,3 +150,20 @@ reason = "with the synchronizers bypassed each reset pin reaches the control reg
 what   = "unread_input"
 names  = ["reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the only writable register, CTRL, holds bits 4:0; writes of the upper bits are ignored as the interface document states"
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------------
+# The abstract and the timing views are committed, and each must equal the
+# one that make handoff builds.
+[[rebuilt]]
+committed = "views/avs3_itx.lef"
+built     = "build/avs3_itx/handoff/avs3_itx.lef"
+
+[[rebuilt]]
+committed = "views/avs3_itx_slow.lib"
+built     = "build/avs3_itx/handoff/avs3_itx_slow.lib"
+
+[[rebuilt]]
+committed = "views/avs3_itx_fast.lib"
+built     = "build/avs3_itx/handoff/avs3_itx_fast.lib"
