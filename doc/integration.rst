@@ -13,53 +13,80 @@ four SRAMs inside, its own power grid up to M9 and a keep-out at its
 northeast corner for the process and voltage monitor of the SoC. The ports,
 streams and registers are specified in *avs3_itx Interface*, and the
 physical design is derived in the block specification, sections 6 to 10.
-The figures below are those of run 005 (``make signoff`` at commit
-``346e2a2``). Each is marked with its run and is replaced by the figure of
-the release run.
+The figures below are those of run 007, the closure run (``make signoff``
+from a fresh clone of commit ``9b5bb9d``), and each is marked with its run.
 
 1 Views
 =======
 
 ``make handoff`` writes every view into ``build/avs3_itx/handoff/``. The views
-are listed below.
+are listed below. The LEF and the two timing views are also committed under
+``views/``, and sign-off holds them equal to the ones it rebuilds.
 
 .. table:: Hand-off views
 
-   =========================== ========================================== =============================================
-   File                        Contents                                   Made from
-   =========================== ========================================== =============================================
-   ``avs3_itx.gds``            layout with the standard cells merged,     the final DEF and the kit's cell layouts
-                               and an empty cell for each SRAM
-   ``avs3_itx.lef``            abstract                                   the final layout, with the keep-out opened
-                                                                          (section 2)
-   ``avs3_itx_slow.lib``       timing view, SS 0.63 V 100 C               the final layout with the slow parasitics
-   ``avs3_itx_fast.lib``       timing view, FF 0.77 V 0 C                 the final layout with the fast parasitics
-   ``avs3_itx.v``              netlist with scan chains and clock trees   the final layout
-   ``avs3_itx_slow.spef``      parasitics, slow corner                    extraction of the final layout
-   ``avs3_itx_fast.spef``      parasitics, fast corner                    extraction of the final layout
-   SDC of ``func``             constraints of the functional mode         the routed design with its parasitics
-   SDC of ``shift``            constraints of the scan shift mode         the routed design with its parasitics
-   ``scan_chains.tsv``         chain, clock, position and instance of     scan stitching
-                               every scan flop, one a line
-   ``MANIFEST``                each file of the folder, what it holds,    ``make handoff``
-                               and the commit it was built from
-   =========================== ========================================== =============================================
+   ============================ ========================================== =============================================
+   File                         Contents                                   Made from
+   ============================ ========================================== =============================================
+   ``avs3_itx.gds``             layout with the standard cells merged,     the final DEF and the kit's cell layouts
+                                and an empty cell for each SRAM
+   ``avs3_itx.lef``             abstract, keep-out open, L-shaped          the final layout (section 2)
+                                outline
+   ``avs3_itx_slow.lib``        timing view, ``func`` mode, SS 0.63 V      the final layout and its parasitics, at SS
+                                100 C
+   ``avs3_itx_fast.lib``        timing view, ``func`` mode, FF 0.77 V 0 C  the final layout and its parasitics, at FF
+   ``avs3_itx.v``               netlist with scan chains and clock trees   the final layout
+   ``avs3_itx_slow.spef``       parasitics, slow corner                    extraction of the final DEF
+   ``avs3_itx_fast.spef``       parasitics, fast corner                    extraction of the final DEF
+   ``avs3_itx_func_slow.sdc``   constraints of ``func``, resolved at SS    the routed design, its parasitics and
+                                                                           ``constraints/func.sdc``
+   ``avs3_itx_func_fast.sdc``   constraints of ``func``, resolved at FF    as above
+   ``avs3_itx_shift_slow.sdc``  constraints of ``shift``, resolved at SS   the routed design, its parasitics and
+                                                                           ``constraints/shift.sdc``
+   ``avs3_itx_shift_fast.sdc``  constraints of ``shift``, resolved at FF   as above
+   ``scan_chains.tsv``          chain, clock, position and instance of     scan stitching behind the clock tree
+                                every scan flop, one a line
+   ``MANIFEST``                 each file of the folder, what it holds,    ``make handoff``
+                                its checksum and the commit it was built
+                                from
+   ============================ ========================================== =============================================
 
 The kit ships the SRAM without layout, so each ``fakeram_256x64`` cell of
 the GDS is empty. The top must merge the memory's own layout in its place.
 
-Each timing view is written in a session that loads its own corner alone,
-with the ``func`` constraints read without the port driver, so that no arc
-counts the driver of a port. The SRAM has a typical view only and is derated
-by 10% each way, so every arc through an SRAM is an estimate. The kit has one
-set of extraction rules, so both parasitics files hold the same values.
+The parasitics come from the same open extraction that sign-off runs, with
+the kit's via resistances, so they equal sign-off's. The kit has one set of
+extraction rules, so both files hold the same values. Each timing view is
+written in a session that loads its own corner alone, with the ``func``
+constraints read without the port driver, so that no arc counts the driver of
+a port. The views carry no derates, so the top applies the block's 5% early
+and late derates to the instance, as sign-off does inside the block. The SRAM
+has a typical view only and is derated by 10% each way, so every arc through
+an SRAM is an estimate. The recovery arcs from the resets include the clock
+latency, so the reset bound of the SDC (``set_max_delay
+-ignore_clock_latency``) has no equal in the views.
 
-The SDC of each mode is written from a session with the routed design, its
-parasitics and that mode's constraints read, so that every value is resolved
-and the file sources nothing. The port budgets count from the mean clock
-arrival, which differs by corner, and the MANIFEST names the corner at which
-each SDC was resolved. ``MANIFEST`` names a commit followed by ``-dirty`` when
-the views were built from a tree with changes that were not committed.
+Each SDC file is resolved from a session with the routed design, its
+parasitics and that mode's constraints read, so that every value is literal
+and the file sources nothing. Its port budgets count from the clock arrival
+at the register nearest the mean arrival of that corner (``-reference_pin``),
+so a file is used with its own corner's parasitics and libraries. In the open
+timer, the kit's clock gate passes no rising edge with ``scan_en`` held at 1,
+because the condition on its falling arc disables the default arc too. The
+``shift`` files were resolved, and ``shift`` mode is timed, with a copy of the
+kit's sequential Liberty without that condition, as sign-off does. A commit
+followed by ``-dirty`` in ``MANIFEST`` marks views built from a tree with
+changes that were not committed.
+
+1.1 Read-back
+-------------
+
+``make handoff-readback`` reads the views as the integration will. The
+netlist, parasitics and SDC of each mode are timed flat in a fresh session a
+corner, and each timing view is placed in a top netlist
+(``tests/handoff/avs3_itx_top.v``) with the same port budgets and timed
+against that flat timing. The figures of the release run are recorded in
+``runs/``.
 
 2 Outline and Keep-out
 ======================
@@ -70,9 +97,19 @@ x = 138.402 um and y = 98.280 um to the northeast corner (34.614 x
 34.830 um). It holds no cell, wire, via, pin or strap of the block.
 
 The LEF leaves the keep-out free of obstructions on every layer and gives the
-L-shaped outline of the block by an ``OVERLAP`` obstruction. The top places
-the monitor in the keep-out, and may route over it only where the monitor's
-rules allow. Elsewhere the LEF obstructs every layer that the block uses.
+L-shaped outline of the block by an ``OVERLAP`` obstruction of two
+rectangles. Outside the keep-out it obstructs M1 to M9 and the implant layers
+over the whole block, and leaves Pad open, so that the top can reach the M9
+supply straps from above. ``make handoff`` reads the LEF back in a fresh
+session and fails if any obstruction or pin shape meets the keep-out.
+
+The top places the process and voltage monitor in the keep-out, abutting the
+block's two inner edges at x = 138.402 um and y = 98.280 um, and may route over
+it only where the monitor's rules allow. The ``OVERLAP`` obstruction needs a
+layer of type ``OVERLAP`` in the technology LEF. The kit's file has it
+commented out, and without it the outline is dropped with a warning, so that
+the placer sees the full rectangle and keeps the monitor out.
+
 Pins lie on the west, east and south edges, on M4 on the west and east edges
 and on M5 on the south edge (block specification, section 6.5). No pin lies
 on the north edge or beside the keep-out.
@@ -83,7 +120,7 @@ on the north edge or beside the keep-out.
 ``VDD`` and ``VSS`` are the M9 straps of the block, which are its supply pins.
 The straps are listed below.
 
-.. table:: Supply straps, run 005
+.. table:: Supply straps, run 007
 
    ======= ====== ======== ================================ =========================================
    Net     Straps Width    Centres                          Extent
@@ -97,7 +134,7 @@ The straps are listed below.
 
 The top must join all 32 straps, each along its length and not at its ends
 alone. Sign-off held every strap at the supply over its whole length. A strap
-carries about 3.6 mA (run 005, estimate), and fed from its two ends only it
+carries about 3.6 mA (run 007, estimate), and fed from its two ends only it
 would drop about 20 mV at its middle, more than the whole budget, at the
 0.401 ohm per square that sign-off takes for M9. The straps over the
 SRAMs (``VDD`` at x = 63.18 and 95.58 um, ``VSS`` at x = 57.78, 68.58, 90.18
@@ -108,15 +145,15 @@ The static drop is held to 2% of the 0.7 V supply, 14.0 mV, from the straps
 to the cells. The drop of the block, counted from straps held at the supply,
 is listed below.
 
-.. table:: Static drop of the block, run 005 (estimate)
+.. table:: Static drop of the block, run 007 (estimate)
 
    ========================== =================== ===================
    Figure                     ``VDD``             ``VSS``
    ========================== =================== ===================
    Worst, at an SRAM          11.07 mV (1.58%)    11.36 mV (1.62%)
-   Worst standard cell        10.25 mV (1.46%)    8.78 mV (1.25%)
+   Worst standard cell        11.12 mV (1.59%)    9.17 mV (1.31%)
    Mean                       0.81 mV             0.86 mV
-   Left to the level above    2.93 mV (0.42%)     2.64 mV (0.38%)
+   Left to the level above    2.88 mV (0.41%)     2.64 mV (0.38%)
    ========================== =================== ===================
 
 The drop rests on the power of the typical-only SRAM model and is an
@@ -139,13 +176,13 @@ registers, listed below, which is also the point from which every port budget
 counts. The arrival is taken midway between early and late, derates
 included.
 
-.. table:: Clock arrival inside the block, run 005
+.. table:: Clock arrival inside the block, run 007
 
    ============ ============================ ============================
    Clock        SS, mean (range)             FF, mean (range)
    ============ ============================ ============================
-   ``core_clk`` 237.5 ps (225.6 to 252.3 ps) 140.3 ps (132.0 to 150.6 ps)
-   ``cfg_clk``  89.7 ps (82.6 to 91.5 ps)    52.2 ps (47.2 to 54.7 ps)
+   ``core_clk`` 237.5 ps (225.6 to 251.7 ps) 140.1 ps (132.4 to 150.3 ps)
+   ``cfg_clk``  90.3 ps (83.0 to 91.9 ps)    52.4 ps (47.2 to 54.7 ps)
    ============ ============================ ============================
 
 4.2 Port Budgets
@@ -177,19 +214,24 @@ period of its own domain in ``func`` mode and to 5,000 ps in ``shift`` mode.
 ---------------
 
 The goal is a hold slack of at least 6 ps at FF and at SS in both modes. The
-hold slack that the block leaves is listed below.
+hold slack that the block leaves is listed below. It is counted after the
+hold uncertainty of 10 ps of the block's constraints.
 
-.. table:: Worst hold slack, run 005
+.. table:: Worst hold slack, run 007
 
    ====== ============== ============== ================================================
    Corner ``func``       ``shift``      Path
    ====== ============== ============== ================================================
-   FF     3.8 ps         3.8 ps         ``scan_in[15]`` to ``u_regs.snap_q[67]``, the
-                                        first flop of chain 15
-   SS     16.8 ps        16.8 ps        the same path
+   FF     7.1 ps         7.1 ps         ``u_col_eng.wb_q[23]`` to ``wd_in[23]`` of
+                                        SRAM 2 (``u_tbuf.g_sram[2]``)
+   SS     16.4 ps        16.4 ps        ``scan_in[12]`` to
+                                        ``u_strip_buf.g_buf[0].g_row[28].row_q[1]``,
+                                        the first flop of chain 12
    ====== ============== ============== ================================================
 
-Run 005 leaves 3.8 ps at FF, short of the goal of 6 ps.
+Run 007 meets the goal in both modes, with 1.1 ps to spare at FF. The worst
+hold at a port is 8.1 ps at FF, from ``reg_wdata[1]`` (block specification,
+section 9.1).
 
 5 Resets
 ========
@@ -211,7 +253,7 @@ and each reset pin reaches the registers of its domain directly.
 
 The block has 16 scan chains. Chains 0 to 14 shift on ``core_clk`` and hold
 718 or 719 flops each (10,778 in all), and chain 15 shifts on ``cfg_clk`` and
-holds 254 (run 005). The chains shift in ``shift`` mode, with ``scan_en`` = 1,
+holds 254 (run 007). The chains shift in ``shift`` mode, with ``scan_en`` = 1,
 ``scan_mode`` = 1 and both clocks at 5 ns. ``scan_en`` also holds every clock
 gate open. The four reset synchronizer flops are the only flops outside the
 chains.
@@ -224,11 +266,11 @@ pattern inverted. Each ``scan_out`` leaves through a buffer.
 7 What Was Not Judged
 =====================
 
-The items below were not judged, or were judged in part, in run 005.
+The items below were not judged, or were judged in part, in run 007.
 
 * DRC was sampled by the sign-off command on 51 of the 252 windows of 10 um
-  of the die, and no DRC run of the whole die was made. 24,384 markers lie in
-  15 rules that stock blocks break too, and these are not judged.
+  of the die, and no DRC run of the whole die was made. 24,806 markers lie in
+  13 rules that stock blocks break too, and these are not judged.
 * The SRAM views are typical only. SRAM timing, the power and the static drop
   are estimates.
 * The kit has no LVS deck. The metal and vias of the GDS were traced to the

@@ -366,12 +366,12 @@ that gives the needed area is found by bisection, rounded to whole sites of
 0.054 um, and the height is rounded to whole rows of 0.270 um. The outline was
 frozen at this size with the RTL (run 003), and later netlists keep it.
 
-The sizing of the netlist of run 005 is listed below.
+The sizing of the netlist of run 007 is listed below.
 
 .. table:: Die sizing
 
    ====================================== ====================================
-   Item                                   Run 005
+   Item                                   Run 007
    ====================================== ====================================
    Standard cells of the netlist          51,476 cells, 7,858.9 um2
    Standard-cell area, scan flops counted 8,663.1 um2 (11,032 flops)
@@ -383,7 +383,7 @@ The sizing of the netlist of run 005 is listed below.
                                           aspect 1.2998
    Core less keep-out                     21,241.8 um2
    Utilization at the floorplan           54.01%
-   Standard-cell area, routed             9,545.9 um2
+   Standard-cell area, routed             9,153.9 um2
    ====================================== ====================================
 
 The routed area includes the clock trees, the hold buffers and the buffers
@@ -413,7 +413,7 @@ bank 0 and the east column bank 1, each with its even-row SRAM below
 in R0. The west column is mirrored, so the pins of all four macros face the
 15 um channel between the columns. The logic of the transpose buffer is
 placed in the channel, where its wires to the pins of both banks stay short,
-and each engine reaches the channel from its own side. In run 005 all 580
+and each engine reaches the channel from its own side. In run 007 all 580
 registers of the transpose buffer, the read-data hold registers among them,
 lie in the channel.
 
@@ -426,14 +426,14 @@ the lower macros. Each macro has a halo of 1 um that holds no cell and no
 rail. With the halos, the cluster spans 0.319 to 0.611 of the width. The rows
 of the channel are 13 um long, shorter than the tap step of 25 um. A row
 under 14 um that the tap step leaves without a tap gets one in its middle
-(none did in run 005).
+(none did in run 007).
 
 The placement of the SRAMs is listed below.
 
 .. table:: SRAM placement
 
    ============================== ====== =========== ==================== =========
-   Instance                       Bank   Orientation Origin (um), run 005 Pins face
+   Instance                       Bank   Orientation Origin (um), run 007 Pins face
    ============================== ====== =========== ==================== =========
    ``u_tbuf.g_sram[0].u_sram``    0 even MY          (56.214, 10.800)     east
    ``u_tbuf.g_sram[1].u_sram``    0 odd  MY          (56.214, 54.816)     east
@@ -454,13 +454,13 @@ The units are not fenced. The placer closes a fenced region to all other
 cells, and after flat synthesis only the registers and clock gates carry their
 unit's name. The plan is therefore held by the pin edges and the SRAM
 cluster, and it is checked after placement by the centroid of each unit's
-named instances. The centroids of run 005 against the plan are listed below,
+named instances. The centroids of run 007 against the plan are listed below,
 as fractions of the die width and height.
 
 .. table:: Unit centroids after placement
 
    ======================================= ========= ============ ========= =========
-   Unit                                    Instances Planned x    Run 005 x Run 005 y
+   Unit                                    Instances Planned x    Run 007 x Run 007 y
    ======================================= ========= ============ ========= =========
    Input stage and strip buffers           4,370     0.00 to 0.18 0.13      0.53
    Secondary transform and column engine   2,569     0.14 to 0.31 0.35      0.65
@@ -483,13 +483,13 @@ logic that each one connects to, so the bits are not in index order. The LEF giv
 position of every pin. No pin is on the north edge, and none is on the east
 edge above y = 97.200 um, level with the keep-out.
 
-The pins of run 005 are listed below, from south to north on the west and
+The pins of run 007 are listed below, from south to north on the west and
 east edges and from west to east on the south edge.
 
 .. table:: Pin placement
 
    ====== ===== ============================== ==================== ===========================
-   Edge   Layer Pins                           Allowed span         Run 005 span (um)
+   Edge   Layer Pins                           Allowed span         Run 007 span (um)
    ====== ===== ============================== ==================== ===========================
    West   M4    coefficient port, 84 pins      whole edge           y = 17.484 to 36.684
    East   M4    ``res_ready``, ``res_valid``,  y = 1.080 to 97.200  y = 22.860 to 23.052
@@ -543,7 +543,7 @@ itself breaks the spacing rules of V6 and V8.
    M1 to M2     along each rail                                one row at a 0.036 um pitch
    M2 to M9     every crossing of a rail and an M9 strap of    two on V2 to V4 and on V6 to V8, one on V5
                 its net, 3,302 for ``VDD`` and 3,044 for
-                ``VSS`` (run 005)
+                ``VSS`` (run 007)
    M4 to M8     each M8 strap over the M4 supply pin of its    146 on V4 along the pin, one on V5 at the
                 net (one pin in three)                         macro's centre, and single cuts on V6 and
                                                                V7 at a 0.128 um pitch along the strap
@@ -562,7 +562,7 @@ the current of each strap passes one V5 cut to the M5 strip above the pin.
 ---------------
 
 The static drop of each rail is held to 2% of the 0.7 V supply, 14.0 mV,
-counted from the M9 straps held at the supply. In the workload run of run 005
+counted from the M9 straps held at the supply. In the workload run of run 007
 the block takes 40.2 mW at TT, 22.2 mW in the standard cells and 18.0 mW in
 the SRAMs. The SRAM figures rest on the typical-only model and are estimates
 (section 5).
@@ -576,9 +576,9 @@ and carries about 10 uA, which adds 0.48 mV. The rows thus take about 0.9 mV
 of the 14.0 mV on average, and the rest is left to the SRAM joins and to the
 rails fed from one side only.
 
-The drop of run 005 is listed below.
+The drop of run 007 is listed below.
 
-.. table:: Static drop, run 005
+.. table:: Static drop, run 007
 
    ============================================ ======================= =======================
    Place                                        ``VDD``                 ``VSS``
@@ -586,9 +586,9 @@ The drop of run 005 is listed below.
    Mean over all instances                      0.81 mV                 0.86 mV
    Worst SRAM                                   11.07 mV (1.58%),       11.36 mV (1.62%),
                                                 ``g_sram[0]`` and [1]   ``g_sram[2]`` and [3]
-   Worst standard cell, below the keep-out      10.25 mV (1.46%)        8.78 mV (1.25%)
-   Worst standard cell elsewhere                5.51 mV, west edge      7.28 mV, at x = 106 um,
-                                                at y = 34 um            y = 19 um
+   Worst standard cell, below the keep-out      11.12 mV (1.59%)        9.17 mV (1.31%)
+   Worst standard cell elsewhere                5.94 mV, west edge      6.82 mV, at x = 86 um,
+                                                at y = 34 um            y = 97 um
    ============================================ ======================= =======================
 
 The drop at the SRAMs is set by the current of each strap, about 0.36 mA,
@@ -596,9 +596,10 @@ which passes its single V5 cut (about 4.2 mV at 11.8 ohm) and spreads from
 the macro's centre along the M5 strip and the M4 pin. Below the
 keep-out, the seven straps that end at y = 97.280 um leave the three rails at
 y = 97.47, 97.74 and 98.01 um without a stack east of x = 128 um (``VDD``) or
-133 um (``VSS``), so those rails are fed from the west only. The worst rail
-takes 1.62% of the budget of 2%, which leaves 0.38% (2.64 mV) to the grid of
-the level above.
+133 um (``VSS``), so those rails are fed from the west only. The worst
+``VDD`` drop of the block, 11.12 mV at ``u_row_eng.grp_acc[222]``, lies on one
+of them. The worst rail, ``VSS``, takes 1.62% of the budget of 2%, which
+leaves 0.38% (2.64 mV) to the grid of the level above.
 
 8 Clocks and Resets
 ===================
@@ -609,12 +610,12 @@ the level above.
 Each clock has a tree of its own from its port, built with ``BUFx12``,
 ``BUFx8`` and ``BUFx4`` buffers, a ``BUFx12`` at the root and a skew bound of
 40 ps. The skew of ``core_clk`` over the register and SRAM clock pins is held
-to 80 ps at each corner. The trees of run 005 are listed below.
+to 80 ps at each corner. The trees of run 007 are listed below.
 
 .. table:: Clock trees
 
    ============================== ================================ ==========================
-   Item, run 005                  ``core_clk``                     ``cfg_clk``
+   Item, run 007                  ``core_clk``                     ``cfg_clk``
    ============================== ================================ ==========================
    Root buffer                    ``BUFx12`` at (84.1, 21.6) um    ``BUFx12`` at (67.3, 1.4) um
    Buffers                        1,107 (441 ``BUFx12``, 214       11
@@ -622,23 +623,23 @@ to 80 ps at each corner. The trees of run 005 are listed below.
    Clock gates                    376                              1
    Register clock pins            10,780                           256
    Buffers from port to register  4 to 6 (5 for 10,745 pins)       1 to 2
-   Skew, registers and SRAMs      39.3 ps at SS, 22.9 ps at FF     --
+   Skew, registers and SRAMs      38.4 ps at SS, 22.8 ps at FF     --
    ============================== ================================ ==========================
 
 The arrival of each clock at its register pins is listed below, midway
 between the early and the late arrival, with the derates of section 9.1.
 
-.. table:: Clock arrival at the registers, run 005
+.. table:: Clock arrival at the registers, run 007
 
    ============ ====== ========= ========= =========
    Clock        Corner Earliest  Mean      Latest
    ============ ====== ========= ========= =========
-   ``core_clk`` SS     225.6 ps  237.5 ps  252.3 ps
-   ``core_clk`` TT     166.2 ps  175.6 ps  187.5 ps
-   ``core_clk`` FF     132.0 ps  140.3 ps  150.6 ps
-   ``cfg_clk``  SS     82.6 ps   89.7 ps   91.5 ps
-   ``cfg_clk``  TT     59.9 ps   65.8 ps   68.0 ps
-   ``cfg_clk``  FF     47.2 ps   52.2 ps   54.7 ps
+   ``core_clk`` SS     225.6 ps  237.5 ps  251.7 ps
+   ``core_clk`` TT     166.5 ps  175.5 ps  187.1 ps
+   ``core_clk`` FF     132.4 ps  140.1 ps  150.3 ps
+   ``cfg_clk``  SS     83.0 ps   90.3 ps   91.9 ps
+   ``cfg_clk``  TT     60.1 ps   66.1 ps   68.1 ps
+   ``cfg_clk``  FF     47.2 ps   52.4 ps   54.7 ps
    ============ ====== ========= ========= =========
 
 8.2 SRAM Clocks
@@ -653,24 +654,26 @@ pins, and no long wire is added to a leaf. Hanging the SRAM pins on register
 leaves directly put 26 register clock pins over the slew limit of 60 ps
 (run 002).
 
-The SRAM clock buffers of run 005 and the arrival at the SRAM clock pins are
-listed below.
+The SRAM clock buffers of run 007 and the arrival at the SRAM clock pins are
+listed below, midway between the early and the late arrival as in
+section 8.1.
 
-.. table:: SRAM clocks, run 005
+.. table:: SRAM clocks, run 007
 
    ========================= =============== =========== ===========
    SRAM                      Buffer (um)     Arrival, SS Arrival, FF
    ========================= =============== =========== ===========
-   ``u_tbuf.g_sram[0]``      (75.0, 52.7)    263.0 ps    152.2 ps
-   ``u_tbuf.g_sram[1]``      (74.9, 96.7)    267.6 ps    156.3 ps
-   ``u_tbuf.g_sram[2]``      (86.0, 52.4)    262.9 ps    152.3 ps
-   ``u_tbuf.g_sram[3]``      (86.0, 96.4)    267.0 ps    155.8 ps
+   ``u_tbuf.g_sram[0]``      (75.0, 52.7)    265.0 ps    153.5 ps
+   ``u_tbuf.g_sram[1]``      (74.9, 96.7)    269.1 ps    157.5 ps
+   ``u_tbuf.g_sram[2]``      (86.0, 52.4)    265.0 ps    153.6 ps
+   ``u_tbuf.g_sram[3]``      (86.0, 96.4)    268.6 ps    157.0 ps
    ========================= =============== =========== ===========
 
-The SRAMs are clocked 25 to 30 ps after the mean register arrival at SS and
-12 to 16 ps after it at FF. The delay adds to the time of the address and
-write data into the SRAM, and takes as much from the read into the hold
-registers.
+The SRAMs are clocked 27.5 to 31.6 ps after the mean register arrival at SS
+and 13.4 to 17.4 ps after it at FF. The delay adds to the time of the address
+and write data into the SRAM, and takes as much from the read into the hold
+registers. The late clock also costs hold at the SRAM inputs, where the
+block has its worst hold slack (section 9.3).
 
 8.3 Clock Gates
 ---------------
@@ -688,12 +691,12 @@ therefore open.
 register drives every pipeline and SRAM enable of section 4.5. Each copy
 samples ``res_ready`` through one gate and is held, like the port registers,
 to the port-register skew limit of sign-off (5% of the period). The copies
-are not fenced. Their regions and their places in run 005 are listed below.
+are not fenced. Their regions and their places in run 007 are listed below.
 
 .. table:: Stall copies
 
    ===================== ================================================== =================
-   Copy                  Region                                             Run 005 (um)
+   Copy                  Region                                             Run 007 (um)
    ===================== ================================================== =================
    ``u_stall_in``        input stage                                        (48.2, 19.7)
    ``u_stall_col``       secondary transform, strip buffers, column engine  (53.7, 35.9)
@@ -702,8 +705,10 @@ are not fenced. Their regions and their places in run 005 are listed below.
    ``u_stall_out``       output stage and the stall counter                 (51.1, 12.7)
    ===================== ================================================== =================
 
-Each copy drives its region through a buffer tree. The trees and the worst
-path of each copy are given in the closure record.
+Each copy drives its region through a buffer tree. In run 007 the widest
+tree, behind ``u_stall_mem``, has 129 loads, and the copies leave at least
+234.3 ps of setup slack at SS and 30.2 ps of hold slack at FF
+(*Run 007: Timing of the Stall, Broadcast and SRAM Read Paths*, section 2).
 
 8.5 Reset Synchronizers
 -----------------------
@@ -717,7 +722,7 @@ The bypass is built from kit cells (``INVx1`` and ``AO22``), because a mapped
 multiplexer may add a consensus term that joins the raw reset to the output
 with ``scan_mode`` held at 0. The four synchronizer flops are the only flops
 outside the scan chains. They lie by the reset pins on the south edge, in
-run 005 at (90.3, 9.5) and (85.4, 18.9) um for the core and at (92.7, 9.2)
+run 007 at (90.3, 9.5) and (85.4, 18.9) um for the core and at (92.7, 9.2)
 and (92.8, 8.9) um for the configuration domain.
 
 9 Timing Budgets
@@ -743,25 +748,26 @@ every port.
 
    ================================== ============ ======== ======== ============ ============
    Ports                              Clock        Outside  Block    Setup slack, Hold slack,
-                                                                     SS, run 005  FF, run 005
+                                                                     SS, run 007  FF, run 007
    ================================== ============ ======== ======== ============ ============
-   ``coef_valid``, ``coef_data``,     ``core_clk`` 425 ps   486 ps   71.6 ps      14.8 ps
+   ``coef_valid``, ``coef_data``,     ``core_clk`` 425 ps   486 ps   100.7 ps     17.8 ps
    ``coef_last``, ``coef_desc``
-   ``res_ready``                      ``core_clk`` 425 ps   486 ps   43.4 ps      26.7 ps
-   ``coef_ready``                     ``core_clk`` 375 ps   536 ps   243.4 ps     75.9 ps
-   ``res_valid``, ``res_data``,       ``core_clk`` 375 ps   536 ps   226.2 ps     45.3 ps
+   ``res_ready``                      ``core_clk`` 425 ps   486 ps   56.4 ps      21.0 ps
+   ``coef_ready``                     ``core_clk`` 375 ps   536 ps   209.5 ps     80.0 ps
+   ``res_valid``, ``res_data``,       ``core_clk`` 375 ps   536 ps   223.3 ps     45.2 ps
    ``res_last``
-   ``reg_req``, ``reg_we``,           ``cfg_clk``  1,800 ps 2,170 ps 1,588.6 ps   5.3 ps
+   ``reg_req``, ``reg_we``,           ``cfg_clk``  1,800 ps 2,170 ps 1,626.8 ps   8.1 ps
    ``reg_addr``, ``reg_wdata``
-   ``reg_ack``, ``reg_rdata``         ``cfg_clk``  1,800 ps 2,170 ps 1,954.3 ps   48.2 ps
-   ``scan_in`` of chains 0 to 14      ``core_clk`` 425 ps   486 ps   294.1 ps     11.7 ps
-   ``scan_out`` of chains 0 to 14     ``core_clk`` 375 ps   536 ps   208.3 ps     58.4 ps
-   ``scan_in[15]``                    ``cfg_clk``  1,800 ps 2,170 ps 2,074.5 ps   3.8 ps
-   ``scan_out[15]``                   ``cfg_clk``  1,800 ps 2,170 ps 1,990.2 ps   67.7 ps
+   ``reg_ack``, ``reg_rdata``         ``cfg_clk``  1,800 ps 2,170 ps 1,926.8 ps   48.2 ps
+   ``scan_in`` of chains 0 to 14      ``core_clk`` 425 ps   486 ps   291.3 ps     11.2 ps
+   ``scan_out`` of chains 0 to 14     ``core_clk`` 375 ps   536 ps   194.2 ps     65.7 ps
+   ``scan_in[15]``                    ``cfg_clk``  1,800 ps 2,170 ps 2,057.4 ps   14.7 ps
+   ``scan_out[15]``                   ``cfg_clk``  1,800 ps 2,170 ps 1,987.3 ps   69.2 ps
    ================================== ============ ======== ======== ============ ============
 
-The worst hold of the block in run 005, 3.8 ps at FF in both modes, is the
-path from ``scan_in[15]`` to the first flop of chain 15. In ``shift`` mode the
+The worst hold of the block in run 007, 7.1 ps at FF in both modes, lies
+inside it (section 9.3). At the ports the worst is 8.1 ps, from
+``reg_wdata[1]`` into ``u_regs.ctrl_q[1]``. In ``shift`` mode the
 scan ports take 2,000 ps each way at the 5 ns period, and every other port
 keeps its ``func`` budget.
 
@@ -776,22 +782,22 @@ synchronizers, and hold is not checked. The reset pins are bounded to one period
 domain. In ``shift`` mode every such bound is 5,000 ps.
 
 The crossings and their bounds in ``func`` mode are listed below. Sign-off
-found the 208 crossings of run 005, and every one is listed with its scheme
+found the 208 crossings of run 007, and every one is listed with its scheme
 in the sign-off configuration.
 
 .. table:: Crossings
 
    ================================================= ============== ===== ======== ================
    Crossing                                          Direction      Paths Bound    Slack, SS,
-                                                                                   run 005
+                                                                                   run 007
    ================================================= ============== ===== ======== ================
-   Request, acknowledge and state levels into        both           7     941 ps   788.3 ps
+   Request, acknowledge and state levels into        both           7     941 ps   788.6 ps
    two-stage synchronizers
-   ``CTRL``, held from request to acknowledge        cfg to core    5     941 ps   736.2 ps
-   Counter copies, held while the snapshot           core to cfg    192   941 ps   809.8 ps
+   ``CTRL``, held from request to acknowledge        cfg to core    5     941 ps   734.8 ps
+   Counter copies, held while the snapshot           core to cfg    192   941 ps   799.8 ps
    acknowledge is high
-   ``core_rst_n`` into its synchronizer              pin to core    2     941 ps   923.0 ps
-   ``cfg_rst_n`` into its synchronizer               pin to cfg     2     4,000 ps 3,994.1 ps
+   ``core_rst_n`` into its synchronizer              pin to core    2     941 ps   930.9 ps
+   ``cfg_rst_n`` into its synchronizer               pin to cfg     2     4,000 ps 3,994.3 ps
    ================================================= ============== ===== ======== ================
 
 9.3 Critical Paths
@@ -800,20 +806,46 @@ in the sign-off configuration.
 Three classes of path set the period: the stall reaching every enable in one
 cycle (section 4.5), the broadcast of coefficients and kernel entries to the
 lanes of each engine (section 4.1), and the SRAM read into the multiplexers of
-the transpose banks (section 5). The split of the period on the worst path of
-each class at SS is listed below. Figures through an SRAM rest on its
+the transpose banks (section 5). The address, write data and enables into the
+SRAMs are judged with them, because the late SRAM clock of section 8.2 cuts
+into their hold. The worst path of each class in run 007 is listed below,
+setup at SS and hold at FF. The path is the data arrival less the clock
+arrival at the launching register or SRAM, and its share is taken of the
+941 ps period. The slacks are the sign-off's, except where its worst path to
+the endpoint starts elsewhere. Figures through an SRAM rest on its
 typical-only model and are estimates.
 
-.. table:: Split of the period on the critical paths
+.. table:: Worst paths of the critical classes, run 007
 
-   ============ ======================== ======================== ======================== ========================
-   Class        Clock to output          Logic and wires          Setup, uncertainty,      Slack
-                                                                  clock skew
-   ============ ======================== ======================== ======================== ========================
-   Stall        see the closure record   see the closure record   see the closure record   see the closure record
-   Broadcasts   see the closure record   see the closure record   see the closure record   see the closure record
-   SRAM read    see the closure record   see the closure record   see the closure record   see the closure record
-   ============ ======================== ======================== ======================== ========================
+   =========== ========= ================================================== ======== ====== =============
+   Class       Check     Worst path                                         Path     Share  Slack
+   =========== ========= ================================================== ======== ====== =============
+   Stall       setup, SS ``u_stall_in`` to ``coef_ready``                   270.7 ps 28.8%  234.3 ps [1]_
+   Stall       hold, FF  ``u_stall_mem`` to ``we_in`` of SRAM 1             116.2 ps 12.3%  30.2 ps
+   Broadcasts  setup, SS ``u_row_eng.dl_lw_q[7]`` to                        851.6 ps 90.5%  29.0 ps
+                         ``u_row_eng.l_mag_q[123]``
+   Broadcasts  hold, FF  ``u_col_eng.iss_lh_q[1]`` to                       40.9 ps  4.3%   24.8 ps
+                         ``u_col_eng.a_lh_q[1]``
+   SRAM read   setup, SS ``rd_out[51]`` of SRAM 0 to ``u_tbuf.rd_word[51]`` 325.5 ps 34.6%  510.8 ps
+   SRAM read   hold, FF  ``rd_out[14]`` of SRAM 2 to ``u_tbuf.rd_word[14]`` 211.2 ps 22.4%  194.3 ps [1]_
+   SRAM inputs setup, SS ``u_col_eng.drain_step_q[1]`` to ``ce_in`` of      827.1 ps 87.9%  32.6 ps
+                         SRAM 2
+   SRAM inputs hold, FF  ``u_col_eng.wb_q[23]`` to ``wd_in[23]`` of SRAM 2  98.4 ps  10.5%  7.1 ps
+   =========== ========= ================================================== ======== ====== =============
+
+.. [1] The router's timer on the sign-off's layout and parasitics, because the
+   sign-off's worst path to this endpoint starts at another register.
+
+The paths and shares are read with the router's timer. The stall path ends at
+a port, where the output delay of 375 ps stands in place of the setup time.
+Of the SRAM read path, 239.8 ps is the SRAM's clock-to-output. The broadcasts
+and the SRAM enables take the most of the period, and no setup slack is
+below 3% of the period (28.2 ps) by the sign-off. At hold the share is no
+measure of the margin, which is set by the lag of the capture clock. The write
+data of SRAM 2 leave the least hold of the block, because the SRAM clock
+arrives 34.2 ps after that of ``wb_q[23]``. The clocks, pessimism removal and
+library times of each path are given in *Run 007: Timing of the Stall,
+Broadcast and SRAM Read Paths*, section 5.
 
 10 Scan
 =======
@@ -834,11 +866,11 @@ its leaves: the flops of one leaf buffer by place, then the other leaves of
 the same branch, then the next branch. A link between flops of different
 branches takes the skew between the branches on its hold check, and the
 first order left 6,403 of the 11,032 links so and cost 5,310 hold buffers
-(run 006). In the final order 10,076 links lie under one leaf buffer, 531
-under one branch and 409 across branches. The description of the final order
-is handed over with the netlist.
+(run 005). In the final order of run 007, 10,076 links lie under one leaf
+buffer, 531 under one branch and 409 across branches. The description of the
+final order is handed over with the netlist.
 
-The chains are listed below.
+The chains of run 007 are listed below.
 
 .. table:: Scan chains
 
@@ -868,4 +900,6 @@ data, and a chain of odd length returns the pattern inverted. The chains
 shift in ``shift`` mode (``scan_en`` = 1, ``scan_mode`` = 1, both clocks at
 5 ns). The library's SI hold check has no scan-enable condition, so hold on
 every link is timed in both modes, at the SS and FF corners, and repaired
-with the rest of the design to a margin of 10 ps.
+with the rest of the design to a margin of 10 ps. In run 007 the worst hold on
+a link is 9.3 ps at FF, inside the strip buffers, and the worst from a scan
+input is 11.2 ps at FF, into the first flop of chain 12.
