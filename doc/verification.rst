@@ -105,6 +105,26 @@ time behind the clock tree.
      - every seed ends with its pass line, no error, within 30 s
      - a wrong expected ID, a removed pass line, a bench that never ends, a
        simulator that crashes
+   * - ``scripts/check_lef_keepout.tcl``
+     - no obstruction or pin shape of the hand-off LEF meets the keep-out, and
+       the ``OVERLAP`` obstruction covers the L-shaped outline
+     - the LEF as written, before the keep-out is opened; a pin moved into the
+       keep-out
+   * - ``scripts/check_sdc_portable.py``
+     - a hand-off SDC holds plain SDC with literal values, and sources no file
+     - ``constraints/func.sdc``
+   * - ``make handoff-readback``
+     - flat timing of the hand-off views within 5 ps of sign-off, and each
+       timing view within 5 ps optimistic and 10 ps pessimistic of flat timing
+       per port group
+     - a changed setup uncertainty in one SDC, the fast Liberty at the slow
+       corner
+
+The read-back cannot see two damages: the two SPEF files are equal, so
+swapping them changes nothing, and the other corner's SDC moves the port
+slacks by less than 0.7 ps. The timing views are judged in ``func`` mode only,
+and the reset arcs are shown but not judged, because their recovery arcs hold
+the clock latency.
 
 Timing across levels of hierarchy is not checked, because the block is one
 flat level. Its only macros are the four SRAMs, which are timed from their own
