@@ -28,6 +28,8 @@ sign-off run written with ``--record``.
          order
    007   10 ps hold margin, fresh clone,       sign-off, PASS   +29.0     0        +7.1    1         0     9,154
          outline goal
+   008   release 1.0, hand-off views,          release, PASS    +29.0     0        +7.1    1         0     9,154
+         fresh clone
    ===== ===================================== ================ ========= ======== ======= ========= ===== ============
 
 .. [1] Synthesis's own estimate of wire load, ideal clocks.
