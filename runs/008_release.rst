@@ -18,8 +18,9 @@ minutes. ``signoff run signoff/avs3_itx.toml --release`` then judged the same
 build against the release bars in 20 minutes. Both passed with
 nothing open, and ``signoff/pending`` holds no row. The layout, the final DEF
 and every figure equal those of run 007, so the record check passed on the
-``runs/signoff.csv`` of run 007 in both runs, and that file holds the figures
-of this release as it stands. Lines from the report of ``make signoff``::
+``runs/signoff.csv`` of run 007 in both runs. A third run on the same build,
+``signoff run signoff/avs3_itx.toml --record`` (SIGNOFF PASS, 23 minutes),
+renewed that file, which came out unchanged. Lines from the report of ``make signoff``::
 
    PASS  lock         2 of 2 items passed
    PASS  rebuilt      3 of 3 items passed
