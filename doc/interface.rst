@@ -146,7 +146,9 @@ unused address or of ``SNAP`` returns 0.
    0x01    ``CTRL``         RW     0x0000001E   [0] ``BD10`` 10-bit video, [1] ``SEC_EN``,
                                                 [2] ``IST_EN``, [3] ``EXP_EN``, [4] ``PBT_EN``
    0x02    ``STATUS``       RO     0            [0] configuration transfer in flight,
-                                                [1] core domain in reset
+                                                [1] core domain in reset,
+                                                [2] ``IDLE``: no TU in the block (release
+                                                1.1, section 3.5)
    0x03    ``SNAP``         WO     --           any write takes a snapshot of the counters
    0x04    ``TU_COUNT``     RO     0            TUs accepted
    0x05    ``BEATS_IN``     RO     0            coefficient beats accepted
@@ -184,6 +186,18 @@ core reset. Registers 0x04 to 0x09 read the snapshot registers in the
                                                 again after the release.
    Configuration reset during an access         The access is dropped and ``reg_ack`` stays low.
    Beat offered in reset                        Not accepted (``coef_ready`` low).
+   ``STATUS`` read meets a TU's first beat      ``IDLE`` reads 0 if the first beat was accepted at
+   (release 1.1)                                least 2 ``cfg_clk`` and 3 ``core_clk`` periods before
+                                                the ``cfg_clk`` edge that raises ``reg_ack``, and the
+                                                TU's last residual beat was taken after the edge 2
+                                                ``cfg_clk`` periods before it. A beat accepted later
+                                                may or may not be seen.
+   ``STATUS`` read meets a TU's last residual   ``IDLE`` reads 0 if the read's ``reg_ack`` rises
+   beat (release 1.1)                           within 2 ``cfg_clk`` periods of the ``core_clk`` edge
+                                                that took the beat, and reads 1 (with no other TU,
+                                                reset or transfer) if it rises more than 1
+                                                ``core_clk`` and 3 ``cfg_clk`` periods after it. In
+                                                between it reads either value.
    ============================================ =====================================================
 
 3.4 Configuration transfer
@@ -203,3 +217,62 @@ The counter snapshot uses a second four-phase crossing in the other
 direction. The core copies all counters into holding registers in one cycle
 when it sees the request, and holds them while it acknowledges, so the
 ``cfg_clk`` domain samples stable data.
+
+3.5 Idle status
+---------------
+
+``STATUS`` bit 2, ``IDLE``, is added in release 1.1. Release 1.0 reads it as 0.
+It tells the firmware that the block holds no TU, so that the system can stop
+``core_clk`` while the decoder is idle.
+
+Definition
+   The core domain registers the level
+
+   ``IDLE`` = core out of reset AND configuration valid AND no TU in the block
+
+   at each ``core_clk`` edge. A TU is in the block from the ``core_clk`` cycle
+   after its first beat is accepted until its last residual beat is taken.
+   This is the complement of the condition that ``BUSY_CYCLES`` counts, with
+   the reset and configuration terms added. The level passes to ``cfg_clk``
+   through a two-stage synchronizer, like the other core state levels, and a
+   read returns the synchronizer's output.
+
+Reset value
+   0. A configuration reset clears the synchronizer and a core reset clears
+   the core level.
+
+Lag
+   Let *E* be the ``cfg_clk`` edge at which ``reg_ack`` rises for a read of
+   ``STATUS``, and *S* = *E* - 2 T\ :sub:`cfg` the ``cfg_clk`` edge at which
+   the synchronizer sampled the core level. These hold at any ratio of the
+   two clock periods T\ :sub:`cfg` and T\ :sub:`core`:
+
+   - A read of 1 guarantees that every TU whose first beat was accepted
+     earlier than *S* - 3 T\ :sub:`core` had its last residual beat taken by
+     *S*, and that the core was out of reset and held a valid configuration
+     at the last ``core_clk`` edge before *S*. No read returns 1 while a TU that has a
+     beat in the block or a residual unsent entered it earlier than that lag.
+   - After the last residual beat of the last TU is taken at the ``core_clk``
+     edge *B*, with no new beat offered, every read whose ``reg_ack`` rises
+     later than *B* + T\ :sub:`core` + 3 T\ :sub:`cfg` returns 1.
+   - A 1 does not hold the source back: a beat offered after *S* can enter
+     the block before the firmware acts. The system stops ``core_clk`` only
+     after it has stopped offering beats and then read ``IDLE`` as 1 with
+     ``reg_ack`` rising more than 2 T\ :sub:`cfg` + 3 T\ :sub:`core` after the
+     last ``coef_valid``.
+
+Resets
+   - Core reset: the core level clears at the first ``core_clk`` edge after
+     ``core_rst_n`` falls, so every read whose ``reg_ack`` rises later than
+     T\ :sub:`core` + 3 T\ :sub:`cfg` after the assertion returns 0 until the
+     core holds a valid configuration again. Reads in the lag may return the
+     level before the reset. ``core_clk`` runs during the reset, as the
+     minimum reset lengths of the block specification require.
+   - After the core reset ends, ``IDLE`` stays 0 until the configuration
+     transfer that the core reset calls for has arrived (``STATUS`` bit 0 then
+     falls), and reads 1 from T\ :sub:`core` + 3 T\ :sub:`cfg` after its
+     capture at the core. The first beat cannot be accepted before that
+     capture.
+   - Configuration reset: no access completes during it. The first access
+     after it waits until the synchronizer has been loaded twice, so its
+     ``IDLE`` is a sample taken after the release, with the lag above.
