@@ -5,22 +5,24 @@
 
 DESIGN       := avs3_itx
 TOOL_THREADS ?= 8
+ECO          ?=
 TOOLS_MK     ?= tools/tools.mk
 include $(TOOLS_MK)
 
 NUM_CORES   := $(TOOL_THREADS)
-RESULTS_DIR := build/$(DESIGN)
+RELEASE_DIR := build/$(DESIGN)
+RESULTS_DIR := $(RELEASE_DIR)$(if $(ECO),_eco)
 LOG_DIR     := $(RESULTS_DIR)/logs
 CI_DIR      := $(RESULTS_DIR)/ci
 SDC_FILE    := constraints/func.sdc
 SHIFT_SDC   := constraints/shift.sdc
 SETTINGS    := flow/settings.tcl
-SIGNOFF_CFG := signoff/$(DESIGN).toml
+SIGNOFF_CFG := signoff/$(DESIGN)$(if $(ECO),_eco).toml
 
 export NUM_CORES RESULTS_DIR SDC_FILE SYNTH_NETLIST
 export SHIFT_SDC_FILE := $(SHIFT_SDC)
 
-.PHONY: synth place ci-place route final signoff ci check-floorplan \
+.PHONY: synth place ci-place route final signoff ci eco-ci check-floorplan \
         picture picture-final early eq-ci FORCE
 FORCE:
 
@@ -41,6 +43,9 @@ $(RESULTS_DIR)/$(1).odb: $(RESULTS_DIR)/$(1).stamp
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s $(NUM_CORES) threads" >> $(LOG_DIR)/times.txt
 endef
 
+# The release 1.0 layout is built from the RTL. With ECO=1 the release 1.1
+# ECO patches that layout instead (eco/eco.mk).
+ifeq ($(ECO),)
 $(eval $(call stage,floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST),))
 $(eval $(call stage,pdn,flow/pdn.tcl,$(RESULTS_DIR)/floorplan.odb,))
 $(eval $(call stage,scan_swap,flow/scan_swap.tcl,$(RESULTS_DIR)/pdn.odb,))
@@ -53,6 +58,8 @@ $(eval $(call stage,cts,flow/cts.tcl,$(RESULTS_DIR)/scan_order.odb $(SHIFT_SDC),
 $(eval $(call stage,global_route,flow/route.tcl,$(RESULTS_DIR)/cts.odb $(SHIFT_SDC),ROUTE_STEP=global))
 $(eval $(call stage,route,flow/route.tcl,$(RESULTS_DIR)/global_route.odb,ROUTE_STEP=detail))
 $(eval $(call stage,fill,flow/final.tcl,$(RESULTS_DIR)/route.odb,FINAL_STEP=fill))
+endif
+include eco/eco.mk
 $(eval $(call stage,final,flow/final.tcl,$(RESULTS_DIR)/fill.odb,FINAL_STEP=outputs))
 
 # ----------------------------------------------------------------------------
@@ -66,6 +73,7 @@ HANDOFF      := $(RESULTS_DIR)/final
 DELIVERY     := $(RESULTS_DIR)/handoff
 VIEW_CORNERS := slow fast
 VIEW_MODES   := func shift
+VIEW_TAG     := $(if $(ECO), of the release 1.1 ECO)
 KEEPOUT_UM   := 138.402 98.280
 
 VIEW_SDCS     := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(mode)_$(corner).sdc))
@@ -111,14 +119,14 @@ $(addprefix $(VIEWS)/,$(VIEW_SDCS)): $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN
 # blockage, so Pad stays open for the top to reach the M9 supply straps.
 $(DELIVERY)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_bloated.lef scripts/lef_keepout.py scripts/check_lef_keepout.tcl
 	@mkdir -p $(@D)
-	{ echo "# $(@F): block abstract with the keep-out open, written by make handoff (flow/views.tcl, scripts/lef_keepout.py)"; \
+	{ echo "# $(@F): block abstract$(VIEW_TAG) with the keep-out open, written by make $(if $(ECO),ECO=1 )handoff (flow/views.tcl, scripts/lef_keepout.py)"; \
 	  python3 scripts/lef_keepout.py --keepout $(KEEPOUT_UM) --open Pad $<; } > $@.part
 	@$(call lef_keepout,$@.part)
 	mv $@.part $@
 
 $(DELIVERY)/$(DESIGN)_slow.lib $(DELIVERY)/$(DESIGN)_fast.lib: $(DELIVERY)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.lib
 	@mkdir -p $(@D)
-	{ echo "/* $(@F): timing view of the $* corner, written by make handoff (flow/views.tcl) */"; \
+	{ echo "/* $(@F): timing view of the $* corner$(VIEW_TAG), written by make $(if $(ECO),ECO=1 )handoff (flow/views.tcl) */"; \
 	  sed -n '/^library *(/,$$p' $<; } > $@.part
 	grep -q '^library *(' $@.part
 	mv $@.part $@
@@ -142,7 +150,7 @@ $(addprefix $(DELIVERY)/,$(FINAL_COPIES)): $(DELIVERY)/%: $(RESULTS_DIR)/final.o
 
 # The manifest names the commit of every run, even one that rebuilt nothing.
 $(DELIVERY)/MANIFEST: $(addprefix $(DELIVERY)/,$(HANDOFF_FILES)) scripts/handoff_manifest.sh FORCE
-	scripts/handoff_manifest.sh $(DELIVERY) $(DESIGN) $(HANDOFF_FILES) > $@.part
+	MANIFEST_TITLE="$(MANIFEST_TITLE)" scripts/handoff_manifest.sh $(DELIVERY) $(DESIGN) $(HANDOFF_FILES) > $@.part
 	mv $@.part $@
 
 handoff: $(RESULTS_DIR)/final.odb $(DELIVERY)/MANIFEST
@@ -173,7 +181,7 @@ check-lef-keepout:
 # the view takes the wire as a lumped load of the driver.
 READBACK_FROM      ?= $(DELIVERY)
 READBACK_WORK      ?= $(RESULTS_DIR)/readback
-SIGNOFF_REPORT     ?= build/signoff/$(DESIGN)/report.json
+SIGNOFF_REPORT     ?= build/signoff/$(basename $(notdir $(SIGNOFF_CFG)))/report.json
 FLAT_BOUND_PS      ?= 5
 VIEW_BOUND_PS      ?= 5
 VIEW_PESSIMISM_PS  ?= 10
@@ -207,6 +215,7 @@ FINAL_DEF     := $(HANDOFF)/$(DESIGN).def
 FINAL_NETLIST := $(HANDOFF)/$(DESIGN).v
 SCAN_CHAINS   := $(HANDOFF)/scan_chains.tsv
 CHECK_RESULTS := $(RESULTS_DIR)
+CHECK_DIR     := $(if $(ECO),$(RESULTS_DIR)/checks,build/checks)
 CHECK_THREADS := $(NUM_CORES)
 LAYOUT_DIE_UM := 173.016 133.110
 include scripts/checks.mk
@@ -234,8 +243,12 @@ early: ci-place
 eq-ci: ci-place $(EQ_REF)
 	$(call eq_check,$(CI_DIR)/$(DESIGN).v,ci,$(dir $(SYNTH_NETLIST))hints)
 
-ci: regs-bench check-floorplan early eq-ci
+# The release 1.1 ECO's benches run on the patched copy of the sources.
+ci: regs-bench check-floorplan early eq-ci eco-ci
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+
+eco-ci: regs-bench-eco
+	signoff run signoff/$(DESIGN)_eco.toml --only design,bench,coverage --out build/signoff_ci_eco
 
 route: $(RESULTS_DIR)/route.odb
 
@@ -252,13 +265,21 @@ picture-final: $(RESULTS_DIR)/final.odb
 	env PICTURE_DEF=$(HANDOFF)/$(DESIGN).def PICTURE_PNG=$(RESULTS_DIR)/pictures/final.png \
 	    PICTURE_WIDTH=800 $(IMG_RUN) flow/picture.tcl
 
-# The sign-off command runs after the project's own checks, whatever their
-# verdict, and the target fails if either failed. It holds the committed
-# views to those of the hand-off folder. SIGNOFF_FLAGS=--record
+# make signoff signs off release 1.0 and then the release 1.1 ECO on its
+# layout. At each, the sign-off command runs after the project's own checks,
+# whatever their verdict, and the target fails if anything failed. It holds
+# the committed views to those of the hand-off folder. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: final handoff check-floorplan
+.PHONY: signoff-level
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory ECO= signoff-level || status=1; \
+	$(MAKE) --no-print-directory ECO=1 signoff-level || status=1; \
+	exit $$status
+
+signoff-level: final handoff $(if $(ECO),,check-floorplan)
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS) || status=1; \

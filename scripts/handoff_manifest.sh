@@ -5,7 +5,8 @@
 # ============================================================================
 
 # handoff_manifest.sh DIR DESIGN FILE... prints the manifest of the listed
-# files in DIR, and fails if one is missing.
+# files in DIR, and fails if one is missing. MANIFEST_TITLE, if set, names
+# the release in the title line.
 set -euo pipefail
 
 dir=$1
@@ -50,7 +51,7 @@ for file in "$@"; do
     fi
 done
 
-echo "$design hand-off views"
+echo "$design hand-off views${MANIFEST_TITLE:+, $MANIFEST_TITLE}"
 echo
 echo "Built from commit $commit."
 echo
