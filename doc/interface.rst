@@ -194,8 +194,8 @@ core reset. Registers 0x04 to 0x09 read the snapshot registers in the
                                                 may or may not be seen.
    ``STATUS`` read meets a TU's last residual   ``IDLE`` reads 0 if the read's ``reg_ack`` rises
    beat (release 1.1)                           within 2 ``cfg_clk`` periods of the ``core_clk`` edge
-                                                that took the beat, and reads 1 (with no other TU,
-                                                reset or transfer) if it rises more than 1
+                                                that took the beat, and reads 1 (with no other TU
+                                                and no core reset) if it rises more than 1
                                                 ``core_clk`` and 3 ``cfg_clk`` periods after it. In
                                                 between it reads either value.
    ============================================ =====================================================
@@ -269,9 +269,12 @@ Resets
      level before the reset. ``core_clk`` runs during the reset, as the
      minimum reset lengths of the block specification require.
    - After the core reset ends, ``IDLE`` stays 0 until the configuration
-     transfer that the core reset calls for has arrived (``STATUS`` bit 0 then
-     falls), and reads 1 from T\ :sub:`core` + 3 T\ :sub:`cfg` after its
-     capture at the core. The first beat cannot be accepted before that
+     transfer that the core reset calls for has been captured by the core,
+     and reads 1 from T\ :sub:`core` + 3 T\ :sub:`cfg` after that capture.
+     ``STATUS`` bit 0 falls only after the transfer's acknowledge returns, so
+     ``IDLE`` can read 1 while bit 0 still reads 1. Bit 1 and ``IDLE`` pass
+     separate synchronizers, so a read within the lag of a core reset's
+     assertion can show both set. The first beat cannot be accepted before that
      capture.
    - Configuration reset: no access completes during it. The first access
      after it waits until the synchronizer has been loaded twice, so its

@@ -216,3 +216,99 @@ range of clock ratios, so the bench's ratios are its own choice.
   2^bd - 1); only a DC-only TU reaches the lower limit.
 * The skew check judges the clock arrivals without the OCV derate; with the
   derate the spread at the slow corner reads about 4 ps higher.
+
+6 Release 1.1 ECO
+=================
+
+6.1 Tests of the idle status
+----------------------------
+
+Release 1.1 adds ``STATUS`` bit 2, ``IDLE`` (*avs3_itx Interface*, section
+3.5). The testbench patch of the ECO (``eco/tb.patch``) applies to a copy of
+``tb/`` together with the RTL patch, and ``eco/design.json`` runs the patched
+copy. It adds a monitor of every ``STATUS`` read in every run and the IDLE
+test, which runs after ``test=regs`` in the run ``+test=regs +idle``, because
+sign-off takes at most twelve runs. The patched benches fail on the release
+1.0 RTL, so the two patches go together.
+
+The monitor takes *E* as the ``cfg_clk`` edge that raises ``reg_ack`` and *S*
+as *E* - 2 T\ :sub:`cfg`. A read must be 0 while a TU that entered an empty
+block at or before *S* - 3 T\ :sub:`core` is still in it after *S*, and from
+T\ :sub:`core` + 3 T\ :sub:`cfg` after a core reset's assertion until the
+core has taken its configuration again. It must be 1 when the core is out of
+reset, the block is empty, no beat is offered and *E* lies more than
+T\ :sub:`core` + 3 T\ :sub:`cfg` after the later of the last residual beat
+and the first ``coef_ready``. T\ :sub:`core` is the longest of the last eight
+measured periods. Other reads are free, and an unknown bit fails.
+
+.. table:: Parts of the IDLE test
+
+   ============================== ============================================================
+   Part                           Contents
+   ============================== ============================================================
+   power on                       reads after the first configuration transfer
+   configuration reset            first access after it, with an empty block and with a TU
+                                  held in the block
+   core reset                     a long reset polled, an access at the release, then polling
+                                  until ``IDLE`` reads 1, also with four TUs held
+   TU phases                      a 16x16 TU with a pause before each beat, its residuals
+                                  held with ``res_ready`` low, then under 25% backpressure,
+                                  then reads after the last beat
+   back to back                   24 4x4 secondary TUs and three 16x16 TUs with no gap; no
+                                  read may return 1
+   end and start sweeps           a last residual beat, and a first beat, placed 0 to 4 core
+                                  cycles after a ``cfg_clk`` edge, read 0 to k cycles later
+   both resets                    a configuration reset held over a core release with a
+                                  read pending, at a core clock slower than 3 T\ :sub:`cfg`
+   ============================== ============================================================
+
+The core reset, TU phase, back-to-back and sweep parts run at core clock
+periods of 0.941, 2.9 and 9.7 ns against ``cfg_clk`` at 4 ns, and the reset
+parts again at 15.7 ns. Each part fails if it gets fewer decisive reads than
+its minimum. One run judged 1,693 reads. The register bench got the same cases,
+with ``busy`` driven directly, at the clock pairs 941/4000, 6100/1500 and
+1300/5900 ps, and its random sequences are judged by the same monitor.
+
+Six changes of the idle logic were planted in a copy of the patched RTL and
+each was caught by the top-level bench and by all eight seeds of the register
+bench: the reset term (reset value 1), the configuration term dropped, the TU
+term dropped, a one-stage, a three-stage and a ``core_clk``-clocked
+synchronizer. The first three stand in ``signoff/avs3_itx_eco.toml`` as
+faults that sign-off plants again at each run.
+
+The following are not caught or not tested:
+
+* A synchronizer that samples ``core_valid_q & ~core_busy`` without the
+  register moves ``IDLE`` by less than the lag allows, so no run can see it.
+  The crossings check of sign-off holds the structure (a register into two
+  stages).
+* Metastability is not modelled, so both synchronizers of ``STATUS`` sample
+  the same instant. The monitor's rule that bit 1 and ``IDLE`` are never both
+  1 holds in simulation only; the interface allows both within the lag of a
+  core reset's assertion.
+* Clock ratios other than those listed were not run. The top-level bench
+  keeps ``cfg_clk`` at 4 ns.
+
+6.2 Equivalence
+---------------
+
+Sign-off's ``rtl`` check compares the final netlist with the RTL, and proves
+all but 1,043 of its 33,508 compare points; those (the engine accumulators)
+rest on 64 random runs of 20,000 cycles. The chain is closed by two proofs.
+``make eq-synth`` proves the synthesized netlist equal to the RTL, on 631 of
+631 compare points with no difference, scan_en held at 0 and the SRAMs
+compared at their 300 input pins. Sign-off's ``equiv`` then proves the final
+netlist equal to the synthesized one: 100 of 100 outputs, 11,036 of 11,036
+registers' next states, clocks and resets, and 300 of 300 SRAM inputs
+(run 008).
+
+For the ECO, ``make eq-synth-eco`` proves the netlist synthesized from the
+patched RTL equal to the patched RTL, again on 631 of 631 compare points.
+Sign-off's ``equiv`` in ``signoff/avs3_itx_eco.toml`` compares the ECO's final
+netlist with that netlist. It proved the outputs, clocks, resets and SRAM
+inputs and 10,974 of 11,039 registers' next states, and left 65 registers of
+the secondary transform's sums (``u_sec.h_sum_q``) undecided (run 009).
+Synthesis of the patched RTL built those adders differently from release
+1.0, whose gates the layout keeps, so the proof meets two adder structures.
+Sign-off's ``rtl`` check of the ECO's final netlist against the patched RTL
+passed.

@@ -59,3 +59,16 @@ $(eval $(call stage,eco_cells,eco/eco.tcl,$(ECO_START) $(ECO_PLAN) $(ECO_CHAINS)
 $(eval $(call stage,route,eco/eco.tcl,$(RESULTS_DIR)/eco_cells.odb $(SHIFT_SDC),ECO_STEP=route))
 $(eval $(call stage,fill,eco/eco.tcl,$(RESULTS_DIR)/route.odb,ECO_STEP=fill))
 endif
+
+# ----------------------------------------------------------------------------
+# Picture of the new cells for the run record
+# ----------------------------------------------------------------------------
+ifneq ($(ECO),)
+ECO_CROP_UM := 36 4 60 20
+
+runs/eco_crop.png: $(RESULTS_DIR)/final.odb scripts/eco_crop.py
+	@mkdir -p $(RESULTS_DIR)/pictures
+	python3 scripts/eco_crop.py $(HANDOFF)/$(DESIGN).def $(RESULTS_DIR)/eco_cells.tsv $(ECO_CROP_UM) \
+	  $(RESULTS_DIR)/pictures/eco_crop.svg
+	convert $(RESULTS_DIR)/pictures/eco_crop.svg -resize 640x -colors 16 -strip $@
+endif
