@@ -6,6 +6,12 @@
 include = "signoff/avs3_itx.limits.toml"
 design  = "eco/design.json"
 
+# The ECO layout keeps release 1.0's adders of the secondary transform, which
+# the resynthesized netlist builds differently. At the default time-outs the
+# proof left 65 of their registers undecided; four times the time-outs proved
+# them (runs/009_eco_idle.rst).
+patience = 4
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
