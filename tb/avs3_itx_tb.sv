@@ -1218,6 +1218,25 @@ module avs3_itx_tb;
     return worst;
   endfunction
 
+  // The block treats alike every 4x4 TU that finds it idle, and every TU of a
+  // burst of them, whichever bank and strip buffer it takes. A bank that is
+  // handed to the row engine late shows as a spread of their latencies.
+  function automatic void check_latency_spread(int tag, string where);
+    longint least;
+    longint most;
+    least = -1;
+    most  = -1;
+    foreach (done_tag[i])
+      if (done_tag[i] == tag) begin
+        if (least < 0 || done_latency[i] < least)
+          least = done_latency[i];
+        if (done_latency[i] > most)
+          most = done_latency[i];
+      end
+    if (least != most)
+      fail($sformatf("latency %s: 4x4 TUs took %0d to %0d cycles, expected one value", where, least, most));
+  endfunction
+
   // the configuration has been transferred once cands holds a single value
   task automatic settle_config();
     logic [31:0] status;
@@ -1484,6 +1503,7 @@ module avs3_itx_tb;
     $display("LATENCY idle: %0d cycles over %0d TUs", value, count);
     if (count != 6)
       fail("latency: idle TUs missing");
+    check_latency_spread(1, "idle");
     worst = (value > worst) ? value : worst;
 
     // back-to-back burst
@@ -1492,6 +1512,7 @@ module avs3_itx_tb;
     wait_drained();
     value = tag_latency_max(2, count);
     $display("LATENCY burst: %0d cycles over %0d TUs", value, count);
+    check_latency_spread(2, "burst");
     worst = (value > worst) ? value : worst;
 
     // directly behind large TUs
@@ -1980,6 +2001,126 @@ module avs3_itx_tb;
     settle_config();
     push(random_tu(6, 4));
     check_counters_idle("after configuration reset");
+
+    // snapshot kept over a core reset, and the instant of the copy
+    snapshot_over_core_reset();
+    snapshot_timing(core_period, 6);
+    snapshot_timing(12.0, 6);
+  endtask
+
+  // ==========================================================================
+  // Snapshot retention and timing
+  // ==========================================================================
+
+  // Registers 0x04 to 0x09 change only with a SNAP write or a configuration
+  // reset, so a core reset without an access leaves them as they were.
+  task automatic snapshot_over_core_reset();
+    logic [31:0] kept [4:9];
+    logic [31:0] data;
+
+    sink_mode = SINK_READY;
+    push(random_tu(8, 3));
+    wait_drained();
+    read_counters(kept);
+    if (kept[REG_BEATS_IN] == 32'd0)
+      fail("snapshot retention: no beats counted before the core reset");
+
+    @(posedge core_clk);
+    #(0.3);
+    core_rst_n = 1'b0;
+    cfg_cycles(4);
+    for (int a = REG_TU_COUNT; a <= REG_ERRORS; a++) begin
+      reg_read(6'(a), data);
+      if (data !== kept[a])
+        fail($sformatf("register 0x%02h read 0x%08h during a core reset, its snapshot was 0x%08h",
+                       a, data, kept[a]));
+    end
+    core_cycles(2);
+    #(0.1);
+    core_rst_n = 1'b1;
+    cfg_cycles(32);
+    for (int a = REG_TU_COUNT; a <= REG_ERRORS; a++) begin
+      reg_read(6'(a), data);
+      if (data !== kept[a])
+        fail($sformatf("register 0x%02h read 0x%08h after a core reset, its snapshot was 0x%08h",
+                       a, data, kept[a]));
+    end
+    check_counters_idle("snapshot after core reset");
+  endtask
+
+  // model_stall at each falling core_clk edge, to bound a snapshot in time
+  bit      stall_trace_on = 0;
+  realtime stall_trace_time [$];
+  longint  stall_trace_count [$];
+  realtime reg_ack_rise = 0.0;
+
+  always @(negedge core_clk) begin
+    if (stall_trace_on) begin
+      stall_trace_time.push_back($realtime);
+      stall_trace_count.push_back(model_stall);
+    end
+  end
+
+  always @(posedge reg_ack)
+    reg_ack_rise = $realtime;
+
+  function automatic longint stall_count_at(realtime when);
+    longint count;
+    count = -1;
+    foreach (stall_trace_time[i])
+      if (stall_trace_time[i] <= when)
+        count = stall_trace_count[i];
+    return count;
+  endfunction
+
+  // With the output held, STALL_CYCLES counts every core cycle. The core
+  // copies the counters when it sees the request and holds them while its
+  // acknowledge crosses the two-stage synchronizer of the cfg_clk domain, so
+  // a snapshot lies between the count at the request and the count 2 cfg_clk
+  // periods before reg_ack rises. A slow core clock puts the copy many
+  // cfg_clk cycles after the request.
+  task automatic snapshot_timing(real period, int snaps);
+    real         usual;
+    logic [31:0] data;
+    realtime     requested;
+    realtime     acked;
+    longint      low;
+    longint      high;
+
+    wait_drained();
+    usual       = core_period;
+    core_period = period;
+    settle_config();
+    sink_mode = SINK_HOLD_LOW;
+    for (int i = 0; i < 4; i++)
+      push(random_tu(9, 3));
+    wait (res_valid === 1'b1);
+    core_cycles(8);
+
+    for (int s = 0; s < snaps; s++) begin
+      stall_trace_time.delete();
+      stall_trace_count.delete();
+      stall_trace_on = 1;
+      cfg_cycles(4 + rnd(8));
+      reg_write(REG_SNAP, 32'h1);
+      requested = request_time;
+      acked     = reg_ack_rise;
+      reg_read(REG_STALL, data);
+      stall_trace_on = 0;
+      low  = stall_count_at(requested);
+      high = stall_count_at(acked - 2.0 * cfg_period);
+      $display("SNAPSHOT core_clk %0.3f ns: STALL_CYCLES %0d, %0d at the request, %0d two cfg_clk cycles before reg_ack",
+               period, data, low, high);
+      if (low < 0 || longint'(data) < low - 1 || longint'(data) > high + 1)
+        fail($sformatf("core_clk %0.3f ns: snapshot STALL_CYCLES %0d, expected %0d to %0d from the request to 2 cfg_clk cycles before reg_ack",
+                       period, data, low, high));
+    end
+
+    sink_mode = SINK_READY;
+    wait_drained();
+    core_period = usual;
+    core_cycles(2);
+    check_counters_idle($sformatf("snapshot timing at core_clk %0.3f ns", period));
   endtask
 
   // ==========================================================================
