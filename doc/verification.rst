@@ -152,6 +152,48 @@ survivors are listed below with the reason no port test reaches them.
                                                     cycles, beyond the 40 s budget of the bench runs.
    ================================================ =====================================================
 
+Two further draws (``--only mutants --seed 11`` and ``--seed 23``) picked ten
+survivors that the default draw does not. Five are caught since release 1.1's
+testbench: the snapshot registers must keep their values through a core
+reset (``snap_drop``), every 4x4 TU from an idle block and of a burst must take
+the same latency (``pend_bank``, which gave 27 or 29 cycles by bank), and each
+snapshot of ``STALL_CYCLES`` with the output held must lie between the count
+at the request and the count two ``cfg_clk`` periods before ``reg_ack`` rises,
+at core clocks of 0.941 and 12 ns (three mutants of the snapshot crossing).
+At 12 ns the design meets the upper bound of that check with one count to
+spare. The other five behave as the design at every port in all twelve runs,
+for the reasons below. These rest on reading the RTL and on identical port
+traces, not on a proof.
+
+.. table:: Mutant draws on the final testbench (all, control)
+
+   ======= ================= ================= =======================================
+   Draw    Before            After             Survivors after
+   ======= ================= ================= =======================================
+   default 96.7%, 95.0%      96.7%, 95.0%      the two listed above
+   seed 11 93.3%, 85.0%      96.7%, 90.0%      row engine bit 7, a strip-buffer column
+                                               gate enable, column engine idle
+   seed 23 90.0%, 90.0%      93.3%, 100%       row kernel entry 16, a strip-buffer row
+                                               gate enable
+   ======= ================= ================= =======================================
+
+* Row engine, bit 7 of the offset plus the lanes in use: the offset is below
+  the row width (at most 63) and at most 24 lanes are used, so the sum stays
+  below 128. Inverting the bit makes the row engine read the bank's second
+  SRAM in more groups of rows 32 and 64 wide, but no lane selects the word
+  that the extra read loads, and the read changes no stored word.
+* Row kernel entry 16 of the 8-point table forced to magnitude 0: the table
+  serves only rows 8 wide, whose lanes 0 to 15 fill beats 0 to 3. Lane 16
+  belongs to beat 4, which the serializer never sends for such a group.
+* The ``~rst_n`` term of a strip-buffer row or column clock-gate enable loads
+  coefficients during a core reset into registers without reset. The column
+  engine reads only rows written since the strip's status was cleared by its
+  release or the reset, so every such value is overwritten before use.
+* The column engine's idle level without the grant term closes the open bank
+  one cycle early, in the cycle of a grant. The design closes the same bank
+  at the next request or when the engine goes idle, and ``pend_bank`` holds
+  the row engine back either way, so its first read starts in the same cycle.
+
 5 Known Gaps
 ============
 
@@ -305,10 +347,12 @@ registers' next states, clocks and resets, and 300 of 300 SRAM inputs
 For the ECO, ``make eq-synth-eco`` proves the netlist synthesized from the
 patched RTL equal to the patched RTL, again on 631 of 631 compare points.
 Sign-off's ``equiv`` in ``signoff/avs3_itx_eco.toml`` compares the ECO's final
-netlist with that netlist. It proved the outputs, clocks, resets and SRAM
-inputs and 10,974 of 11,039 registers' next states, and left 65 registers of
-the secondary transform's sums (``u_sec.h_sum_q``) undecided (run 009).
-Synthesis of the patched RTL built those adders differently from release
-1.0, whose gates the layout keeps, so the proof meets two adder structures.
-Sign-off's ``rtl`` check of the ECO's final netlist against the patched RTL
-passed.
+netlist with that netlist. Synthesis of the patched RTL built the secondary
+transform's horizontal sums differently from release 1.0, whose gates the
+layout keeps, so the proof meets two adder structures there. At the check's
+default time-outs it left 65 registers of ``u_sec.h_sum_q`` undecided, and
+with four times the time-outs (``patience = 4``) it proved the ports, the 100
+outputs, the next states, clocks and resets of all 11,039 registers and the
+300 SRAM inputs (run 009). Sign-off's ``rtl`` check of the ECO's final
+netlist against the patched RTL passed, with 1,041 of 33,517 compare points
+(the engine accumulators again) on random cycles.
