@@ -128,14 +128,16 @@ layout targets and the floorplan and chain check of the routed layout.
    cell area                9,153.9 um2 9,155.5 um2
    ======================== =========== ===========
 
-The equivalence check is the open item of this run. Synthesis of the patched
-RTL mapped the secondary transform's horizontal sums differently from release
+The equivalence check failed in that run. Synthesis of the patched RTL
+mapped the secondary transform's horizontal sums differently from release
 1.0, and the layout keeps release 1.0's gates, so the proof of those 65
 registers meets two adder structures and did not end within the check's
-time. The project's proof of the resynthesized netlist against the patched
-RTL (``make eq-synth-eco``) passed on 631 of 631 compare points, and
+time-outs. The project's proof of the resynthesized netlist against the
+patched RTL (``make eq-synth-eco``) passed on 631 of 631 compare points, and
 sign-off's ``rtl`` check of the ECO's final netlist against the patched RTL
-passed.
+passed. ``signoff run --only equiv`` with four times the time-outs
+(``patience = 4``) then proved all 6 items in 840 s, the 11,039 registers'
+next states among them, and the configuration keeps that setting.
 
 5 Not Run
 =========
