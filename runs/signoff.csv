@@ -16,3 +16,20 @@ avs3_itx,setup_slack_ns,0.028956
 avs3_itx,synth_cells,51476
 avs3_itx,timed_endpoints,45718
 avs3_itx,wire_length_um,298473
+avs3_itx_eco,bench_sec_latency_cycles,27
+avs3_itx_eco,bench_stall_cycles,1
+avs3_itx_eco,bench_tu4_cycles,14
+avs3_itx_eco,bench_tu64_cycles,5472
+avs3_itx_eco,cell_area_um2,9155.53
+avs3_itx_eco,core_area_um2,22373.6
+avs3_itx_eco,die_area_um2,23030.2
+avs3_itx_eco,excepted_endpoints,3036
+avs3_itx_eco,exceptions,17
+avs3_itx_eco,hold_slack_ns,0.007068
+avs3_itx_eco,max_delays_ns,9.941
+avs3_itx_eco,period_ns,0.941
+avs3_itx_eco,power_mw,40.1641
+avs3_itx_eco,setup_slack_ns,0.028956
+avs3_itx_eco,synth_cells,51406
+avs3_itx_eco,timed_endpoints,45730
+avs3_itx_eco,wire_length_um,298594
