@@ -139,8 +139,31 @@ passed. ``signoff run --only equiv`` with four times the time-outs
 (``patience = 4``) then proved all 6 items in 840 s, the 11,039 registers'
 next states among them, and the configuration keeps that setting.
 
-5 Not Run
-=========
+5 Whole Runs
+============
 
-This run did not include the mutants, gate-level simulation and the faults
-of the ECO configuration, nor a fresh clone.
+With ``patience = 4``, ``signoff run signoff/avs3_itx_eco.toml --record`` on
+the working build gave SIGNOFF PASS (31 passed; not applicable antenna,
+levels and record) and wrote the ECO's rows of ``runs/signoff.csv``: mutants
+96.7% and 95.0% with the survivors of release 1.0, coverage 99.9% of lines,
+gate-level runs 24 of 24, faults 3 of 3, goals 11 of 11. Excerpt::
+
+   PASS  equiv        6 of 6 items passed, 1485 s
+   PASS  gatesim      24 of 24 items passed, 2032 s
+   PASS  mutants      2 of 2 items passed, 2067 s
+   PASS  faults       3 of 3 items passed, 314 s
+   SIGNOFF PASS avs3_itx_eco: 31 passed; not applicable: antenna, levels, record
+
+A fresh clone of commit ``8d904ee`` with an empty build folder then ran
+``make signoff`` in 95 minutes. Release 1.0 gave SIGNOFF PASS (30 passed),
+with its final DEF byte for byte that of run 008, and its own checks passed.
+The ECO's layout was byte for byte that of the working build, its own checks
+passed, and sign-off passed 31 checks and failed ``record``, because that
+commit's ``runs/signoff.csv`` had no ECO rows yet::
+
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL avs3_itx_eco (not signed off): 31 passed; failed: record; not applicable: antenna, levels
+
+Its 17 figures equal the rows that the ``--record`` run wrote.
+A run of ``--release`` on the working build had not ended when this record
+was written.

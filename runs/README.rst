@@ -30,8 +30,8 @@ sign-off run written with ``--record``.
          outline goal
    008   release 1.0, hand-off views,          release, PASS    +29.0     0        +7.1    1         0     9,154
          fresh clone
-   009   release 1.1 ECO, STATUS bit 2         sign-off, FAIL   +29.0     0        +7.1    --        0     9,156
-         (12 cells added, 3 removed)           (equiv)
+   009   release 1.1 ECO, STATUS bit 2         sign-off, PASS   +29.0     0        +7.1    --        0     9,156
+         (12 cells added, 3 removed)
    ===== ===================================== ================ ========= ======== ======= ========= ===== ============
 
 .. [1] Synthesis's own estimate of wire load, ideal clocks.
