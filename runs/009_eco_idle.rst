@@ -165,5 +165,9 @@ commit's ``runs/signoff.csv`` had no ECO rows yet::
    SIGNOFF FAIL avs3_itx_eco (not signed off): 31 passed; failed: record; not applicable: antenna, levels
 
 Its 17 figures equal the rows that the ``--record`` run wrote.
-A run of ``--release`` on the working build had not ended when this record
-was written.
+``signoff run signoff/avs3_itx_eco.toml --release`` on the working build,
+with the rows present, then passed the release bars with nothing open::
+
+   PASS  faults       3 of 3 items passed, 399 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS avs3_itx_eco: 32 passed; not applicable: antenna, levels
