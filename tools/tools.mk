@@ -51,3 +51,4 @@ build/avs3_itx/synth/trial-%/avs3_itx.v: $(RTL_SOURCES) constraints/func.sdc too
 include tools/eq.mk
 include tools/regs.mk
 include tools/eco.mk
+include tools/grade.mk
