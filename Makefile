@@ -6,20 +6,46 @@
 DESIGN       := avs3_itx
 TOOL_THREADS ?= 8
 ECO          ?=
+GRADE        ?=
+
+# ----------------------------------------------------------------------------
+# Core clock period
+# ----------------------------------------------------------------------------
+# CORE_PERIOD_PS is the core clock period in ps that synthesis, every layout
+# stage, the project's checks, the views and sign-off read: 941 for
+# releases 1.0 and 1.1, and 888 for the 1.125 GHz grade (GRADE=1125), which
+# is built in folders of its own. The releases' folders take no other period.
+ifeq ($(GRADE),)
+CORE_PERIOD_PS ?= 941
+ifneq ($(CORE_PERIOD_PS),941)
+$(error a core period other than 941 ps needs a speed grade, such as GRADE=1125)
+endif
+else ifeq ($(GRADE),1125)
+CORE_PERIOD_PS ?= 888
+ifneq ($(ECO),)
+$(error the grade is built from release 1.1's RTL, not as an ECO: give ECO or GRADE)
+endif
+else
+$(error unknown speed grade $(GRADE); the grade is GRADE=1125)
+endif
+export CORE_PERIOD_PS
+
 TOOLS_MK     ?= tools/tools.mk
 include $(TOOLS_MK)
 
 NUM_CORES   := $(TOOL_THREADS)
 RELEASE_DIR := build/$(DESIGN)
-RESULTS_DIR := $(RELEASE_DIR)$(if $(ECO),_eco)
+VARIANT     := $(if $(ECO),_eco)$(if $(GRADE),_$(GRADE))
+RESULTS_DIR := $(RELEASE_DIR)$(VARIANT)
 LOG_DIR     := $(RESULTS_DIR)/logs
 CI_DIR      := $(RESULTS_DIR)/ci
 SDC_FILE    := constraints/func.sdc
 SHIFT_SDC   := constraints/shift.sdc
-SETTINGS    := flow/settings.tcl
-SIGNOFF_CFG := signoff/$(DESIGN)$(if $(ECO),_eco).toml
+GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)
+SETTINGS    := flow/settings.tcl $(GRADE_SETTINGS)
+SIGNOFF_CFG := signoff/$(DESIGN)$(VARIANT).toml
 
-export NUM_CORES RESULTS_DIR SDC_FILE SYNTH_NETLIST
+export NUM_CORES RESULTS_DIR SDC_FILE SYNTH_NETLIST GRADE_SETTINGS
 export SHIFT_SDC_FILE := $(SHIFT_SDC)
 
 .PHONY: synth place ci-place route final signoff ci eco-ci check-floorplan \
@@ -33,7 +59,7 @@ FORCE:
 # its inputs has changed, and leaves NAME.odb and NAME.def.
 define stage
 $(RESULTS_DIR)/$(1).stamp: $(2) $(SETTINGS) $(SDC_FILE) $(3) FORCE
-	@STAMP_VALUES="$(4) NUM_CORES=$(NUM_CORES)" scripts/stamp.sh $$@ $(2) $(SETTINGS) $(SDC_FILE) $(3)
+	@STAMP_VALUES="$(4) NUM_CORES=$(NUM_CORES) CORE_PERIOD_PS=$(CORE_PERIOD_PS)" scripts/stamp.sh $$@ $(2) $(SETTINGS) $(SDC_FILE) $(3)
 
 $(RESULTS_DIR)/$(1).odb: $(RESULTS_DIR)/$(1).stamp
 	@mkdir -p $(LOG_DIR)
@@ -43,8 +69,9 @@ $(RESULTS_DIR)/$(1).odb: $(RESULTS_DIR)/$(1).stamp
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s $(NUM_CORES) threads" >> $(LOG_DIR)/times.txt
 endef
 
-# The release 1.0 layout is built from the RTL. With ECO=1 the release 1.1
-# ECO patches that layout instead (eco/eco.mk).
+# The release 1.0 layout is built from the RTL, and the grade's from release
+# 1.1's RTL with the same stages. With ECO=1 the release 1.1 ECO patches the
+# release 1.0 layout instead (eco/eco.mk).
 ifeq ($(ECO),)
 $(eval $(call stage,floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST),))
 $(eval $(call stage,pdn,flow/pdn.tcl,$(RESULTS_DIR)/floorplan.odb,))
@@ -73,7 +100,8 @@ HANDOFF      := $(RESULTS_DIR)/final
 DELIVERY     := $(RESULTS_DIR)/handoff
 VIEW_CORNERS := slow fast
 VIEW_MODES   := func shift
-VIEW_TAG     := $(if $(ECO), of the release 1.1 ECO)
+VIEW_TAG     := $(if $(ECO), of the release 1.1 ECO)$(if $(GRADE), of the 1.125 GHz grade)
+MAKE_VARIANT := $(if $(ECO),ECO=1 )$(if $(GRADE),GRADE=$(GRADE) )
 KEEPOUT_UM   := 138.402 98.280
 
 VIEW_SDCS     := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(mode)_$(corner).sdc))
@@ -119,14 +147,14 @@ $(addprefix $(VIEWS)/,$(VIEW_SDCS)): $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN
 # blockage, so Pad stays open for the top to reach the M9 supply straps.
 $(DELIVERY)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_bloated.lef scripts/lef_keepout.py scripts/check_lef_keepout.tcl
 	@mkdir -p $(@D)
-	{ echo "# $(@F): block abstract$(VIEW_TAG) with the keep-out open, written by make $(if $(ECO),ECO=1 )handoff (flow/views.tcl, scripts/lef_keepout.py)"; \
+	{ echo "# $(@F): block abstract$(VIEW_TAG) with the keep-out open, written by make $(MAKE_VARIANT)handoff (flow/views.tcl, scripts/lef_keepout.py)"; \
 	  python3 scripts/lef_keepout.py --keepout $(KEEPOUT_UM) --open Pad $<; } > $@.part
 	@$(call lef_keepout,$@.part)
 	mv $@.part $@
 
 $(DELIVERY)/$(DESIGN)_slow.lib $(DELIVERY)/$(DESIGN)_fast.lib: $(DELIVERY)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.lib
 	@mkdir -p $(@D)
-	{ echo "/* $(@F): timing view of the $* corner$(VIEW_TAG), written by make $(if $(ECO),ECO=1 )handoff (flow/views.tcl) */"; \
+	{ echo "/* $(@F): timing view of the $* corner$(VIEW_TAG), written by make $(MAKE_VARIANT)handoff (flow/views.tcl) */"; \
 	  sed -n '/^library *(/,$$p' $<; } > $@.part
 	grep -q '^library *(' $@.part
 	mv $@.part $@
@@ -215,7 +243,7 @@ FINAL_DEF     := $(HANDOFF)/$(DESIGN).def
 FINAL_NETLIST := $(HANDOFF)/$(DESIGN).v
 SCAN_CHAINS   := $(HANDOFF)/scan_chains.tsv
 CHECK_RESULTS := $(RESULTS_DIR)
-CHECK_DIR     := $(if $(ECO),$(RESULTS_DIR)/checks,build/checks)
+CHECK_DIR     := $(if $(ECO)$(GRADE),$(RESULTS_DIR)/checks,build/checks)
 CHECK_THREADS := $(NUM_CORES)
 LAYOUT_DIE_UM := 173.016 133.110
 include scripts/checks.mk

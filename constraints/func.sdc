@@ -8,7 +8,14 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-create_clock -name core_clk -period  941 [get_ports core_clk]
+# The core clock period comes from the build: 941 ps for releases 1.0 and
+# 1.1, 888 ps for the 1.125 GHz grade (make GRADE=1125). Sign-off passes it
+# through the mode's variables.
+set core_period 941
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name cfg_clk  -period 4000 [get_ports cfg_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -100,8 +107,8 @@ set_output_delay {*}$cfg_outside  -min    0 $cfg_scan_out
 # or data held stable under one, so the capture is bounded to one core_clk
 # period of wire and logic, far inside the two-stage synchronizer latency,
 # and hold is not checked.
-set_max_delay -ignore_clock_latency 941 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-set_max_delay -ignore_clock_latency 941 -from [get_clocks cfg_clk]  -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks cfg_clk]  -to [get_clocks core_clk]
 # Hold across asynchronous clocks has no meaning.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk]  -to [get_clocks core_clk]
@@ -112,7 +119,7 @@ set_false_path -hold -from [get_clocks cfg_clk]  -to [get_clocks core_clk]
 # The resets are asserted asynchronously and released through two-stage
 # synchronizers in their own domains. The wire to the synchronizers is
 # bounded by one period of that domain, and hold is not checked.
-set_max_delay -ignore_clock_latency  941 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 4000 -from [get_ports cfg_rst_n]
 # An asynchronous input has no hold relation to either clock.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

@@ -245,3 +245,11 @@ proc save_stage {stage} {
   write_db  $results_dir/$stage.odb
   write_def $results_dir/$stage.def
 }
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# A speed grade's own settings (make GRADE=...) follow the release's.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
