@@ -191,17 +191,72 @@ set clock_pins    [port_names {core_clk core_rst_n cfg_clk cfg_rst_n}]
 set test_pins     [port_names {scan_*}]
 set east_top      [expr {$keepout_y - $core_margin}]
 
-set_io_pin_constraint -pin_names $west_pins     -region left:*
-set_io_pin_constraint -pin_names $east_pins     -region right:[format "%.3f-%.3f" $core_margin $east_top]
-set_io_pin_constraint -pin_names $register_pins -region bottom:[edge_span $south_register]
-set_io_pin_constraint -pin_names $clock_pins    -region bottom:[edge_span $south_clock]
-set_io_pin_constraint -pin_names $test_pins     -region bottom:[edge_span $south_test]
-place_pins \
-  -hor_layers $pin_layer_hor \
-  -ver_layers $pin_layer_ver \
-  -corner_avoidance 2.0 \
-  -exclude top:* \
-  -exclude right:[format "%.3f-%.3f" $east_top $die_height]
+# A layout for the same slot as an earlier one (PIN_SOURCE_DEF, a speed
+# grade) takes every signal pin's layer and shape from that layout's DEF.
+# Otherwise the pins are placed by edge.
+proc copy_pins_from_def {def_file} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set handle [open $def_file r]
+  set text [read $handle]
+  close $handle
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units] || $def_units != [$block getDefUnits]} {
+    error "copy_pins_from_def: $def_file is not in the block's units"
+  }
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+    error "copy_pins_from_def: no PINS section in $def_file"
+  }
+  set copied 0
+  foreach entry [lrange [split $section ";"] 0 end-1] {
+    if {[string match "*+ SPECIAL*" $entry]} {
+      continue
+    }
+    if {![regexp {^\s*-\s+(\S+)} $entry -> name]} {
+      continue
+    }
+    set name [string map {"\\" ""} $name]
+    if {![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x1 y1 x2 y2]} {
+      error "copy_pins_from_def: pin $name has no shape in $def_file"
+    }
+    if {![regexp {(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*$} $entry -> px py]} {
+      error "copy_pins_from_def: pin $name is not placed in orientation N in $def_file"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "copy_pins_from_def: $def_file has pin $name, which the netlist lacks"
+    }
+    foreach old [$bterm getBPins] {
+      odb::dbBPin_destroy $old
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] \
+      [expr {$px + $x1}] [expr {$py + $y1}] [expr {$px + $x2}] [expr {$py + $y2}]
+    $bpin setPlacementStatus PLACED
+    incr copied
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+      error "copy_pins_from_def: pin [$bterm getName] has no place in $def_file"
+    }
+  }
+  puts "floorplan: $copied pins copied from $def_file"
+}
+
+if {[info exists ::env(PIN_SOURCE_DEF)] && $::env(PIN_SOURCE_DEF) ne ""} {
+  copy_pins_from_def $::env(PIN_SOURCE_DEF)
+} else {
+  set_io_pin_constraint -pin_names $west_pins     -region left:*
+  set_io_pin_constraint -pin_names $east_pins     -region right:[format "%.3f-%.3f" $core_margin $east_top]
+  set_io_pin_constraint -pin_names $register_pins -region bottom:[edge_span $south_register]
+  set_io_pin_constraint -pin_names $clock_pins    -region bottom:[edge_span $south_clock]
+  set_io_pin_constraint -pin_names $test_pins     -region bottom:[edge_span $south_test]
+  place_pins \
+    -hor_layers $pin_layer_hor \
+    -ver_layers $pin_layer_ver \
+    -corner_avoidance 2.0 \
+    -exclude top:* \
+    -exclude right:[format "%.3f-%.3f" $east_top $die_height]
+}
 
 # ----------------------------------------------------------------------------
 # Taps
@@ -249,5 +304,42 @@ foreach row [$block getRows] {
   incr channel_taps
 }
 puts "floorplan: $channel_taps taps placed in short rows"
+
+# The M9 straps east of the keep-out's west edge stop 1 um short of it, so
+# the top rails of the last rows below it reach no strap there and carry
+# their cells' current sideways to the next full strap. With
+# keepout_rail_block set to {X Y}, those rows take no cells from X east and
+# Y up: each gap between their taps gets a placement blockage.
+if {[llength $keepout_rail_block] == 2} {
+  lassign $keepout_rail_block block_x block_y
+  set blockages 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < [um $block_y] || [$box yMax] > [um $keepout_y] || [$box xMax] <= [um $block_x]} {
+      continue
+    }
+    set fixed {}
+    foreach inst [$block getInsts] {
+      set ibox [$inst getBBox]
+      if {[$inst isFixed] && [$ibox yMin] == [$box yMin] && [$ibox xMax] > [um $block_x]} {
+        lappend fixed [list [$ibox xMin] [$ibox xMax]]
+      }
+    }
+    set from [um $block_x]
+    foreach span [lsort -integer -index 0 $fixed] {
+      lassign $span x0 x1
+      if {$x0 > $from} {
+        odb::dbBlockage_create $block $from [$box yMin] $x0 [$box yMax]
+        incr blockages
+      }
+      set from [expr {max($from, $x1)}]
+    }
+    if {$from < [$box xMax]} {
+      odb::dbBlockage_create $block $from [$box yMin] [$box xMax] [$box yMax]
+      incr blockages
+    }
+  }
+  puts [format "floorplan: no cells from x %.3f and y %.3f to the keep-out, %d blockages" $block_x $block_y $blockages]
+}
 
 save_stage floorplan

@@ -62,6 +62,7 @@ set core_margin        1.080
 set aspect_ratio       1.3
 set target_utilization 0.54
 set keepout_fraction   0.20
+set keepout_rail_block {}
 
 # Outline frozen at RTL freeze: 173.016 x 133.110 um, sized for 54% by the
 # rule in the floorplan script. Later netlists keep it.
@@ -112,6 +113,8 @@ set m9_strap_pitch     10.8
 set m9_strap_offset    2.7
 set stack_cut_pitch    0.114
 set sram_split_pitch   0.128
+set sram_split_layers  {M7}
+set sram_v5_step       0
 set stack_columns      2
 
 # M8 and M9 carry no resistance in the kit's estimates; these are the
