@@ -15,18 +15,25 @@ GRADE        ?=
 # stage, the project's checks, the views and sign-off read: 941 for
 # releases 1.0 and 1.1, and 888 for the 1.125 GHz grade (GRADE=1125), which
 # is built in folders of its own. The releases' folders take no other period.
+# A period given on the command line wins over the default of the build;
+# one left in the environment by an outer make does not.
 ifeq ($(GRADE),)
-CORE_PERIOD_PS ?= 941
-ifneq ($(CORE_PERIOD_PS),941)
-$(error a core period other than 941 ps needs a speed grade, such as GRADE=1125)
-endif
+DEFAULT_PERIOD_PS := 941
 else ifeq ($(GRADE),1125)
-CORE_PERIOD_PS ?= 888
+DEFAULT_PERIOD_PS := 888
 ifneq ($(ECO),)
 $(error the grade is built from release 1.1's RTL, not as an ECO: give ECO or GRADE)
 endif
 else
 $(error unknown speed grade $(GRADE); the grade is GRADE=1125)
+endif
+ifneq ($(origin CORE_PERIOD_PS),command line)
+CORE_PERIOD_PS := $(DEFAULT_PERIOD_PS)
+endif
+ifeq ($(GRADE),)
+ifneq ($(CORE_PERIOD_PS),941)
+$(error a core period other than 941 ps needs a speed grade, such as GRADE=1125)
+endif
 endif
 export CORE_PERIOD_PS
 
@@ -72,8 +79,18 @@ endef
 # The release 1.0 layout is built from the RTL, and the grade's from release
 # 1.1's RTL with the same stages. With ECO=1 the release 1.1 ECO patches the
 # release 1.0 layout instead (eco/eco.mk).
+# The grade takes its pins from release 1.1's final layout, which its own
+# make brings up to date first.
+PIN_SOURCE_DEF := $(if $(GRADE),build/$(DESIGN)_eco/final/$(DESIGN).def)
+export PIN_SOURCE_DEF
+
+ifneq ($(GRADE),)
+$(PIN_SOURCE_DEF): FORCE
+	@$(MAKE) --no-print-directory GRADE= ECO=1 CORE_PERIOD_PS=941 final
+endif
+
 ifeq ($(ECO),)
-$(eval $(call stage,floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST),))
+$(eval $(call stage,floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST) $(PIN_SOURCE_DEF),))
 $(eval $(call stage,pdn,flow/pdn.tcl,$(RESULTS_DIR)/floorplan.odb,))
 $(eval $(call stage,scan_swap,flow/scan_swap.tcl,$(RESULTS_DIR)/pdn.odb,))
 $(eval $(call stage,global_place,flow/place.tcl,$(RESULTS_DIR)/scan_swap.odb,PLACE_STEP=global))
@@ -246,8 +263,12 @@ CHECK_RESULTS := $(RESULTS_DIR)
 CHECK_DIR     := $(if $(ECO)$(GRADE),$(RESULTS_DIR)/checks,build/checks)
 CHECK_THREADS := $(NUM_CORES)
 LAYOUT_DIE_UM := 173.016 133.110
+# The grade's mean clock arrivals are held within 10 ps of release 1.1's,
+# which the integration notes publish (sign-off, func mode).
+ARRIVAL_REF   := $(if $(GRADE),core_clk:slow:237.5 core_clk:fast:140.1 cfg_clk:slow:90.4 cfg_clk:fast:52.4)
 include scripts/checks.mk
 include scripts/risk.mk
+include scripts/classes.mk
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -272,7 +293,7 @@ eq-ci: ci-place $(EQ_REF)
 	$(call eq_check,$(CI_DIR)/$(DESIGN).v,ci,$(dir $(SYNTH_NETLIST))hints)
 
 # The release 1.1 ECO's benches run on the patched copy of the sources.
-ci: regs-bench check-floorplan early eq-ci eco-ci
+ci: regs-bench check-floorplan early eq-ci eco-ci grade-ci
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 eco-ci: regs-bench-eco
@@ -293,18 +314,20 @@ picture-final: $(RESULTS_DIR)/final.odb
 	env PICTURE_DEF=$(HANDOFF)/$(DESIGN).def PICTURE_PNG=$(RESULTS_DIR)/pictures/final.png \
 	    PICTURE_WIDTH=800 $(IMG_RUN) flow/picture.tcl
 
-# make signoff signs off release 1.0 and then the release 1.1 ECO on its
-# layout. At each, the sign-off command runs after the project's own checks,
-# whatever their verdict, and the target fails if anything failed. It holds
-# the committed views to those of the hand-off folder. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv.
+# make signoff signs off release 1.0, the release 1.1 ECO on its layout,
+# and the 1.125 GHz grade, each with its own core period. At each, the
+# sign-off command runs after the project's own checks, whatever their
+# verdict, and the target fails if anything failed. It holds the committed
+# views to those of the hand-off folder. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-level
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory ECO= signoff-level || status=1; \
-	$(MAKE) --no-print-directory ECO=1 signoff-level || status=1; \
+	$(MAKE) --no-print-directory ECO= GRADE= CORE_PERIOD_PS=941 signoff-level || status=1; \
+	$(MAKE) --no-print-directory ECO=1 GRADE= CORE_PERIOD_PS=941 signoff-level || status=1; \
+	$(MAKE) --no-print-directory ECO= GRADE=1125 CORE_PERIOD_PS=888 signoff-level || status=1; \
 	exit $$status
 
 signoff-level: final handoff $(if $(ECO),,check-floorplan)
@@ -312,6 +335,46 @@ signoff-level: final handoff $(if $(ECO),,check-floorplan)
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Checks of the grade
+# ----------------------------------------------------------------------------
+# The grade's design description may differ from release 1.1's only in the
+# core clock's period and target, which must be the grade's period.
+GRADE_DESIGN ?= grade/design.json
+
+.PHONY: check-grade-design check-grade-lef grade-ci
+check-grade-design:
+	python3 scripts/check_grade_design.py eco/design.json $(GRADE_DESIGN) 888
+
+# The grade fits release 1.1's slot: its abstract equals release 1.1's in
+# every line but the title.
+GRADE_LEF ?= build/$(DESIGN)_1125/handoff/$(DESIGN).lef
+
+check-grade-lef:
+	@test -s $(GRADE_LEF) || { echo "grade_lef: FAIL no $(GRADE_LEF)"; exit 1; }
+	@mkdir -p $(dir $(GRADE_LEF))compare
+	@tail -n +2 views/$(DESIGN)_eco.lef > $(dir $(GRADE_LEF))compare/release_1.1.lef
+	@tail -n +2 $(GRADE_LEF) > $(dir $(GRADE_LEF))compare/grade.lef
+	@if cmp -s $(dir $(GRADE_LEF))compare/release_1.1.lef $(dir $(GRADE_LEF))compare/grade.lef; then \
+	  echo "grade_lef: pass, $(GRADE_LEF) equals views/$(DESIGN)_eco.lef but for its title line"; \
+	else \
+	  diff $(dir $(GRADE_LEF))compare/release_1.1.lef $(dir $(GRADE_LEF))compare/grade.lef | head -20; \
+	  echo "grade_lef: FAIL $(GRADE_LEF) differs from views/$(DESIGN)_eco.lef below its title line"; exit 1; \
+	fi
+
+ifneq ($(GRADE),)
+OWN_CHECKS += check-grade-design check-grade-lef
+MANIFEST_TITLE := 1.125 GHz grade of release 1.1, core clock $(CORE_PERIOD_PS) ps
+RISK_SIGNOFF := build/signoff/$(DESIGN)_$(GRADE)
+RISK_DIR := $(RESULTS_DIR)/risk
+CLASS_SIGNOFF := build/signoff/$(DESIGN)_$(GRADE)
+CLASS_DIR := $(RESULTS_DIR)/classes
+endif
+
+# The grade's benches run at its own core period.
+grade-ci: check-grade-design
+	signoff run signoff/$(DESIGN)_1125.toml --only design,bench --out build/signoff_ci_grade
 
 # The README's picture: the final layout, reduced to a small palette image.
 doc/layout.png: $(RESULTS_DIR)/final.odb flow/picture.tcl

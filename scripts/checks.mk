@@ -19,6 +19,7 @@ SKEW_CORNERS   ?= slow fast
 SKEW_MODES     ?= func shift
 SKEW_PARASITICS_slow ?= extract
 SKEW_PARASITICS_fast ?= extract
+ARRIVAL_REF    ?=
 LAYOUT_DIE_UM  ?=
 
 CHECK_ENV := NUM_CORES=$(CHECK_THREADS) SIM_RUN="$(SIM_RUN)"
@@ -52,7 +53,7 @@ check-skew:
 	      *)    parasitics=extract ;; \
 	    esac; \
 	    env $(CHECK_ENV) SKEW_DEF=$(FINAL_DEF) SKEW_CORNER=$$corner SKEW_SDC=constraints/$$mode.sdc \
-	        SKEW_WORK=$(CHECK_DIR)/skew SKEW_PARASITICS=$$parasitics \
+	        SKEW_WORK=$(CHECK_DIR)/skew SKEW_PARASITICS=$$parasitics ARRIVAL_REF="$(ARRIVAL_REF)" \
 	        $(PNR_RUN) scripts/clock_skew.tcl > $(CHECK_DIR)/skew_$${corner}_$$mode.log 2>&1 || status=1; \
 	    grep '^clock_skew:' $(CHECK_DIR)/skew_$${corner}_$$mode.log || { echo "clock_skew: FAIL no result for $$corner $$mode"; status=1; }; \
 	  done; \

@@ -1,9 +1,28 @@
 # ============================================================================
 # clock_skew.tcl
-# core_clk skew at registers and SRAMs, one corner and mode
+# core_clk skew at registers and SRAMs, and the mean clock arrival at the
+# registers of each clock, one corner and mode
 # ============================================================================
 
 set skew_limit 80.0
+
+# ARRIVAL_REF, if set, lists CLOCK:CORNER:PS, the published mean arrivals
+# that this layout's must lie within ARRIVAL_BOUND_PS of (the speed grade
+# against release 1.1's). Without it the means are only reported.
+set arrival_bound 10.0
+if {[info exists ::env(ARRIVAL_BOUND_PS)] && $::env(ARRIVAL_BOUND_PS) ne ""} {
+  set arrival_bound $::env(ARRIVAL_BOUND_PS)
+}
+set arrival_ref {}
+if {[info exists ::env(ARRIVAL_REF)]} {
+  foreach item $::env(ARRIVAL_REF) {
+    if {![regexp {^(\w+):(\w+):([0-9.]+)$} $item -> ref_clock ref_corner ref_ps]} {
+      puts "clock_skew: FAIL cannot read ARRIVAL_REF item $item"
+      exit 1
+    }
+    dict set arrival_ref $ref_clock $ref_corner $ref_ps
+  }
+}
 
 proc fail {message} {
   puts "clock_skew: FAIL $message"
@@ -95,6 +114,7 @@ set_propagated_clock [all_clocks]
 # gates are on the tree, not at its ends, so they are left out.
 set sinks {}
 set sram_sinks 0
+set register_sinks [dict create core_clk {} cfg_clk {}]
 foreach inst [$block getInsts] {
   set cell_master [$inst getMaster]
   set cell [$cell_master getName]
@@ -118,6 +138,9 @@ foreach inst [$block getInsts] {
     if {$pin_name eq "clk"} {
       incr sram_sinks
     }
+  }
+  if {$pin_name eq "CLK" && [llength $clocks] == 1 && [dict exists $register_sinks $clocks]} {
+    dict lappend register_sinks $clocks $pin
   }
 }
 if {[llength $sinks] == 0} {
@@ -158,6 +181,38 @@ foreach {label property} {late arrival_max_rise early arrival_min_rise} {
     $skew_corner $mode $label $first $last $spread]
 }
 
+# Mean arrival at the registers of each clock, midway between early and
+# late, with the derates: the point from which the port budgets count.
+set arrival_failed 0
+dict for {clock pins} $register_sinks {
+  if {[llength $pins] == 0} {
+    fail "$clock reaches no register in $def_file"
+  }
+  set sum 0.0
+  foreach pin $pins {
+    set late  [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e9 || abs($early) > 1e9} {
+      fail "$clock register pin [get_full_name $pin] has no arrival"
+    }
+    set sum [expr {$sum + 0.5 * ($late + $early)}]
+  }
+  set mean [expr {$sum / [llength $pins]}]
+  if {[dict exists $arrival_ref $clock $skew_corner]} {
+    set ref [dict get $arrival_ref $clock $skew_corner]
+    set offset [expr {$mean - $ref}]
+    set verdict [expr {abs($offset) <= $arrival_bound ? "within" : "over"}]
+    puts [format "clock_skew: %-5s %-6s %-8s mean arrival %7.1f ps over %5d registers, %+5.1f ps from %.1f ps, %s %.0f ps" \
+      $skew_corner $mode $clock $mean [llength $pins] $offset $ref $verdict $arrival_bound]
+    if {$verdict eq "over"} {
+      set arrival_failed 1
+    }
+  } else {
+    puts [format "clock_skew: %-5s %-6s %-8s mean arrival %7.1f ps over %5d registers" \
+      $skew_corner $mode $clock $mean [llength $pins]]
+  }
+}
+
 unset_timing_derate
 lassign [arrival_spread $sinks arrival_max_rise] first last skew earliest latest
 puts [format "clock_skew: %-5s %-6s %-7s latency %8.1f to %8.1f ps, skew   %6.1f ps" \
@@ -171,5 +226,8 @@ close $report
 
 if {$skew > $skew_limit} {
   fail [format "%s %s: core_clk skew %.1f ps over %.0f ps" $skew_corner $mode $skew $skew_limit]
+}
+if {$arrival_failed} {
+  fail [format "%s %s: a mean clock arrival lies over %.0f ps from its reference" $skew_corner $mode $arrival_bound]
 }
 puts [format "clock_skew: pass, %s %s core_clk skew %.1f ps within %.0f ps" $skew_corner $mode $skew $skew_limit]
