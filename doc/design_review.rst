@@ -154,3 +154,45 @@ cases again.
      - Excluded: a bank is open for writing or handed to the row engine, never both.
    * - Y, U, V at 32x32 and 16x16
      - Y and the following U and V share a bank, so the column engine sets the rate at 1,920 cycles for 1,536 samples (1.25).
+
+4 Review of the 1.125 GHz Grade
+===============================
+
+The plan for the 1.125 GHz grade (release 1.2) was reviewed before its
+implementation. Each finding is a case that fails on the plan as first
+written; the table names the check or run of the grade that covers it.
+
+.. list-table:: Findings of the speed-grade review
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - A new clock tree whose mean ``core_clk`` arrival is 5 ps earlier than release 1.1's 237.5 ps (SS) costs the top those 5 ps on ``res_ready``, which keeps about 3 ps of setup at 888 ps; a later arrival cuts hold on inputs with 0 ps minimum outside delay.
+     - The mean arrival of both clocks at SS and FF is held within 10 ps of release 1.1's published figures; ``res_ready`` is a path class of its own in the closure.
+     - goals on ``clock_arrival_*_func_{SS,FF}_ns`` in ``signoff/avs3_itx_1125.toml``; the mean-arrival check of ``scripts/clock_skew.tcl`` (``make GRADE=1125 check-skew``); runs/010, sections 4 and 5
+   * - G2
+     - serious
+     - At the grade's power the worst cell drop, in the row engine below the keep-out, reaches about 1.96% and leaves the top almost nothing of its 2.64 mV share.
+     - The block's drop stays within release 1.1's 1.62% on the worse rail: more V5 cuts on each SRAM join, and no cells in the rows below the keep-out whose top rails reach no M9 strap; the M9 straps stay as they are.
+     - goal on ``ir_drop_pct`` (at most 1.62); IR table per rail in runs/010, section 6
+   * - G3
+     - serious
+     - A period read only by sign-off leaves synthesis, the layout stages, the checks and the views at 941 ps, and shared stamps or folders let the grade overwrite the releases; the one-period bounds of the crossings and resets stay at 941 ps.
+     - One make variable, ``CORE_PERIOD_PS`` (941 by default), reaches synthesis, every stage stamp, the checks, the views and sign-off (the modes' ``vars``); the grade builds in ``build/avs3_itx_1125``; the SDC's one-period bounds read it; the grade's design description differs from release 1.1's only in the core clock.
+     - final DEFs of releases 1.0 and 1.1 byte for byte in ``make signoff``; ``make check-grade-design`` (seen to fail on a changed bench entry); synthesis and stage logs at 888 ps (runs/010, section 2)
+   * - G4
+     - serious
+     - The first clean build of the grade fails ``record``, as release 1.1's did, because runs/signoff.csv has no rows for a new configuration.
+     - The grade is signed off with ``--record`` and its rows committed before the closing fresh-clone run.
+     - the fresh-clone ``make signoff`` of runs/010, section 9
+   * - G5
+     - serious
+     - Attempts judged at global route at -10 to -15 ps are called misses, although the router's timer reads up to 19 ps pessimistic against sign-off's at SS, and the job ends open with no routed database.
+     - An attempt counts only after routing and sign-off's timing on it; each routed attempt's sign-off figures are listed.
+     - sign-off timing of each routed attempt, runs/010, section 3
