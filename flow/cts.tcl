@@ -35,10 +35,33 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
+# cts_cluster_diameter, if set, bounds the span of the sink clusters. Each
+# clock source net in cts_own_trees {NET SIZE DIAMETER ...} gets its tree
+# built again on its own afterwards, with its own cluster size and span
+# ("-" for the tree builder's choice).
+set cts_options {}
+if {$cts_cluster_diameter ne ""} {
+  lappend cts_options -sink_clustering_max_diameter $cts_cluster_diameter
+}
 clock_tree_synthesis \
   -root_buf $cts_root_buffer \
   -buf_list $cts_buffers \
-  -max_skew $cts_max_skew
+  -max_skew $cts_max_skew \
+  {*}$cts_options
+foreach {clock_net cluster_size cluster_diameter} $cts_own_trees {
+  set options [list -clk_nets $clock_net]
+  if {$cluster_size ne "-"} {
+    lappend options -sink_clustering_size $cluster_size
+  }
+  if {$cluster_diameter ne "-"} {
+    lappend options -sink_clustering_max_diameter $cluster_diameter
+  }
+  clock_tree_synthesis \
+    -root_buf $cts_root_buffer \
+    -buf_list $cts_buffers \
+    -max_skew $cts_max_skew \
+    {*}$options
+}
 
 # A leaf for an SRAM is a net of the ungated tree of the same clock, driven
 # by a tree buffer, whose nearest register is the closest to the macro's pin.

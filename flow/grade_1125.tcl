@@ -17,3 +17,12 @@ set sram_v5_step       0.512
 # the full strap at x 127.98 um. East of half a strap pitch beyond it they
 # take no cells.
 set keepout_rail_block {133.380 97.200}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The top is balanced to release 1.1's mean arrivals. On the grade's netlist
+# the tree builder's own clusters gave fewer, larger leaf clusters (847 leaf
+# buffers against 997) and one level more, 26 ps later at SS; clusters of at
+# most 30 um give the release's depth (5 to 7) and latency.
+set cts_cluster_diameter 30

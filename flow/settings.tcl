@@ -150,6 +150,8 @@ set hold_margin        10.0
 set cts_buffers        {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_root_buffer    BUFx12_ASAP7_75t_L
 set cts_max_skew       40.0
+set cts_cluster_diameter {}
+set cts_own_trees      {}
 set sram_clock_buffer  BUFx4_ASAP7_75t_L
 set clock_wire_layer   M5
 
