@@ -385,3 +385,8 @@ doc/layout.png: $(RESULTS_DIR)/final.odb flow/picture.tcl
 runs/place.png: $(RESULTS_DIR)/place.odb flow/picture.tcl
 	$(MAKE) --no-print-directory picture
 	convert $(RESULTS_DIR)/pictures/place.png -resize 480x -colors 48 -strip $@
+
+# The grade's final layout for its run record.
+runs/grade_layout.png: build/$(DESIGN)_1125/final.odb flow/picture.tcl
+	$(MAKE) --no-print-directory GRADE=1125 CORE_PERIOD_PS=888 picture-final
+	convert build/$(DESIGN)_1125/pictures/final.png -resize 480x -colors 48 -strip $@

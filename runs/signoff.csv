@@ -16,6 +16,23 @@ avs3_itx,setup_slack_ns,0.028956
 avs3_itx,synth_cells,51476
 avs3_itx,timed_endpoints,45718
 avs3_itx,wire_length_um,298473
+avs3_itx_1125,bench_sec_latency_cycles,27
+avs3_itx_1125,bench_stall_cycles,1
+avs3_itx_1125,bench_tu4_cycles,14
+avs3_itx_1125,bench_tu64_cycles,5472
+avs3_itx_1125,cell_area_um2,9260.14
+avs3_itx_1125,core_area_um2,22373.6
+avs3_itx_1125,die_area_um2,23030.2
+avs3_itx_1125,excepted_endpoints,3036
+avs3_itx_1125,exceptions,17
+avs3_itx_1125,hold_slack_ns,0.008819
+avs3_itx_1125,max_delays_ns,9.888
+avs3_itx_1125,period_ns,0.888
+avs3_itx_1125,power_mw,42.6029
+avs3_itx_1125,setup_slack_ns,0.019302
+avs3_itx_1125,synth_cells,52407
+avs3_itx_1125,timed_endpoints,45730
+avs3_itx_1125,wire_length_um,307126
 avs3_itx_eco,bench_sec_latency_cycles,27
 avs3_itx_eco,bench_stall_cycles,1
 avs3_itx_eco,bench_tu4_cycles,14
