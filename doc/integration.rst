@@ -263,8 +263,43 @@ chains.
 each flop inverts the shifted data, and a chain of odd length returns the
 pattern inverted. Each ``scan_out`` leaves through a buffer.
 
-7 What Was Not Judged
+7 The 1.125 GHz Grade
 =====================
+
+The grade ``avs3_itx_1125`` (release 1.2) takes the slot of release 1.1:
+its LEF equals release 1.1's below the title line (``make GRADE=1125
+check-grade-lef``), so outline, keep-out, pins, pin order and the M9 straps
+of section 3 are the same. It differs in timing and power only.
+
+.. table:: What changes for the grade, run 010
+
+   ============================ ==================================== =====================================
+   Item                         Release 1.1                          Grade
+   ============================ ==================================== =====================================
+   ``core_clk`` in ``func``     941 ps                               888 ps (1.126 GHz)
+   ``cfg_clk``, shift           4 ns, 5 ns                           4 ns, 5 ns
+   Mean ``core_clk`` arrival    237.5 ps SS, 140.1 ps FF             244.4 ps SS, 142.2 ps FF
+   Mean ``cfg_clk`` arrival     90.4 ps SS, 52.4 ps FF               90.5 ps SS, 52.2 ps FF
+   Port budgets                 section 4.2                          the same, in ps
+   Worst hold slack             7.1 ps FF, 17.3 ps SS                8.8 ps FF, 24.3 ps SS
+   Power (estimate)             40.16 mW                             42.60 mW
+   Static drop, worse rail      11.36 mV (1.62%), VSS                9.66 mV (1.38%), VSS
+   Share left to the top        2.64 mV                              4.33 mV
+   Views                        ``views/avs3_itx_eco*``,             ``views/avs3_itx_1125*``,
+                                ``make ECO=1 handoff``               ``make GRADE=1125 handoff``
+   ============================ ==================================== =====================================
+
+A top balanced to release 1.1's arrivals takes the grade with its clock
+6.9 ps later at SS; every port budget of section 4.2 counts from the grade's
+own mean arrival, which its resolved SDC files state. The share of 2.64 mV
+that section 3 leaves to the top holds for both grades. The grade's
+Liberty views are written one corner a session, and carry, as release
+1.1's, no derates and no ``shift`` mode. The grade's power and drop rest on
+the typical-only SRAM model and are estimates.
+
+8 What Was Not Judged
+=====================
+
 
 The items below were not judged, or were judged in part, in run 007.
 

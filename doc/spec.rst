@@ -903,3 +903,52 @@ every link is timed in both modes, at the SS and FF corners, and repaired
 with the rest of the design to a margin of 10 ps. In run 007 the worst hold on
 a link is 9.3 ps at FF, inside the strip buffers, and the worst from a scan
 input is 11.2 ps at FF, into the first flop of chain 12.
+
+11 The 1.125 GHz Grade
+======================
+
+The block has a second speed grade, ``avs3_itx_1125`` (release 1.2), for an
+SoC whose core clock runs at 1.125 GHz. It is release 1.1's RTL and function
+built anew for a core clock of 888 ps; the configuration clock, scan, ports
+and budgets in time, the outline, keep-out, pins and supply straps are those
+of sections 2, 6, 7 and 9, so that either grade fits the same slot.
+
+11.1 Targets
+------------
+
+.. table:: Targets of the grade and its results, run 010
+
+   ================================== ========================== ===========================
+   Target                             Grade                      Result
+   ================================== ========================== ===========================
+   ``core_clk``, setup at SS, 5% OCV  888 ps, slack >= 0         +19.3 ps
+   Hold, FF and SS, both modes        >= 6 ps                    +8.8 ps FF, +24.3 ps SS
+   ``core_clk`` skew                  80 ps                      54.9 ps SS, 32.7 ps FF
+   Mean arrival against release 1.1   within 10 ps, SS and FF    ``core_clk`` +6.9 / +2.1 ps,
+                                                                 ``cfg_clk`` +0.1 / -0.2 ps
+   Static IR drop, worse rail         <= 1.62%                   1.38% (estimate)
+   Power at 888 ps                    <= 46 mW                   42.60 mW (estimate)
+   SLVT share                         32%                        9.47% (final layout)
+   Bench figures                      release 1.1's              5,472 / 14 / 27 / 1 cycles
+   Outline, pins, pin order           release 1.1's              equal (frozen check)
+   ================================== ========================== ===========================
+
+11.2 Implementation
+-------------------
+
+``make GRADE=1125`` builds the grade in ``build/avs3_itx_1125`` with
+``CORE_PERIOD_PS`` at 888, which the functional constraints read for the
+clock and for the one-period bounds of the crossings and of ``core_rst_n``
+(section 9.2). Its stages differ from the release's in four settings
+(``flow/grade_1125.tcl``): the pins are copied from release 1.1's final
+layout, each SRAM join gets a V5 cut every 0.512 um besides pdngen's middle
+one, rows 356 to 358 below the keep-out take no cells east of x = 133.38 um
+(their top rails reach no M9 strap there), and the clock tree's sink
+clusters span at most 30 um, which keeps the tree at release 1.1's depth
+and arrival. Synthesis at 888 ps chooses the SLVT cells itself.
+
+The classes of section 9.3 at 888 ps, with sign-off's layout and parasitics
+in the router's timer: broadcasts +22.6 ps setup and +14.7 ps hold, SRAM
+inputs +35.4 ps setup and +12.2 ps hold, stall +217.4 ps setup and +26.2 ps
+hold, SRAM read +424.5 ps setup. ``res_ready`` to the registers keeps
++45.7 ps. *Run 010: the 1.125 GHz grade* gives every class at both periods.

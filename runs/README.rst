@@ -32,6 +32,8 @@ sign-off run written with ``--record``.
          fresh clone
    009   release 1.1 ECO, STATUS bit 2         sign-off, PASS   +29.0     0        +7.1    --        0     9,156
          (12 cells added, 3 removed)
+   010   1.125 GHz grade at 888 ps, release    sign-off, PASS   +19.3     0        +8.8    1         0     9,260
+         1.1's slot (three routed attempts)
    ===== ===================================== ================ ========= ======== ======= ========= ===== ============
 
 .. [1] Synthesis's own estimate of wire load, ideal clocks.
