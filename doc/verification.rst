@@ -356,3 +356,22 @@ outputs, the next states, clocks and resets of all 11,039 registers and the
 300 SRAM inputs (run 009). Sign-off's ``rtl`` check of the ECO's final
 netlist against the patched RTL passed, with 1,041 of 33,517 compare points
 (the engine accumulators again) on random cycles.
+
+7 The 1.125 GHz Grade
+=====================
+
+The grade has release 1.1's RTL and benches, which are not changed for it.
+Its design description differs from release 1.1's only in the core clock's
+period and target (0.888 ns), so sign-off's bench runs every test of
+``design.json`` with the core clock at 888 ps (16 of 16 items in run 010),
+and ``make ci`` runs the same design and bench checks. The three idle
+faults of release 1.1 are ``[[fault]]`` entries of the grade's configuration
+too (3 of 3 caught). The mutant draws and coverage are those of the RTL and
+equal release 1.1's (96.7% and 95.0%, 99.9% of lines).
+
+The grade's netlist is synthesized from the patched RTL at 888 ps.
+``make eq-synth-grade`` proved it equal to release 1.1's RTL (eqcheck, 40 s),
+sign-off's ``equiv`` proved the final netlist equal to it at the default
+time-outs, and sign-off's ``rtl`` check left 1,042 of 33,517 compare points
+(the column engine's accumulators) on 20,000 random cycles, as in release
+1.1.

@@ -66,7 +66,7 @@ the count was not traced.
 ==========
 
 Each attempt was routed and timed by sign-off. Sign-off's slack is the
-figure; the router's timer read it 6 to 8 ps low at SS.
+figure; the router's timer read it 7 to 8 ps low at SS in each.
 
 .. table:: Routed attempts, sign-off timing (func, SS setup; FF hold)
 
@@ -224,7 +224,7 @@ files; estimates):
 Two changes below the M9 straps made the drop: each SRAM join had one V5
 cut in its middle, so the macro's current ran along the join's 54 nm M5
 and 32 nm M6 to it; the grade adds a V5 cut under every fourth V6 cut
-(4,320 cuts, landings within the wires' widths, the first try with pdngen's
+(4,320 cuts, landings within the wires' widths; a first try with pdngen's
 own cut drew 12,960 M6 spacing and rect-only markers at routing). The rows
 356 to 358 below the keep-out, east of x = 133.38 um, take no cells,
 because their top rails lie above the ends of the short M9 straps and were
@@ -280,3 +280,32 @@ time-outs. DRC ran on the deck's 51 of 252 windows.
 
 The closing run of ``make signoff`` from a fresh clone follows in this
 section once it has ended.
+
+10 Open and Weak Points
+=======================
+
+* The mean ``core_clk`` arrival at SS is 6.9 ps after release 1.1's, with
+  3.1 ps left of the 10 ps. The tree builder's latency moved by up to 30 ps
+  with the cluster settings on one placement, so a later change of the
+  netlist or placement can move it out; the goal and the skew check would
+  show it.
+* The project's mean-arrival check reads ``cfg_clk`` 2.9 ps and
+  ``core_clk`` 0.9 ps below sign-off on release 1.1's layout; which sinks
+  or parasitics make the difference was not traced.
+* ``core_clk`` skew by the project's check grew from 38.3 ps (release 1.1)
+  to 54.9 ps at SS, within the 80 ps limit.
+* The added V5 cuts were judged by the router's checks and by sign-off's
+  routing check and DRC deck on its 51 of 252 windows; no DRC run of the
+  whole die was made.
+* Power and the static drop rest on the typical-only SRAM model and are
+  estimates. The SRAM drop fell from 11.8 to 1.6 mV; the worst drop is now a
+  standard cell's on ``VSS`` at (86.4, 31.3) um, beside SRAM 2.
+* The hold margin at FF is 8.8 ps against the 6 ps goal.
+* ``make class-report`` counts a path in the first class that it matches,
+  so the stall and broadcast classes hold only the endpoints outside the
+  engines; the design's worst broadcast path is counted as a row-engine
+  kernel entry. For port starts it counts one cell more than the flow's
+  report of worst paths.
+* Why the SLVT count falls from synthesis to the final layout was not
+  traced.
+* The timing views carry no derates and no ``shift`` mode, as release 1.1's.
