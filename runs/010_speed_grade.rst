@@ -278,8 +278,24 @@ column engine) on 20,000 random cycles, as in release 1.1; ``equiv`` proved
 the final netlist against the grade's synthesized one at the default
 time-outs. DRC ran on the deck's 51 of 252 windows.
 
-The closing run of ``make signoff`` from a fresh clone follows in this
-section once it has ended.
+A fresh clone of commit ``c8ce09c`` (the record's commit) with an empty
+build folder and an empty ``HOME`` then ran ``make signoff
+SIGNOFF_FLAGS=--release`` in 130 minutes, which builds and signs off the
+three levels on the release bars. Every project check passed on the three
+layouts, and the final DEFs of release 1.0, release 1.1 and the grade came
+out byte for byte those of runs 008 and 009 and of the working build::
+
+   SIGNOFF PASS avs3_itx: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS avs3_itx_eco: 32 passed; not applicable: antenna, levels
+   PASS  frozen       4 of 4 items passed, 609 s
+   PASS  goals        22 of 22 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 247 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS avs3_itx_1125: 32 passed; not applicable: antenna, levels
+
+So ``signoff run signoff/avs3_itx_1125.toml --release`` passed with nothing
+open, and ``signoff/pending`` is empty. The commits after ``c8ce09c`` change
+documents only.
 
 10 Open and Weak Points
 =======================
