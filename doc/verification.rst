@@ -370,7 +370,7 @@ too (3 of 3 caught). The mutant draws and coverage are those of the RTL and
 equal release 1.1's (96.7% and 95.0%, 99.9% of lines).
 
 The grade's netlist is synthesized from the patched RTL at 888 ps.
-``make eq-synth-grade`` proved it equal to release 1.1's RTL (eqcheck, 40 s),
+``make eq-synth-grade`` proved it equal to release 1.1's RTL (the equivalence checker, 40 s),
 sign-off's ``equiv`` proved the final netlist equal to it at the default
 time-outs, and sign-off's ``rtl`` check left 1,042 of 33,517 compare points
 (the column engine's accumulators) on 20,000 random cycles, as in release
