@@ -17,8 +17,8 @@ SCAN_NETLIST   ?= $(FINAL_NETLIST)
 SCAN_CHAINS    ?= $(CHECK_RESULTS)/scan_chains.tsv
 SKEW_CORNERS   ?= slow fast
 SKEW_MODES     ?= func shift
-SKEW_PARASITICS_slow ?= extract
-SKEW_PARASITICS_fast ?= extract
+SKEW_PARASITICS_slow ?= $(CHECK_RESULTS)/views/avs3_itx.spef
+SKEW_PARASITICS_fast ?= $(CHECK_RESULTS)/views/avs3_itx.spef
 ARRIVAL_REF    ?=
 LAYOUT_DIE_UM  ?=
 
@@ -43,6 +43,9 @@ check-xprop:
 # core_clk skew at every corner and mode
 # ----------------------------------------------------------------------------
 # Every corner and mode runs, and the target fails afterwards if any missed.
+# The parasitics are the hand-off's open extraction, which sign-off repeats.
+# The layout tool's own extraction (SKEW_PARASITICS_slow=extract) reads the
+# mean clock arrivals 1 to 3 ps early.
 check-skew:
 	@status=0; \
 	for mode in $(SKEW_MODES); do \

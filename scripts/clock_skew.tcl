@@ -83,13 +83,16 @@ if {$clock_net eq "NULL"} {
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# A layout whose clock has no wires cannot be extracted, so an unrouted DEF
-# fails here unless placement estimates are asked for by name.
+# The checks read the hand-off's open extraction, which sign-off repeats.
+# The layout tool's own extraction (extract) reads release 1.1's mean clock
+# arrivals at SS 2.9 ps (cfg_clk) and 0.9 ps (core_clk) early, so it serves
+# only where the open one is missing. A layout whose clock has no wires fails
+# here unless placement estimates are asked for by name.
+if {$parasitics ne "placement" && [$clock_net getWire] eq "NULL"} {
+  fail "core_clk has no routing in $def_file"
+}
 switch -- $parasitics {
   extract {
-    if {[$clock_net getWire] eq "NULL"} {
-      fail "core_clk has no routing in $def_file"
-    }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $work_dir/$skew_corner.spef
@@ -106,6 +109,37 @@ switch -- $parasitics {
   }
 }
 set_propagated_clock [all_clocks]
+
+# A SPEF of another layout leaves some nets of this one bare or in part, and
+# the timer does not stop at it. Every driver must be annotated in full, but
+# for ties and unused ports off the clock network.
+if {$parasitics ne "placement"} {
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers\.} \
+          $annotation -> unannotated names partial]} {
+    fail "cannot read the parasitic annotation report"
+  }
+  if {$partial > 0} {
+    fail "drivers annotated only in part by $parasitics: $partial"
+  }
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set bare_clock_drivers 0
+  foreach name [split [string trim $names] "\n"] {
+    set name [string trim $name]
+    set pin [get_pins -quiet $name]
+    if {$name in $clock_ports || ($pin ne "" && [llength [get_property $pin clocks]] > 0)} {
+      incr bare_clock_drivers
+    }
+  }
+  if {$bare_clock_drivers > 0} {
+    fail "clock drivers without parasitics in $parasitics: $bare_clock_drivers"
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Clock sinks
