@@ -7,10 +7,19 @@ DESIGN       := avs3_itx
 TOOL_THREADS ?= 8
 ECO          ?=
 GRADE        ?=
+COMPACT      ?=
 
 # ----------------------------------------------------------------------------
 # Core clock period
 # ----------------------------------------------------------------------------
+# COMPACT=1 selects the compact derivative, release 1.1's design laid out in
+# the smaller slot at 941 ps, in folders of its own.
+ifneq ($(COMPACT),)
+ifneq ($(ECO)$(GRADE),)
+$(error the compact derivative is built from release 1.1's RTL on its own: give COMPACT alone)
+endif
+endif
+
 # CORE_PERIOD_PS is the core clock period in ps that synthesis, every layout
 # stage, the project's checks, the views and sign-off read: 941 for
 # releases 1.0 and 1.1, and 888 for the 1.125 GHz grade (GRADE=1125), which
@@ -42,13 +51,14 @@ include $(TOOLS_MK)
 
 NUM_CORES   := $(TOOL_THREADS)
 RELEASE_DIR := build/$(DESIGN)
-VARIANT     := $(if $(ECO),_eco)$(if $(GRADE),_$(GRADE))
+VARIANT     := $(if $(ECO),_eco)$(if $(GRADE),_$(GRADE))$(if $(COMPACT),_compact)
 RESULTS_DIR := $(RELEASE_DIR)$(VARIANT)
 LOG_DIR     := $(RESULTS_DIR)/logs
 CI_DIR      := $(RESULTS_DIR)/ci
 SDC_FILE    := constraints/func.sdc
 SHIFT_SDC   := constraints/shift.sdc
-GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)
+# A grade's or the derivative's layout settings, over the release's
+GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)$(if $(COMPACT),flow/compact.tcl)
 SETTINGS    := flow/settings.tcl $(GRADE_SETTINGS)
 SIGNOFF_CFG := signoff/$(DESIGN)$(VARIANT).toml
 
@@ -80,20 +90,32 @@ endef
 # 1.1's RTL with the same stages. With ECO=1 the release 1.1 ECO patches the
 # release 1.0 layout instead (eco/eco.mk).
 # The grade takes its pins from release 1.1's final layout, which its own
-# make brings up to date first.
-PIN_SOURCE_DEF := $(if $(GRADE),build/$(DESIGN)_eco/final/$(DESIGN).def)
-export PIN_SOURCE_DEF
+# make brings up to date first. The derivative keeps their edges and order
+# from release 1.1's committed abstract, and sign-off holds them to that
+# final layout.
+RELEASE_11_DEF := build/$(DESIGN)_eco/final/$(DESIGN).def
+PIN_SOURCE_DEF := $(if $(GRADE),$(RELEASE_11_DEF))
+PIN_SOURCE_LEF := $(if $(COMPACT),views/$(DESIGN)_eco.lef)
+export PIN_SOURCE_DEF PIN_SOURCE_LEF
 
-ifneq ($(GRADE),)
-$(PIN_SOURCE_DEF): FORCE
-	@$(MAKE) --no-print-directory GRADE= ECO=1 CORE_PERIOD_PS=941 final
+ifneq ($(GRADE)$(COMPACT),)
+$(RELEASE_11_DEF): FORCE
+	@$(MAKE) --no-print-directory GRADE= COMPACT= ECO=1 CORE_PERIOD_PS=941 final
 endif
 
+# The derivative lays out release 1.1's netlist, synthesized at 941 ps.
+ifneq ($(COMPACT),)
+SYNTH_NETLIST := $(ECO_SYNTH)
+endif
+
+# The derivative's global placement sets down its spare cells.
+SPARE_SCRIPT := $(if $(COMPACT),flow/spares.tcl)
+
 ifeq ($(ECO),)
-$(eval $(call stage,floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST) $(PIN_SOURCE_DEF),))
+$(eval $(call stage,floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST) $(PIN_SOURCE_DEF) $(PIN_SOURCE_LEF),))
 $(eval $(call stage,pdn,flow/pdn.tcl,$(RESULTS_DIR)/floorplan.odb,))
 $(eval $(call stage,scan_swap,flow/scan_swap.tcl,$(RESULTS_DIR)/pdn.odb,))
-$(eval $(call stage,global_place,flow/place.tcl,$(RESULTS_DIR)/scan_swap.odb,PLACE_STEP=global))
+$(eval $(call stage,global_place,flow/place.tcl,$(RESULTS_DIR)/scan_swap.odb $(SPARE_SCRIPT),PLACE_STEP=global))
 $(eval $(call stage,scan_stitch,flow/scan_stitch.tcl,$(RESULTS_DIR)/global_place.odb,STITCH_STEP=place))
 $(eval $(call stage,place,flow/place.tcl,$(RESULTS_DIR)/scan_stitch.odb,PLACE_STEP=detail))
 $(eval $(call stage,clock_tree,flow/cts.tcl,$(RESULTS_DIR)/place.odb,CTS_STEP=tree))
@@ -117,9 +139,9 @@ HANDOFF      := $(RESULTS_DIR)/final
 DELIVERY     := $(RESULTS_DIR)/handoff
 VIEW_CORNERS := slow fast
 VIEW_MODES   := func shift
-VIEW_TAG     := $(if $(ECO), of the release 1.1 ECO)$(if $(GRADE), of the 1.125 GHz grade)
-MAKE_VARIANT := $(if $(ECO),ECO=1 )$(if $(GRADE),GRADE=$(GRADE) )
-KEEPOUT_UM   := 138.402 98.280
+VIEW_TAG     := $(if $(ECO), of the release 1.1 ECO)$(if $(GRADE), of the 1.125 GHz grade)$(if $(COMPACT), of the compact derivative)
+MAKE_VARIANT := $(if $(ECO),ECO=1 )$(if $(GRADE),GRADE=$(GRADE) )$(if $(COMPACT),COMPACT=1 )
+KEEPOUT_UM   := $(if $(COMPACT),124.470 87.480,138.402 98.280)
 
 VIEW_SDCS     := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(mode)_$(corner).sdc))
 FINAL_COPIES  := $(DESIGN).v scan_chains.tsv
@@ -260,9 +282,9 @@ FINAL_DEF     := $(HANDOFF)/$(DESIGN).def
 FINAL_NETLIST := $(HANDOFF)/$(DESIGN).v
 SCAN_CHAINS   := $(HANDOFF)/scan_chains.tsv
 CHECK_RESULTS := $(RESULTS_DIR)
-CHECK_DIR     := $(if $(ECO)$(GRADE),$(RESULTS_DIR)/checks,build/checks)
+CHECK_DIR     := $(if $(ECO)$(GRADE)$(COMPACT),$(RESULTS_DIR)/checks,build/checks)
 CHECK_THREADS := $(NUM_CORES)
-LAYOUT_DIE_UM := 173.016 133.110
+LAYOUT_DIE_UM := $(if $(COMPACT),159.084 122.310,173.016 133.110)
 # The grade's mean clock arrivals are held within 10 ps of release 1.1's,
 # which the integration notes publish (sign-off, func mode).
 ARRIVAL_REF   := $(if $(GRADE),core_clk:slow:237.5 core_clk:fast:140.1 cfg_clk:slow:90.4 cfg_clk:fast:52.4)
@@ -282,18 +304,24 @@ ci-place: $(RESULTS_DIR)/scan_stitch.odb
 	cp $(RESULTS_DIR)/scan_stitch.def $(CI_DIR)/$(DESIGN).def
 	cp $(RESULTS_DIR)/scan_stitch.v $(CI_DIR)/$(DESIGN).v
 
+# The derivative's slot starts at 64.7% utilization (the specification's
+# compact derivative), with the keep-out of release 1.1's size.
+FLOORPLAN_ENV := $(if $(COMPACT),CHECK_UTILIZATION=64.7 CHECK_KEEPOUT_UM="34.614 34.830")
+
 check-floorplan: ci-place
-	env CHECK_STAGE=floorplan CHECK_DEF=$(RESULTS_DIR)/scan_swap.def $(PNR_RUN) scripts/check_floorplan.tcl
-	env CHECK_STAGE=placed CHECK_DEF=$(CI_DIR)/$(DESIGN).def $(PNR_RUN) scripts/check_floorplan.tcl
+	env $(FLOORPLAN_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(RESULTS_DIR)/scan_swap.def $(PNR_RUN) scripts/check_floorplan.tcl
+	env $(FLOORPLAN_ENV) CHECK_STAGE=placed CHECK_DEF=$(CI_DIR)/$(DESIGN).def $(PNR_RUN) scripts/check_floorplan.tcl
 
 early: ci-place
-	signoff run $(SIGNOFF_CFG) --early $(CI_DIR)/$(DESIGN).def --out build/signoff_early
+	signoff run $(SIGNOFF_CFG) --early $(CI_DIR)/$(DESIGN).def --out build/signoff_early$(VARIANT)
 
-eq-ci: ci-place $(EQ_REF)
+EQ_CI_REF := $(if $(COMPACT),$(ECO_EQ_REF),$(EQ_REF))
+
+eq-ci: ci-place $(EQ_CI_REF)
 	$(call eq_check,$(CI_DIR)/$(DESIGN).v,ci,$(dir $(SYNTH_NETLIST))hints)
 
 # The release 1.1 ECO's benches run on the patched copy of the sources.
-ci: regs-bench check-floorplan early eq-ci eco-ci grade-ci
+ci: regs-bench check-floorplan early eq-ci eco-ci grade-ci compact-ci
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 eco-ci: regs-bench-eco
@@ -315,9 +343,9 @@ picture-final: $(RESULTS_DIR)/final.odb
 	    PICTURE_WIDTH=800 $(IMG_RUN) flow/picture.tcl
 
 # make signoff signs off release 1.0, the release 1.1 ECO on its layout,
-# and the 1.125 GHz grade, each with its own core period. At each, the
-# sign-off command runs after the project's own checks, whatever their
-# verdict, and the target fails if anything failed. It holds the committed
+# the 1.125 GHz grade and the compact derivative, each with its own core
+# period. At each, the sign-off command runs after the project's own checks,
+# whatever their verdict, and the target fails if anything failed. It holds the committed
 # views to those of the hand-off folder. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -325,9 +353,10 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff-level
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory ECO= GRADE= CORE_PERIOD_PS=941 signoff-level || status=1; \
-	$(MAKE) --no-print-directory ECO=1 GRADE= CORE_PERIOD_PS=941 signoff-level || status=1; \
-	$(MAKE) --no-print-directory ECO= GRADE=1125 CORE_PERIOD_PS=888 signoff-level || status=1; \
+	$(MAKE) --no-print-directory ECO= GRADE= COMPACT= CORE_PERIOD_PS=941 signoff-level || status=1; \
+	$(MAKE) --no-print-directory ECO=1 GRADE= COMPACT= CORE_PERIOD_PS=941 signoff-level || status=1; \
+	$(MAKE) --no-print-directory ECO= GRADE=1125 COMPACT= CORE_PERIOD_PS=888 signoff-level || status=1; \
+	$(MAKE) --no-print-directory ECO= GRADE= COMPACT=1 CORE_PERIOD_PS=941 signoff-level || status=1; \
 	exit $$status
 
 signoff-level: final handoff $(if $(ECO),,check-floorplan)
@@ -376,6 +405,80 @@ endif
 grade-ci: check-grade-design
 	signoff run signoff/$(DESIGN)_1125.toml --only design,bench --out build/signoff_ci_grade
 
+# ----------------------------------------------------------------------------
+# Compact derivative
+# ----------------------------------------------------------------------------
+# The spare cells of the final layout must stand as the base layout's
+# inventory lists them, but for those that a later fix's list names.
+SPARE_INVENTORY ?= compact/spares.tsv
+SPARE_USED      ?= compact/spares_used.tsv
+SPARE_ODB       ?= $(RESULTS_DIR)/final.odb
+SPARE_CHAINS    ?= $(SCAN_CHAINS)
+SPARE_RUN        = env RESULTS_DIR=$(CHECK_DIR)/spares SPARE_USED=$(SPARE_USED) SPARE_CHAINS=$(SPARE_CHAINS) \
+	    $(PNR_RUN) scripts/check_spares.tcl
+
+.PHONY: check-spares check-spares-fault spare-inventory compact-ci
+check-spares: | $(CHECK_DIR)
+	env SPARE_ODB=$(SPARE_ODB) SPARE_INVENTORY=$(SPARE_INVENTORY) SPARE_STEP=check $(SPARE_RUN) \
+	    > $(CHECK_DIR)/spares.log 2>&1; status=$$?; \
+	grep '^spares:' $(CHECK_DIR)/spares.log || tail -20 $(CHECK_DIR)/spares.log; exit $$status
+
+# A spare inverter's output is tied into a NAND input of its cluster on a
+# copy of the layout, and the check must fail naming that inverter.
+SPARE_FAULT_DIR := $(CHECK_DIR)/spare_fault
+check-spares-fault: | $(CHECK_DIR)
+	mkdir -p $(SPARE_FAULT_DIR)
+	env SPARE_ODB=$(SPARE_ODB) SPARE_FAULT_ODB=$(SPARE_FAULT_DIR)/fault.odb SPARE_STEP=fault $(SPARE_RUN) \
+	    > $(SPARE_FAULT_DIR)/fault.log 2>&1 || { tail -20 $(SPARE_FAULT_DIR)/fault.log; exit 1; }
+	@spare=$$(sed -n 's/^spares: fault \([^ ]*\) .*/\1/p' $(SPARE_FAULT_DIR)/fault.log); \
+	test -n "$$spare" || { echo "spares: no fault made"; exit 1; }; \
+	env SPARE_ODB=$(SPARE_FAULT_DIR)/fault.odb SPARE_INVENTORY=$(SPARE_INVENTORY) SPARE_STEP=check $(SPARE_RUN) \
+	    > $(SPARE_FAULT_DIR)/check.log 2>&1; status=$$?; \
+	grep '^spares: FAIL' $(SPARE_FAULT_DIR)/check.log; \
+	if [ $$status -eq 1 ] && grep -q "^spares: FAIL $$spare " $(SPARE_FAULT_DIR)/check.log; then \
+	  echo "spares: fault on $$spare caught"; \
+	else \
+	  echo "spares: fault on $$spare not caught, check exit $$status"; exit 1; \
+	fi
+
+# The inventory is written from the base layout once, and committed.
+spare-inventory: | $(CHECK_DIR)
+	env SPARE_ODB=$(SPARE_ODB) SPARE_INVENTORY=$(SPARE_INVENTORY) SPARE_STEP=inventory $(SPARE_RUN) \
+	    > $(CHECK_DIR)/spare_inventory.log 2>&1; status=$$?; \
+	grep '^spares:' $(CHECK_DIR)/spare_inventory.log || tail -20 $(CHECK_DIR)/spare_inventory.log; exit $$status
+
+ifneq ($(COMPACT),)
+signoff-level: $(RELEASE_11_DEF)
+OWN_CHECKS += check-spares
+MANIFEST_TITLE := compact derivative of release 1.1, core clock $(CORE_PERIOD_PS) ps
+RISK_SIGNOFF := build/signoff/$(DESIGN)_compact
+RISK_DIR := $(RESULTS_DIR)/risk
+CLASS_SIGNOFF := build/signoff/$(DESIGN)_compact
+CLASS_DIR := $(RESULTS_DIR)/classes
+eq-ci: EQ_REF := $(ECO_EQ_REF)
+eq-ci: EQ_DIR := $(RESULTS_DIR)/eq
+endif
+
+# The derivative's flow through global placement, its floorplan and chain
+# check, the early sign-off of its placed layout, and the proof of its
+# placed netlist.
+compact-ci:
+	$(MAKE) --no-print-directory ECO= GRADE= COMPACT=1 CORE_PERIOD_PS=941 check-floorplan early eq-ci
+
+# The derivative's final layout for its run record.
+runs/compact_layout.png: build/$(DESIGN)_compact/final.odb flow/picture.tcl
+	$(MAKE) --no-print-directory GRADE= COMPACT=1 CORE_PERIOD_PS=941 picture-final
+	convert build/$(DESIGN)_compact/pictures/final.png -resize 480x -colors 48 -strip $@
+
+# Density by tile and by region of a placed layout, for the run records
+DENSITY_DEF ?= $(RESULTS_DIR)/place.def
+
+.PHONY: density-map
+density-map:
+	@env DENSITY_DEF=$(DENSITY_DEF) $(PNR_RUN) scripts/density_map.tcl > $(RESULTS_DIR)/density.log 2>&1 \
+	  || { tail -20 $(RESULTS_DIR)/density.log; exit 1; }
+	@grep '^density:' $(RESULTS_DIR)/density.log
+
 # The README's picture: the final layout, reduced to a small palette image.
 doc/layout.png: $(RESULTS_DIR)/final.odb flow/picture.tcl
 	$(MAKE) --no-print-directory picture-final
@@ -388,5 +491,5 @@ runs/place.png: $(RESULTS_DIR)/place.odb flow/picture.tcl
 
 # The grade's final layout for its run record.
 runs/grade_layout.png: build/$(DESIGN)_1125/final.odb flow/picture.tcl
-	$(MAKE) --no-print-directory GRADE=1125 CORE_PERIOD_PS=888 picture-final
+	$(MAKE) --no-print-directory GRADE=1125 COMPACT= CORE_PERIOD_PS=888 picture-final
 	convert build/$(DESIGN)_1125/pictures/final.png -resize 480x -colors 48 -strip $@

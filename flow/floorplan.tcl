@@ -83,10 +83,23 @@ if {[info exists frozen_core_sites]} {
 }
 set die_height [expr {$core_rows * $row_height + 2 * $core_margin}]
 
-# Keep-out edges are rounded outwards onto the site and row grid.
+# Keep-out edges are rounded outwards onto the site and row grid. A slot
+# with a keep-out of given size (keepout_size) takes it as it stands.
 set keepout_side [expr {$keepout_fraction * $die_width}]
 set keepout_x [expr {$core_margin + floor(($die_width - $keepout_side - $core_margin) / $site_width) * $site_width}]
 set keepout_y [expr {$core_margin + floor(($die_height - $keepout_side - $core_margin) / $row_height) * $row_height}]
+if {[info exists keepout_size]} {
+  set keepout_x [expr {$die_width - [lindex $keepout_size 0]}]
+  set keepout_y [expr {$die_height - [lindex $keepout_size 1]}]
+  set site_offset [expr {($keepout_x - $core_margin) / $site_width}]
+  set row_offset  [expr {($keepout_y - $core_margin) / $row_height}]
+  if {abs($site_offset - round($site_offset)) > 1e-6 || abs($row_offset - round($row_offset)) > 1e-6} {
+    error "keep-out corner ($keepout_x, $keepout_y) is off the site and row grid"
+  }
+  if {$keepout_side > [lindex $keepout_size 0] || $keepout_side > [lindex $keepout_size 1]} {
+    error "keep-out $keepout_size is smaller than one fifth of the die width"
+  }
+}
 
 set core_width  [expr {$die_width - 2 * $core_margin}]
 set core_height [expr {$die_height - 2 * $core_margin}]
@@ -147,6 +160,17 @@ set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / double($dbu)}
 
 set cluster_center [expr {([lindex $sram_window_x 0] + [lindex $sram_window_x 1]) / 2.0 * $die_width}]
 set west_x [expr {floor(($cluster_center - $sram_channel / 2.0 - $sram_width) / $site_width) * $site_width}]
+
+# With sram_west_share set, the cluster stands where the free area west of
+# its halo takes that share of the free area west and east of it, the
+# keep-out left out, so that both sides end at the same density.
+if {[info exists sram_west_share]} {
+  set cluster_width [expr {2 * $sram_width + $sram_channel + 2 * $sram_halo}]
+  set side_area [expr {($core_width - $cluster_width) * $core_height - $keepout_core}]
+  set west_edge [expr {$core_margin + $sram_west_share * $side_area / $core_height}]
+  set west_x [expr {round(($west_edge + $sram_halo) / $site_width) * $site_width}]
+  puts [format "floorplan: SRAM cluster west edge at %.3f um for a west share of %.3f" $west_x $sram_west_share]
+}
 set east_x [expr {$west_x + $sram_width + $sram_channel}]
 set lower_y [expr {round($sram_bottom_y * $die_height / $sram_track_step) * $sram_track_step}]
 set upper_y [expr {$lower_y + $sram_height + $sram_stack_gap}]
@@ -242,7 +266,138 @@ proc copy_pins_from_def {def_file} {
   puts "floorplan: $copied pins copied from $def_file"
 }
 
-if {[info exists ::env(PIN_SOURCE_DEF)] && $::env(PIN_SOURCE_DEF) ne ""} {
+# A layout for another slot (PIN_SOURCE_LEF, the abstract of an earlier
+# release) keeps that release's ports, edges and order along each edge.
+# West and south positions scale with the die; east positions map the
+# source's edge below its keep-out onto this one's. Each pin then takes the
+# next free track at least the source's closest spacing from its neighbour.
+proc scale_pins_from_lef {lef_file} {
+  global core_margin keepout_size die_width die_height
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set dbu   [$block getDefUnits]
+  set handle [open $lef_file r]
+  set text [read $handle]
+  close $handle
+  if {![regexp {\n\s*SIZE ([0-9.]+) BY ([0-9.]+) ;} $text -> source_width source_height]} {
+    error "scale_pins_from_lef: no SIZE in $lef_file"
+  }
+  set source_width  [expr {round($source_width * $dbu)}]
+  set source_height [expr {round($source_height * $dbu)}]
+  set width  [expr {round($die_width * $dbu)}]
+  set height [expr {round($die_height * $dbu)}]
+  set margin [expr {round($core_margin * $dbu)}]
+  set keepout_height [expr {round([lindex $keepout_size 1] * $dbu)}]
+  set spans [dict create \
+    west  [list 0 $source_height 0 $height] \
+    south [list 0 $source_width 0 $width] \
+    east  [list $margin [expr {$source_height - $keepout_height - $margin}] $margin [expr {$height - $keepout_height - $margin}]]]
+
+  # Pins of the source by edge
+  set edges [dict create west {} east {} south {}]
+  set bodies [dict create]
+  set name ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^  PIN (\S+)$} $line -> name]} {
+      dict set bodies $name ""
+    } elseif {[regexp {^  END } $line]} {
+      set name ""
+    } elseif {$name ne ""} {
+      dict append bodies $name "$line\n"
+    }
+  }
+  dict for {name body} $bodies {
+    if {[regexp {USE (POWER|GROUND)} $body]} {
+      continue
+    }
+    if {[regexp -all {\mRECT\M} $body] != 1 || ![regexp {LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $body -> layer x0 y0 x1 y1]} {
+      error "scale_pins_from_lef: pin $name in $lef_file has not exactly one shape"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "scale_pins_from_lef: $lef_file has pin $name, which the netlist lacks"
+    }
+    set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    lassign $box x0 y0 x1 y1
+    if {$x0 <= 0} {
+      dict lappend edges west [list [expr {($y0 + $y1) / 2}] $bterm $layer $box]
+    } elseif {$x1 >= $source_width} {
+      dict lappend edges east [list [expr {($y0 + $y1) / 2}] $bterm $layer $box]
+    } elseif {$y0 <= 0} {
+      dict lappend edges south [list [expr {($x0 + $x1) / 2}] $bterm $layer $box]
+    } else {
+      error "scale_pins_from_lef: pin $name is on no west, east or south edge of $lef_file"
+    }
+  }
+
+  # Positions along each edge, in the source's order
+  set placed 0
+  dict for {edge pins} $edges {
+    lassign [dict get $spans $edge] source_low source_high target_low target_high
+    set pins [lsort -integer -index 0 $pins]
+    set step 0
+    for {set i 1} {$i < [llength $pins]} {incr i} {
+      set gap [expr {[lindex $pins $i 0] - [lindex $pins [expr {$i - 1}] 0]}]
+      if {$step == 0 || $gap < $step} {
+        set step $gap
+      }
+    }
+    set previous ""
+    set first ""
+    foreach item $pins {
+      lassign $item source bterm layer_name box
+      lassign $box x0 y0 x1 y1
+      set layer  [$tech findLayer $layer_name]
+      set grid   [$block findTrackGrid $layer]
+      set tracks [expr {$edge eq "south" ? [$grid getGridX] : [$grid getGridY]}]
+      set wanted [expr {$target_low + double($source - $source_low) * ($target_high - $target_low) / ($source_high - $source_low)}]
+      if {$previous ne "" && $wanted < $previous + $step} {
+        set wanted [expr {$previous + $step}]
+      }
+      set track ""
+      foreach candidate $tracks {
+        if {$candidate >= $wanted - 0.5 * $step && ($previous eq "" || $candidate >= $previous + $step)} {
+          set track $candidate
+          break
+        }
+      }
+      if {$track eq "" || $track > $target_high} {
+        error "scale_pins_from_lef: no track for pin [$bterm getName] on the $edge edge"
+      }
+      set half_x [expr {($x1 - $x0) / 2}]
+      set half_y [expr {($y1 - $y0) / 2}]
+      switch $edge {
+        west  { set shape [list $x0 [expr {$track - $half_y}] $x1 [expr {$track + $half_y}]] }
+        east  { set shape [list [expr {$width - ($source_width - $x0)}] [expr {$track - $half_y}] \
+                                [expr {$width - ($source_width - $x1)}] [expr {$track + $half_y}]] }
+        south { set shape [list [expr {$track - $half_x}] $y0 [expr {$track + $half_x}] $y1] }
+      }
+      foreach old [$bterm getBPins] {
+        odb::dbBPin_destroy $old
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $layer {*}$shape
+      $bpin setPlacementStatus PLACED
+      if {$first eq ""} {
+        set first $track
+      }
+      set previous $track
+      incr placed
+    }
+    puts [format "floorplan: %-5s %3d pins from %.3f to %.3f um, %.3f um apart at least" \
+      $edge [llength $pins] [expr {$first / double($dbu)}] [expr {$previous / double($dbu)}] [expr {$step / double($dbu)}]]
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+      error "scale_pins_from_lef: pin [$bterm getName] has no place in $lef_file"
+    }
+  }
+  puts "floorplan: $placed pins placed from $lef_file"
+}
+
+if {[info exists ::env(PIN_SOURCE_LEF)] && $::env(PIN_SOURCE_LEF) ne ""} {
+  scale_pins_from_lef $::env(PIN_SOURCE_LEF)
+} elseif {[info exists ::env(PIN_SOURCE_DEF)] && $::env(PIN_SOURCE_DEF) ne ""} {
   copy_pins_from_def $::env(PIN_SOURCE_DEF)
 } else {
   set_io_pin_constraint -pin_names $west_pins     -region left:*

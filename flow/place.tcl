@@ -23,9 +23,22 @@ if {$step eq "global"} {
     -density $place_density \
     -random_seed $place_seed
 
+  # Spare clusters, where the settings ask for them, are set down before the
+  # cells are legalized, and keep their places from then on.
+  if {[info exists spare_grid]} {
+    source flow/spares.tcl
+  }
+
   # Cells are legalized here, so that the chains are stitched between their
   # final rows and none overhangs the keep-out.
   detailed_placement
+  if {[info exists spare_grid]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+      }
+    }
+  }
 
   estimate_parasitics -placement
   report_worst_slack -max

@@ -11,6 +11,7 @@ set spec_aspect_tolerance     0.005
 set spec_target_utilization   54.0
 set spec_utilization_window   1.0
 set spec_keepout_fraction     0.2
+set spec_keepout_size         {}
 set spec_core_chain_count     15
 set spec_chain_balance        0.05
 set spec_signal_layer_top     M7
@@ -66,6 +67,16 @@ foreach path [list flow/settings.tcl $check_def $::env(SDC_FILE)] {
   }
 }
 source flow/settings.tcl
+
+# The compact derivative's slot starts at its own utilization, and its
+# keep-out keeps release 1.1's size, which holds the square of one fifth of
+# the width.
+if {[info exists ::env(CHECK_UTILIZATION)] && $::env(CHECK_UTILIZATION) ne ""} {
+  set spec_target_utilization $::env(CHECK_UTILIZATION)
+}
+if {[info exists ::env(CHECK_KEEPOUT_UM)] && $::env(CHECK_KEEPOUT_UM) ne ""} {
+  set spec_keepout_size $::env(CHECK_KEEPOUT_UM)
+}
 if {[catch {load_lefs; load_libraries; read_def $check_def} message]} {
   give_up "reading $check_def: $message"
 }
@@ -112,12 +123,24 @@ if {abs($aspect - $spec_target_aspect) <= $spec_aspect_tolerance * $spec_target_
 }
 
 set keepout_side [expr {round($spec_keepout_fraction * $die_width * $dbu)}]
-set keepout [list [expr {[$die xMax] - $keepout_side}] [expr {[$die yMax] - $keepout_side}] [$die xMax] [$die yMax]]
+set keepout_dx $keepout_side
+set keepout_dy $keepout_side
+if {[llength $spec_keepout_size] == 2} {
+  set keepout_dx [expr {round([lindex $spec_keepout_size 0] * $dbu)}]
+  set keepout_dy [expr {round([lindex $spec_keepout_size 1] * $dbu)}]
+  if {$keepout_dx < $keepout_side || $keepout_dy < $keepout_side} {
+    fail "keep-out $spec_keepout_size um does not hold the square of one fifth of the width"
+  } else {
+    pass [format "keep-out %.3f x %.3f um holds the square of %.3f um" [um $keepout_dx] [um $keepout_dy] [um $keepout_side]]
+  }
+}
+set keepout [list [expr {[$die xMax] - $keepout_dx}] [expr {[$die yMax] - $keepout_dy}] [$die xMax] [$die yMax]]
+set keepout_area [expr {double($keepout_dx) * $keepout_dy}]
 
 set blocked 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {[overlap_area [box_list $box] $keepout] == double($keepout_side) * $keepout_side && ![$blockage isSoft]} {
+  if {[overlap_area [box_list $box] $keepout] == $keepout_area && ![$blockage isSoft]} {
     set blocked 1
   }
 }
@@ -130,7 +153,7 @@ if {$blocked} {
 set obstructed {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[overlap_area [box_list $box] $keepout] == double($keepout_side) * $keepout_side} {
+  if {[overlap_area [box_list $box] $keepout] == $keepout_area} {
     lappend obstructed [[$box getTechLayer] getName]
   }
 }
@@ -277,6 +300,8 @@ proc pin_edge {bterm} {
   return none
 }
 
+# A pin within the core margin of the keep-out stands beside it.
+set beside [expr {round($core_margin * $dbu)}]
 set pin_faults 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -303,12 +328,15 @@ foreach bterm [$block getBTerms] {
       if {[inside_keepout [box_list $box]]} {
         fail "port $name inside the keep-out"
         incr pin_faults
+      } elseif {[inside_keepout [lmap value [box_list $box] offset [list -$beside -$beside $beside $beside] {expr {$value + $offset}}]]} {
+        fail "port $name beside the keep-out"
+        incr pin_faults
       }
     }
   }
 }
 if {$pin_faults == 0} {
-  pass "[llength [$block getBTerms]] ports on their planned edges, none in the keep-out"
+  pass "[llength [$block getBTerms]] ports on their planned edges, none in or beside the keep-out"
 }
 
 # ----------------------------------------------------------------------------

@@ -94,8 +94,16 @@ if {[info exists ::env(LAYOUT_DIE_UM)] && [string trim $::env(LAYOUT_DIE_UM)] ne
 # The northeast square, one fifth of the die width on a side, holds no
 # instance, signal wire or via, supply shape, fill or pin. Shapes that only
 # touch its edge are allowed.
+# A slot whose keep-out is larger (CHECK_KEEPOUT_UM, the compact
+# derivative's) is checked over all of it.
 set side [expr {round($keepout_fraction * [$die dx])}]
 set keepout [list [expr {[$die xMax] - $side}] [expr {[$die yMax] - $side}] [$die xMax] [$die yMax]]
+if {[info exists ::env(CHECK_KEEPOUT_UM)] && $::env(CHECK_KEEPOUT_UM) ne ""} {
+  lassign $::env(CHECK_KEEPOUT_UM) keepout_dx keepout_dy
+  set keepout [list [expr {[$die xMax] - round($keepout_dx * [$block getDefUnits])}] \
+                    [expr {[$die yMax] - round($keepout_dy * [$block getDefUnits])}] [$die xMax] [$die yMax]]
+  puts [format "check_layout_targets: keep-out %.3f x %.3f um" $keepout_dx $keepout_dy]
+}
 proc inside_keepout {x0 y0 x1 y1} {
   global keepout
   lassign $keepout kx0 ky0 kx1 ky1

@@ -75,7 +75,7 @@ check-skew: | $(CHECK_DIR)
 # and edge targets of the placed stage are checked once more on the final
 # layout.
 check-final-floorplan: | $(CHECK_DIR)
-	env $(CHECK_ENV) CHECK_STAGE=placed CHECK_DEF=$(FINAL_DEF) RESULTS_DIR=$(CHECK_DIR)/floorplan \
+	env $(CHECK_ENV) $(FLOORPLAN_ENV) CHECK_STAGE=placed CHECK_DEF=$(FINAL_DEF) RESULTS_DIR=$(CHECK_DIR)/floorplan \
 	    $(PNR_RUN) scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
@@ -89,7 +89,7 @@ check-vt:
 # Routed layout targets
 # ----------------------------------------------------------------------------
 check-layout:
-	env $(CHECK_ENV) LAYOUT_DEF=$(FINAL_DEF) LAYOUT_DIE_UM="$(LAYOUT_DIE_UM)" \
+	env $(CHECK_ENV) $(FLOORPLAN_ENV) LAYOUT_DEF=$(FINAL_DEF) LAYOUT_DIE_UM="$(LAYOUT_DIE_UM)" \
 	    $(PNR_RUN) scripts/check_layout_targets.tcl
 
 # ----------------------------------------------------------------------------

@@ -79,3 +79,60 @@ for {set r [expr {$rows - 1}]} {$r >= 0} {incr r -1} {
   }
   puts $line
 }
+
+# ----------------------------------------------------------------------------
+# Density by region
+# ----------------------------------------------------------------------------
+# West and east of the SRAM cluster and its halos, and the cluster's column
+# (channel and the strips below and above the macros). Rows stop at the
+# macros' halos and the keep-out, so they give each region's free area.
+set halo [expr {round($sram_halo * $dbu)}]
+set cluster_x0 ""
+set cluster_x1 ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {$cluster_x0 eq "" || [$box xMin] - $halo < $cluster_x0} {
+      set cluster_x0 [expr {[$box xMin] - $halo}]
+    }
+    if {$cluster_x1 eq "" || [$box xMax] + $halo > $cluster_x1} {
+      set cluster_x1 [expr {[$box xMax] + $halo}]
+    }
+  }
+}
+set region_cells [dict create west 0.0 column 0.0 east 0.0]
+set region_free  [dict create west 0.0 column 0.0 east 0.0]
+proc region_of {x} {
+  global cluster_x0 cluster_x1
+  if {$x < $cluster_x0} {
+    return west
+  } elseif {$x > $cluster_x1} {
+    return east
+  }
+  return column
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach {region x0 x1} [list west [$box xMin] [expr {min([$box xMax], $cluster_x0)}] \
+                               column [expr {max([$box xMin], $cluster_x0)}] [expr {min([$box xMax], $cluster_x1)}] \
+                               east [expr {max([$box xMin], $cluster_x1)}] [$box xMax]] {
+    if {$x1 > $x0} {
+      dict set region_free $region [expr {[dict get $region_free $region] + ($x1 - $x0) * double([$box dy])}]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set region [region_of [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+  dict set region_cells $region [expr {[dict get $region_cells $region] + [$box dx] * double([$box dy])}]
+}
+foreach region {west column east} {
+  set cells [expr {[dict get $region_cells $region] / $dbu / $dbu}]
+  set free  [expr {[dict get $region_free $region] / $dbu / $dbu}]
+  puts [format "density: region %-6s %8.1f um2 of cells over %8.1f um2 of rows, %5.1f %%" \
+    $region $cells $free [expr {100.0 * $cells / $free}]]
+}
