@@ -449,7 +449,7 @@ spare-inventory: | $(CHECK_DIR)
 
 ifneq ($(COMPACT),)
 signoff-level: $(RELEASE_11_DEF)
-OWN_CHECKS += check-spares
+OWN_CHECKS += check-spares check-spares-fault
 MANIFEST_TITLE := compact derivative of release 1.1, core clock $(CORE_PERIOD_PS) ps
 RISK_SIGNOFF := build/signoff/$(DESIGN)_compact
 RISK_DIR := $(RESULTS_DIR)/risk
