@@ -33,6 +33,23 @@ avs3_itx_1125,setup_slack_ns,0.019302
 avs3_itx_1125,synth_cells,52407
 avs3_itx_1125,timed_endpoints,45730
 avs3_itx_1125,wire_length_um,307126
+avs3_itx_compact,bench_sec_latency_cycles,27
+avs3_itx_compact,bench_stall_cycles,1
+avs3_itx_compact,bench_tu4_cycles,14
+avs3_itx_compact,bench_tu64_cycles,5472
+avs3_itx_compact,cell_area_um2,9237.2
+avs3_itx_compact,core_area_um2,18854.4
+avs3_itx_compact,die_area_um2,19457.6
+avs3_itx_compact,excepted_endpoints,3036
+avs3_itx_compact,exceptions,17
+avs3_itx_compact,hold_slack_ns,0.009417
+avs3_itx_compact,max_delays_ns,9.941
+avs3_itx_compact,period_ns,0.941
+avs3_itx_compact,power_mw,40.3713
+avs3_itx_compact,setup_slack_ns,0.019202
+avs3_itx_compact,synth_cells,51406
+avs3_itx_compact,timed_endpoints,45812
+avs3_itx_compact,wire_length_um,300143
 avs3_itx_eco,bench_sec_latency_cycles,27
 avs3_itx_eco,bench_stall_cycles,1
 avs3_itx_eco,bench_tu4_cycles,14
