@@ -196,3 +196,62 @@ written; the table names the check or run of the grade that covers it.
      - Attempts judged at global route at -10 to -15 ps are called misses, although the router's timer reads up to 19 ps pessimistic against sign-off's at SS, and the job ends open with no routed database.
      - An attempt counts only after routing and sign-off's timing on it; each routed attempt's sign-off figures are listed.
      - sign-off timing of each routed attempt, runs/010, section 3
+
+5 Review of the Compact Derivative
+==================================
+
+The plan for the compact derivative (release 1.3) was reviewed before its
+implementation, working its cases through area and density, regions, pins,
+the grid, the known risks, the spare cells against the sign-off checks and
+the mode changes. The IDs of this table are its own. Each finding names the
+check or run of the derivative that covers it.
+
+.. list-table:: Findings of the compact-derivative review
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - serious
+     - The free area for cells falls 19.6%, not 15.5%, because the SRAMs and the keep-out keep their size (14,427 against 17,947 um2). With release 1.1's growth in layout and the spares, the mean density rises from 51% to about 64% at the end, and the west strip kept at the release's width fraction would end near 77%.
+     - The slot stays. The SRAM cluster stands where the west and east regions end at the same density, the density map of every placement is recorded, and global routing must end with release 1.1's overflow or better before detailed routing.
+     - density maps and global-route overflow of every placement, and sign-off of the routed layout (runs/011, sections 3 and 4)
+   * - C2
+     - serious
+     - A spare flop with a tied clock is an unclocked register outside the chains, which sign-off's constrained check and the flow's unconstrained-endpoint test report, and a fix that uses it must route a clock in metal outside the stall's gating.
+     - Each cluster's spare flop is the kit's scan flop, an ordinary sink of the nearest stall-held ``core_clk`` gate, data input tied, stitched into its region's chain. Spare gates keep tied inputs and don't-touch.
+     - sign-off ``constrained``, ``clocks`` and ``equiv`` on the derivative; ``make check-floorplan`` (every scan flop on a chain, no unconstrained endpoint); the scan shift simulation counting the spare flops
+   * - C3
+     - minor
+     - The cluster's stated span is narrower than the 48.44 um cluster, and at the release's width fraction its halos overlap the column and row region edges.
+     - The cluster's position follows from the region balance (``sram_west_share``), and the region edges of the reports and of the spare check are derived from the placed macros and their halos.
+     - floorplan log and the density map of the first placement (runs/011, section 3)
+   * - C4
+     - minor
+     - No release 1.1 placement routed without overflow; the layout that release 1.1 kept had a global-route overflow of 1.
+     - The bound is release 1.1's overflow, 1, or better.
+     - global-route log of each attempt (runs/011, section 4)
+   * - C5
+     - minor
+     - The M9 strap offset of 2.7 um is from the core's west edge (first strap at 3.78 um), not the die's; read literally the plan moved every strap by 1.08 um.
+     - The derivative takes the release's grid settings unchanged.
+     - grid figures in runs/011, section 6
+   * - C6
+     - minor
+     - The east edge below the keep-out shrinks from 96.12 to 85.32 um (11%), more than the height (8%), so positions scaled with the height would put the upper residual pins beside the keep-out.
+     - East pins map the release's edge below its keep-out onto the derivative's; ``scripts/check_floorplan.tcl`` fails a pin in the keep-out or within the core margin of it.
+     - sign-off ``frozen`` (ports, pin order); ``make check-floorplan``
+   * - C7
+     - minor
+     - A spare check that fails whenever a spare is connected would fail on the metal-only fix that the spares exist for.
+     - The check reads the list of spares that a later fix uses (``compact/spares_used.tsv``).
+     - ``make COMPACT=1 check-spares-fault``, which connects a spare that no list names and passes only when the check fails on it
+   * - C8
+     - minor
+     - The requirements fix the outline at RTL freeze at 54% starting utilization, the derivative starts at 64.7% and adds spare cells, and an included locked file cannot be overridden.
+     - The derivative is a level of its own with its own locked limits, whose outline goal is the compact slot; release 1.1's outline stays frozen. The specification lists the spares and their purpose.
+     - sign-off ``lock`` and ``goals`` on ``signoff/avs3_itx_compact.toml``

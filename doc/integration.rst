@@ -297,7 +297,71 @@ Liberty views are written one corner a session, and carry, as release
 1.1's, no derates and no ``shift`` mode. The grade's power and drop rest on
 the typical-only SRAM model and are estimates.
 
-8 What Was Not Judged
+8 The Compact Derivative
+========================
+
+The compact derivative ``avs3_itx_compact`` (release 1.3) is release 1.1's
+design for a slot 15.5% smaller. Ports, edges and their order along each
+edge are release 1.1's; outline, pin positions, clock tree and the rest of
+the layout are its own. Its views are ``views/avs3_itx_compact*``, and
+``make COMPACT=1 handoff`` writes the whole set with a MANIFEST that names
+the derivative.
+
+.. table:: What changes for the compact derivative, run 011
+
+   ============================ ==================================== =====================================
+   Item                         Release 1.1                          Derivative
+   ============================ ==================================== =====================================
+   Outline                      173.016 x 133.110 um                 159.084 x 122.310 um (19,457.6 um2)
+   Keep-out                     34.614 x 34.830 um from              34.614 x 34.830 um from
+                                (138.402, 98.280)                    (124.470, 87.480)
+   West pins (M4)               17.48 to 36.68 um                    16.04 to 33.71 um
+   East pins (M4)               22.86 to 84.59 um                    20.41 to 75.18 um
+   South pins (M5)              48.49 to 146.99 um                   44.56 to 135.13 um
+   M9 straps                    pitch 10.8 um a net from x 3.78 um   the same, 29 straps, six of them
+                                                                     ending 1 um below the keep-out
+   Mean ``core_clk`` arrival    237.5 ps SS, 140.1 ps FF             239.5 ps SS, 139.7 ps FF
+   Mean ``cfg_clk`` arrival     90.4 ps SS, 52.4 ps FF               94.4 ps SS, 53.9 ps FF
+   Worst hold slack             7.1 ps FF, 17.3 ps SS                9.4 ps FF, 28.4 ps SS
+   Power (estimate)             40.16 mW                             40.37 mW
+   Static drop, worse rail      11.36 mV (1.62%), VSS                8.56 mV (1.22%), VSS
+   Share left to the top        2.64 mV                              5.44 mV (VSS), 5.66 mV (VDD)
+   ============================ ==================================== =====================================
+
+Pin positions scale with the die on the west and south edges, and the east
+pins map release 1.1's edge below its keep-out onto the derivative's, so no
+pin lies within 1.08 um of the keep-out. The port budgets of section 4.2
+hold, counted from the derivative's own mean arrivals, which its resolved
+SDC files state. The top may take 5.44 mV of static drop on either rail
+before the 2% limit is reached at the block's worst cell. Power and drop
+rest on the typical-only SRAM model and are estimates.
+
+The derivative carries 41 clusters of spare cells for metal-only fixes
+(block specification, section 12.3). The map below names the region of the
+cluster in each field of the grid, north row first (``--``: none, on the
+keep-out or the east bank of SRAMs). ``compact/spares.tsv`` gives every
+spare's place and connections.
+
+.. table:: Spare map, fields of 19.6 x 20.0 um
+
+   ====== ======= ======= ======= ========= ========= ======= ======= =======
+   Row    c0      c1      c2      c3        c4        c5      c6      c7
+   ====== ======= ======= ======= ========= ========= ======= ======= =======
+   r5     input   column  column  column    row       row     --      --
+   r4     input   column  column  transpose row       row     --      --
+   r3     input   column  column  transpose --        row     output  output
+   r2     input   column  column  transpose --        row     output  output
+   r1     input   column  column  transpose --        row     output  output
+   r0     input   column  column  transpose register  row     output  output
+   ====== ======= ======= ======= ========= ========= ======= ======= =======
+
+A fix that uses spares lists them in ``compact/spares_used.tsv``, and
+``make COMPACT=1 check-spares`` then holds every other spare to the base
+layout. Each spare flop is a scan flop clocked behind a stall-held clock
+gate and stitched into a chain, so a fix that uses it as a register keeps
+the chain's order and length.
+
+9 What Was Not Judged
 =====================
 
 

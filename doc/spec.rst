@@ -952,3 +952,124 @@ in the router's timer: broadcasts +22.6 ps setup and +14.7 ps hold, SRAM
 inputs +35.4 ps setup and +12.2 ps hold, stall +217.4 ps setup and +26.2 ps
 hold, SRAM read +424.5 ps setup. ``res_ready`` to the registers keeps
 +45.7 ps. *Run 010: the 1.125 GHz grade* gives every class at both periods.
+
+12 The Compact Derivative
+=========================
+
+The compact derivative, level ``avs3_itx_compact`` (release 1.3), is release
+1.1's design laid out again for a cost-down SoC whose slot is 15.5% smaller.
+RTL, function, clocks, modes, port budgets, test structure and bench figures
+are release 1.1's, at the mission's 941 ps. The derivative has its own
+locked limits, whose outline goal is the compact slot, and it carries spare
+cells so that a later fix to this base can be made in metal only. Release
+1.1's outline stays frozen.
+
+12.1 Targets
+------------
+
+The table gives the derivative's targets. All others are release 1.1's.
+
+.. table:: Targets of the compact derivative
+
+   ================================== ======================================
+   Target                             Derivative
+   ================================== ======================================
+   Outline                            159.084 x 122.310 um (2,906 sites by
+                                      445 rows inside a 1.080 um margin),
+                                      1.3007:1, 19,450 to 19,465 um2
+   Keep-out, northeast                34.614 x 34.830 um from (124.470,
+                                      87.480), release 1.1's size; it holds
+                                      the square of one fifth of the width
+   Ports, edges, order along each     release 1.1's; positions the
+   edge                               derivative's own
+   Power on the bench workload        <= 42 mW (release 1.1's 40.16 mW
+                                      plus 5%)
+   Hold, FF and SS, both modes        >= 6 ps
+   Spare cells                        about 1% of the cells (section 12.3)
+   ================================== ======================================
+
+12.2 Floorplan
+--------------
+
+Release 1.1's netlist (8,669 um2 of cells with the scan flops counted and
+2,809 um2 of SRAM) fills 64.8% of the core less the keep-out (17,722.6 um2),
+against 54.0% in release 1.1. The SRAMs and the keep-out keep their size, so
+the free area for cells falls by 19.6% and the mean density over it rises
+from about 51% to 64% at the end of layout.
+
+The SRAM cluster keeps release 1.1's arrangement (two banks of two macros,
+15 um channel, pins facing the channel, 10.8 to 96.8 um in height). It
+stands where the free area west of its halo takes the share of the free
+area west and east of it, less the keep-out, that release 1.1's final
+layout holds in cells west of its cluster (3,637 of 7,189 um2, a share of
+0.506). The west bank's edge is then at x = 51.192 um, about 1.4 um east of
+the release's width fraction. The units keep their release order from west
+to east: input stage and strip buffers, secondary transform and column
+engine west of the cluster, transpose logic in the channel, registers and
+crossings below the cluster, row engine east of it and the output stage at
+the east edge below the keep-out.
+
+Pins keep release 1.1's ports, edges and order, taken from release 1.1's
+abstract. West and south positions scale with the die, and the east
+positions map release 1.1's edge below its keep-out (1.08 to 97.20 um) onto
+the derivative's (1.08 to 86.40 um). Each pin then takes the next track
+at least 0.096 um from its neighbour. No pin lies in the keep-out or within
+the core margin of it.
+
+The power grid is release 1.1's (M9 straps at a pitch of 10.8 um from 2.7 um
+east of the core's west edge, M8 over the SRAMs), with the grade's two
+changes below the straps: a V5 cut every 0.512 um on each SRAM join, and no
+cells in the rows below the keep-out whose top rails reach no M9 strap (east
+of x = 127.98 um from y = 86.40 um).
+
+12.3 Spare Cells
+----------------
+
+The spare cells serve later metal-only fixes. They stand in clusters on a
+grid of 8 by 6 fields over the core (19.6 x 20.0 um each), one cluster at
+each field's centre. A field whose centre lies on the keep-out has none. One
+whose centre lies on an SRAM or its halo moves its cluster straight below
+or above the cluster within the field, or has none, and a cluster that would
+reach a halo from beside it moves 1 um clear of it. There are 41 clusters,
+at least one in every unit's region and five in the channel. The clusters
+are set down after global placement and before the cells are legalized, and
+are not moved afterwards.
+
+.. table:: Cells of one spare cluster
+
+   ======================= ====== =============================================
+   Cell                    Count  Connection
+   ======================= ====== =============================================
+   ``INVx2``               2      inputs on the cluster's tie net, output open
+   ``BUFx2``               2      as above
+   ``NAND2x1``             2      as above
+   ``NOR2x1``              2      as above
+   ``AND2x2``              1      as above
+   ``OR2x2``               1      as above
+   ``AOI21x1``             1      as above
+   ``OAI21x1``             1      as above
+   ``XOR2x1``              1      as above
+   ``SDFHx1``              1      D on the tie net, clock from the nearest
+                                  stall-held ``core_clk`` gate, in a scan chain
+   ``TIELOx1``             1      drives the tie net
+   ======================= ====== =============================================
+
+All are LVT. The gates, the tie cell and the tie net are marked don't-touch.
+The spare flop is an ordinary sink of a ``core_clk`` leaf behind one of the
+seven gates that the stall alone holds (``u_in``, ``u_strip_buf``,
+``u_sec``, ``u_col_eng``, ``u_tbuf``, ``u_row_eng``, ``u_out``), chosen as
+the gate whose registers' centroid lies nearest after global placement, so
+that a fix can use it as a pipeline register under the stall. It is
+stitched into its region's chain and carries no don't-touch, because the
+clock tree builder stops at a don't-touch sink. Every flop but the four
+reset synchronizer flops stays in a chain, and every register is clocked
+and constrained.
+
+Cells are named ``spare_c<column>r<row>_<kind>_<index>`` after the field
+(columns 0 to 7 from west to east, rows 0 to 5 from south to north), with
+``_tie`` for the tie cell, ``_tie_lo`` for its net and ``_flop`` for the
+spare flop. The 41 clusters hold 615 cells (65.8 um2), 1.1% of the cells of
+the final layout. ``compact/spares.tsv`` lists every spare of the base
+layout with its place, region and connections, and ``make COMPACT=1
+check-spares`` fails when a spare is missing, moved, resized or connected
+otherwise, unless ``compact/spares_used.tsv`` names it as used by a fix.

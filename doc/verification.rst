@@ -96,8 +96,11 @@ time behind the clock tree.
      - no unknown control output after reset, ``res_ready`` low through reset
      - a reset cut at both synchronizer flops
    * - ``scripts/clock_skew.tcl``
-     - core clock skew within 80 ps at each corner
-     - a placed layout with no clock tree
+     - core clock skew within 80 ps at each corner, and the mean arrivals, on the hand-off's open extraction
+     - a placed layout with no clock tree, a SPEF without a leaf clock net, another layout's SPEF
+   * - ``scripts/check_spares.tcl``
+     - every spare of the compact derivative as its base inventory lists it, but for the spares that a fix uses
+     - a spare's output connected to another spare's input (``make COMPACT=1 check-spares-fault``)
    * - ``scripts/vt_mix``
      - SLVT at most 32% of cells
      - a netlist renamed to SLVT
@@ -375,3 +378,31 @@ sign-off's ``equiv`` proved the final netlist equal to it at the default
 time-outs, and sign-off's ``rtl`` check left 1,042 of 33,517 compare points
 (the column engine's accumulators) on 20,000 random cycles, as in release
 1.1.
+
+8 The Compact Derivative
+========================
+
+The compact derivative has release 1.1's RTL, benches and design
+description (``eco/design.json``), and none of them changed for it. Its
+sign-off configuration runs the bench with every test of the description
+(16 of 16 items in run 011), coverage and mutants as for release 1.1, and
+release 1.1's three idle faults (3 of 3 caught).
+
+The netlist that the derivative lays out is release 1.1's resynthesized at
+941 ps. ``make eq-synth-eco`` proved it equal to release 1.1's RTL (57 s),
+``make COMPACT=1 eq-ci`` proved the placed netlist with its spare cells equal
+to the RTL (54 s), and sign-off's ``equiv`` proved the final netlist equal
+to the synthesized one. Sign-off's ``rtl`` check left 1,042 of 33,551
+compare points on 20,000 random cycles, as for release 1.1.
+
+The spare cells are checked by ``make COMPACT=1 check-spares``, which holds
+each spare's master, place, orientation, don't-touch mark and connections to
+``compact/spares.tsv`` (written from the base layout by ``make COMPACT=1
+spare-inventory``), traces each spare flop's clock to a stall-held gate and
+requires a cluster in every unit's region. It was seen to fail on a
+connected spare that no list names, on a moved, resized, removed or added
+spare, on a don't-touch mark removed from a gate or put on a flop, and on a
+flop clocked from a gate that the stall does not hold. It compares a gate's
+direct neighbours only, so a buffer that a fix adds on a spare flop's scan
+path is not flagged, and a spare listed as used is exempt from every rule.
+

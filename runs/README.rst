@@ -34,6 +34,8 @@ sign-off run written with ``--record``.
          (12 cells added, 3 removed)
    010   1.125 GHz grade at 888 ps, release    sign-off, PASS   +19.3     0        +8.8    1         0     9,260
          1.1's slot (three routed attempts)
+   011   compact derivative, 15.5% smaller     sign-off, PASS   +19.2     0        +9.4    0         0     9,237
+         slot, 615 spare cells
    ===== ===================================== ================ ========= ======== ======= ========= ===== ============
 
 .. [1] Synthesis's own estimate of wire load, ideal clocks.
