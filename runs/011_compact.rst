@@ -90,22 +90,22 @@ column, east of it). Both placements read the same at scan stitching:
    placement 2, final        65.9      67.8      62.2
    ========================= ========= ========= =========
 
-The tile map of placement 2 after detailed placement (8 x 6 tiles of 19.9
-x 20.4 um, north row first; ``--`` is the keep-out):
+The tile map of placement 2 at scan stitching (8 x 6 tiles of 19.9 x 20.4
+um, north row first; ``--`` is the keep-out):
 
 .. code-block:: text
 
-   density:   39.0   64.3   61.9   64.4   66.3   50.6    2.0     --
-   density:   64.4   67.3   59.8   62.4   51.2   57.5   57.7   29.6
-   density:   61.4   65.6   45.4   61.5   39.4   62.0   67.4   60.3
-   density:   62.7   65.8   54.4   57.0   27.0   62.0   62.3   61.0
-   density:   59.3   66.9   55.5   64.4   41.8   61.3   61.6   61.7
-   density:   47.6   62.0   59.3   57.9   29.7   61.0   59.7   51.7
+   density:   40.0   64.2   61.5   63.9   65.1   51.1    2.0     --
+   density:   63.2   65.5   59.4   61.4   52.2   56.7   58.3   29.9
+   density:   61.8   65.8   46.8   60.9   42.2   62.0   67.4   60.2
+   density:   62.9   65.1   54.9   56.6   27.4   61.5   62.5   60.5
+   density:   59.3   66.3   55.5   63.3   46.3   61.1   60.6   62.2
+   density:   48.3   62.2   57.5   58.0   29.9   59.6   59.4   51.8
 
 The low tiles of the fifth column lie over the east bank, whose tiles keep
-only the channel's east edge, and the top row's seventh tile is the strip
-west of the keep-out that the rail blockage of section 6 closes. Placement
-1's map differs from this one by at most 0.1 point a tile.
+only the channel's east edge, and the top row's seventh tile keeps only the
+5 um strip west of the keep-out, which the placer left almost empty. Placement
+1's map at scan stitching differs from this one in one tile, by 0.1 point.
 
 4 Global Route and Timing
 =========================
