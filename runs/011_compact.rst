@@ -321,6 +321,19 @@ and wrote its 17 rows of ``runs/signoff.csv``. Sign-off's ``frozen`` check
 held ports and pin order to release 1.1's final DEF (2 of 2 items), and its
 ``goals`` held power, hold, the bench figures and the die area (12 of 12).
 
+From a fresh clone of commit c2a114f with an empty build folder and an
+empty ``HOME``, ``make signoff SIGNOFF_FLAGS=--release`` ran for 162 minutes
+on 8 threads and gave::
+
+   SIGNOFF PASS avs3_itx: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS avs3_itx_eco: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS avs3_itx_1125: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS avs3_itx_compact: 32 passed; not applicable: antenna, levels
+
+with ``own-checks: pass`` on each of the four layouts. The final DEFs of
+releases 1.0, 1.1 and 1.2 equal those of runs 008, 009 and 010 byte for
+byte, and the derivative's equals that of the working build.
+
 10 Open and Weak Points
 =======================
 
