@@ -8,10 +8,20 @@ TOOL_THREADS ?= 8
 ECO          ?=
 GRADE        ?=
 COMPACT      ?=
+FIX          ?=
 
 # ----------------------------------------------------------------------------
 # Core clock period
 # ----------------------------------------------------------------------------
+# FIX=1 selects release 1.4, the metal-only fix on the compact derivative's
+# layout, in folders of its own; it takes the derivative's settings.
+ifneq ($(FIX),)
+ifneq ($(ECO)$(GRADE),)
+$(error release 1.4 is a fix of the compact derivative's layout: give FIX alone)
+endif
+override COMPACT := 1
+endif
+
 # COMPACT=1 selects the compact derivative, release 1.1's design laid out in
 # the smaller slot at 941 ps, in folders of its own.
 ifneq ($(COMPACT),)
@@ -46,20 +56,21 @@ endif
 endif
 export CORE_PERIOD_PS
 
+include compact_eco/fix.mk
 TOOLS_MK     ?= tools/tools.mk
 include $(TOOLS_MK)
 
 NUM_CORES   := $(TOOL_THREADS)
 RELEASE_DIR := build/$(DESIGN)
-VARIANT     := $(if $(ECO),_eco)$(if $(GRADE),_$(GRADE))$(if $(COMPACT),_compact)
+VARIANT     := $(if $(ECO),_eco)$(if $(GRADE),_$(GRADE))$(if $(COMPACT),_compact)$(if $(FIX),_eco)
 RESULTS_DIR := $(RELEASE_DIR)$(VARIANT)
 LOG_DIR     := $(RESULTS_DIR)/logs
 CI_DIR      := $(RESULTS_DIR)/ci
 SDC_FILE    := constraints/func.sdc
 SHIFT_SDC   := constraints/shift.sdc
 # A grade's or the derivative's layout settings, over the release's
-GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)$(if $(COMPACT),flow/compact.tcl)
-SETTINGS    := flow/settings.tcl $(GRADE_SETTINGS)
+GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)$(if $(FIX),compact_eco/settings.tcl,$(if $(COMPACT),flow/compact.tcl))
+SETTINGS    := flow/settings.tcl $(if $(FIX),flow/compact.tcl) $(GRADE_SETTINGS)
 SIGNOFF_CFG := signoff/$(DESIGN)$(VARIANT).toml
 
 export NUM_CORES RESULTS_DIR SDC_FILE SYNTH_NETLIST GRADE_SETTINGS
@@ -103,15 +114,17 @@ $(RELEASE_11_DEF): FORCE
 	@$(MAKE) --no-print-directory GRADE= COMPACT= ECO=1 CORE_PERIOD_PS=941 final
 endif
 
-# The derivative lays out release 1.1's netlist, synthesized at 941 ps.
+# The derivative lays out release 1.1's netlist, synthesized at 941 ps. The
+# fix's synthesized netlist is that of its patched RTL, the reference of its
+# equivalence.
 ifneq ($(COMPACT),)
-SYNTH_NETLIST := $(ECO_SYNTH)
+SYNTH_NETLIST := $(if $(FIX),$(FIX_SYNTH),$(ECO_SYNTH))
 endif
 
 # The derivative's global placement sets down its spare cells.
 SPARE_SCRIPT := $(if $(COMPACT),flow/spares.tcl)
 
-ifeq ($(ECO),)
+ifeq ($(ECO)$(FIX),)
 $(eval $(call stage,floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST) $(PIN_SOURCE_DEF) $(PIN_SOURCE_LEF),))
 $(eval $(call stage,pdn,flow/pdn.tcl,$(RESULTS_DIR)/floorplan.odb,))
 $(eval $(call stage,scan_swap,flow/scan_swap.tcl,$(RESULTS_DIR)/pdn.odb,))
@@ -126,6 +139,7 @@ $(eval $(call stage,route,flow/route.tcl,$(RESULTS_DIR)/global_route.odb,ROUTE_S
 $(eval $(call stage,fill,flow/final.tcl,$(RESULTS_DIR)/route.odb,FINAL_STEP=fill))
 endif
 include eco/eco.mk
+include compact_eco/layout.mk
 $(eval $(call stage,final,flow/final.tcl,$(RESULTS_DIR)/fill.odb,FINAL_STEP=outputs))
 
 # ----------------------------------------------------------------------------
@@ -139,8 +153,8 @@ HANDOFF      := $(RESULTS_DIR)/final
 DELIVERY     := $(RESULTS_DIR)/handoff
 VIEW_CORNERS := slow fast
 VIEW_MODES   := func shift
-VIEW_TAG     := $(if $(ECO), of the release 1.1 ECO)$(if $(GRADE), of the 1.125 GHz grade)$(if $(COMPACT), of the compact derivative)
-MAKE_VARIANT := $(if $(ECO),ECO=1 )$(if $(GRADE),GRADE=$(GRADE) )$(if $(COMPACT),COMPACT=1 )
+VIEW_TAG     := $(if $(ECO), of the release 1.1 ECO)$(if $(GRADE), of the 1.125 GHz grade)$(if $(FIX), of release 1.4,$(if $(COMPACT), of the compact derivative))
+MAKE_VARIANT := $(if $(ECO),ECO=1 )$(if $(GRADE),GRADE=$(GRADE) )$(if $(FIX),FIX=1 ,$(if $(COMPACT),COMPACT=1 ))
 KEEPOUT_UM   := $(if $(COMPACT),124.470 87.480,138.402 98.280)
 
 VIEW_SDCS     := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(mode)_$(corner).sdc))
@@ -343,26 +357,63 @@ picture-final: $(RESULTS_DIR)/final.odb
 	    PICTURE_WIDTH=800 $(IMG_RUN) flow/picture.tcl
 
 # make signoff signs off release 1.0, the release 1.1 ECO on its layout,
-# the 1.125 GHz grade and the compact derivative, each with its own core
-# period. At each, the sign-off command runs after the project's own checks,
-# whatever their verdict, and the target fails if anything failed. It holds the committed
-# views to those of the hand-off folder. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# the 1.125 GHz grade, the compact derivative and release 1.4's fix on its
+# layout, each with its own core period. The layouts are brought up in the
+# order that they build on one another, two at a time, each on the
+# release's TOOL_THREADS; then the levels run side by side, SIGNOFF_JOBS at
+# a time, each sign-off on SIGNOFF_CORES cores. At each level the sign-off
+# command runs after the project's own checks, whatever their verdict, every
+# level runs even after another has failed, and the target fails if anything
+# failed. It holds the committed views to those of the hand-off folder.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 2
+SIGNOFF_CORES ?= 7
+SIGNOFF_LOGS  := build/signoff_levels
 
-.PHONY: signoff-level
+LEVEL_ARGS_1.0   := ECO= GRADE= COMPACT= FIX= CORE_PERIOD_PS=941
+LEVEL_ARGS_1.1   := ECO=1 GRADE= COMPACT= FIX= CORE_PERIOD_PS=941
+LEVEL_ARGS_grade := ECO= GRADE=1125 COMPACT= FIX= CORE_PERIOD_PS=888
+LEVEL_ARGS_1.3   := ECO= GRADE= COMPACT=1 FIX= CORE_PERIOD_PS=941
+LEVEL_ARGS_1.4   := ECO= GRADE= COMPACT= FIX=1 CORE_PERIOD_PS=941
+LEVELS           := 1.0 1.1 grade 1.3 1.4
+
+.PHONY: signoff-level signoff-levels $(addprefix layout-,$(LEVELS)) $(addprefix level-,$(LEVELS))
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory ECO= GRADE= COMPACT= CORE_PERIOD_PS=941 signoff-level || status=1; \
-	$(MAKE) --no-print-directory ECO=1 GRADE= COMPACT= CORE_PERIOD_PS=941 signoff-level || status=1; \
-	$(MAKE) --no-print-directory ECO= GRADE=1125 COMPACT= CORE_PERIOD_PS=888 signoff-level || status=1; \
-	$(MAKE) --no-print-directory ECO= GRADE= COMPACT=1 CORE_PERIOD_PS=941 signoff-level || status=1; \
+	@mkdir -p $(SIGNOFF_LOGS)
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-levels || status=1; \
+	for level in $(LEVELS); do \
+	  echo "signoff: level $$level: $$(tail -1 $(SIGNOFF_LOGS)/$$level.log 2>/dev/null)"; \
+	done; \
+	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) min"; \
 	exit $$status
 
-signoff-level: final handoff $(if $(ECO),,check-floorplan)
+signoff-levels: $(addprefix level-,$(LEVELS))
+
+# Layouts, each after those it reads
+layout-1.1: layout-1.0
+layout-grade: layout-1.1
+layout-1.4: layout-1.3
+$(addprefix layout-,$(LEVELS)): layout-%:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: layout $* started $$(date +%H:%M:%S)"
+	@$(MAKE) --no-print-directory -j1 -S $(LEVEL_ARGS_$*) final > $(SIGNOFF_LOGS)/layout_$*.log 2>&1 \
+	  || { tail -20 $(SIGNOFF_LOGS)/layout_$*.log; echo "signoff: layout $* FAIL"; exit 1; }
+	@echo "signoff: layout $* done $$(date +%H:%M:%S)"
+
+# Levels, once every layout stands, since a level reads the layouts below it
+$(addprefix level-,$(LEVELS)): level-%: $(addprefix layout-,$(LEVELS))
+	@echo "signoff: level $* started $$(date +%H:%M:%S)"
+	@$(MAKE) --no-print-directory -j1 -S $(LEVEL_ARGS_$*) SIGNOFF_CORES=$(SIGNOFF_CORES) signoff-level \
+	  > $(SIGNOFF_LOGS)/$*.log 2>&1; status=$$?; \
+	grep -E '^(own-checks|SIGNOFF)' $(SIGNOFF_LOGS)/$*.log | sed 's/^/signoff: level $*: /'; \
+	echo "signoff: level $* done $$(date +%H:%M:%S), exit $$status"; exit $$status
+
+signoff-level: final handoff $(if $(ECO)$(FIX),,check-floorplan)
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -448,7 +499,7 @@ spare-inventory: | $(CHECK_DIR)
 	grep '^spares:' $(CHECK_DIR)/spare_inventory.log || tail -20 $(CHECK_DIR)/spare_inventory.log; exit $$status
 
 ifneq ($(COMPACT),)
-signoff-level: $(RELEASE_11_DEF)
+signoff-level: $(if $(FIX),,$(RELEASE_11_DEF))
 OWN_CHECKS += check-spares check-spares-fault
 MANIFEST_TITLE := compact derivative of release 1.1, core clock $(CORE_PERIOD_PS) ps
 RISK_SIGNOFF := build/signoff/$(DESIGN)_compact
@@ -457,6 +508,18 @@ CLASS_SIGNOFF := build/signoff/$(DESIGN)_compact
 CLASS_DIR := $(RESULTS_DIR)/classes
 eq-ci: EQ_REF := $(ECO_EQ_REF)
 eq-ci: EQ_DIR := $(RESULTS_DIR)/eq
+endif
+
+# Release 1.4's layout holds every spare but its own list's to release
+# 1.3's inventory, and each of its list's exactly as listed; release 1.3's
+# fault test and the list's own run on it.
+include compact_eco/spares.mk
+ifneq ($(FIX),)
+OWN_CHECKS += check-spares-used-fault
+SPARE_USED := $(FIX_USED)
+MANIFEST_TITLE := release 1.4, metal-only fix on the compact derivative, core clock $(CORE_PERIOD_PS) ps
+RISK_SIGNOFF := build/signoff/$(DESIGN)_compact_eco
+CLASS_SIGNOFF := build/signoff/$(DESIGN)_compact_eco
 endif
 
 # The derivative's flow through global placement, its floorplan and chain

@@ -255,3 +255,53 @@ check or run of the derivative that covers it.
      - The requirements fix the outline at RTL freeze at 54% starting utilization, the derivative starts at 64.7% and adds spare cells, and an included locked file cannot be overridden.
      - The derivative is a level of its own with its own locked limits, whose outline goal is the compact slot; release 1.1's outline stays frozen. The specification lists the spares and their purpose.
      - sign-off ``lock`` and ``goals`` on ``signoff/avs3_itx_compact.toml``
+
+6 Review of the Metal-Only Fix
+==============================
+
+The plan for release 1.4, the metal-only fix on the compact derivative
+(architecture plan, section 14), was reviewed in one pass that worked its
+cases through the new parity rule for every kind of length error, the read
+path of the identifier, the changed nets against the held layers, the spare
+check, the sampled DRC, equivalence and the benches. The IDs of this table
+are its own. Each finding names the test or run of the fix that covers it.
+
+.. list-table:: Findings of the metal-only-fix review
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - The top-level bench cannot preload the counters, so both counts at saturation need 65,535 error TUs each, and under the new rule no TU raises both: 131,070 TUs, 1.05 to 1.8 million core cycles, beyond the runs' time budget, and gate-level and mutant runs repeat every run.
+     - Saturation is tested in the register block bench, which drives the events directly; the top-level cases stay below saturation and within the bench's runs and budget.
+     - the register block bench patch (``compact_eco/regs_tb.patch``, ``make regs-bench-fix``) with both counts at saturation; sign-off bench, gate simulation and mutants on the patched design (runs/012)
+   * - E2
+     - serious
+     - The parity count sits at the register port and the input stage's events come from further west, and in release 1.3 changed nets have M5 segments (``_030891_``, the first reset net tried); destroying and rerouting each changed net deletes those shapes, and the frozen M5 to M9 layers fail.
+     - Every changed net is listed with its layers in release 1.3's DEF before the points are fixed; only new pieces are routed, existing shapes stay, a load that moves is cut free near its pin on M1 to M4, and the parity event is formed from the raw length and parity events, not the length count's enable.
+     - ``make FIX=1 check-fix-wires`` (the changed-net table with layers, runs/012 section 3) and sign-off ``frozen`` with layers M5 to M9 and V4 to V8
+   * - E3
+     - serious
+     - A 4x8 TU whose ``log2_h`` reads 2 ends at beat 4 without ``coef_last``, and beats 5 to 8 form a TU of the right length whose parity covers half a TU, so under a rule that looks at the TU alone a parity error still counts about half the time.
+     - A parity mismatch counts only when neither the TU nor the TU before it counted a length error; one bit of state, loaded at each TU's last beat, held under stall and cleared by a core reset, in a spare flop of the input region that stays in its chain.
+     - the top-level bench's framing cases (split and merged TUs, the TU after a length error and the one after that, a core reset in between, each with the last beat stalled) and the fix's faults of the two terms and the state bit
+   * - E4
+     - minor
+     - Sign-off's DRC draws 42 of the die's 208 windows from the top name, the seed and each window's wire count, which a metal-only change barely moves, so the few windows around the patch points are most likely unchecked.
+     - Further ``--seed`` draws of the DRC check until every window that a changed net crosses has been checked; seeds and windows recorded.
+     - the DRC draws of runs/012, section 7 (``scripts/drc_windows.py`` names each draw's windows)
+   * - E5
+     - minor
+     - A patch that uses a spare AND2 frees two inputs from its cluster's tie net, so a check that holds the tie cell to the inventory's fanout of 25 fails on every correct patch.
+     - The check lowers a tie cell's fanout by the inputs that the used-spare list frees; tie nets stay don't-touch.
+     - ``make FIX=1 check-spares`` passing on the fix's layout and ``check-spares-used-fault`` failing on a used spare wired other than as listed
+   * - E6
+     - minor
+     - Release 1.1's small change made synthesis map the secondary transform's sums differently, and 65 registers stayed undecided until the proofs had four times the time-outs; the fix sets up the same situation, since the layout keeps release 1.1's gates and the reference is a fresh synthesis.
+     - The fix's sign-off configuration gives the proofs four times the time-outs, as release 1.1's does; an undecided point still fails.
+     - sign-off ``equiv`` and ``rtl`` on ``signoff/avs3_itx_compact_eco.toml`` (``patience = 4``)

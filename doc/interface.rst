@@ -109,7 +109,9 @@ alone decides where the TU ends.
 
 The block also counts the nonzero coefficients of each TU as they arrive. A
 count whose parity differs from ``parity`` increments the parity error count.
-Kernel selection uses the descriptor's ``parity`` in either case.
+Kernel selection uses the descriptor's ``parity`` in either case. From
+release 1.4 a parity mismatch counts only where neither the TU nor the TU
+before it counted a length error (section 3.6).
 
 2.4 Residual order
 ------------------
@@ -142,7 +144,8 @@ unused address or of ``SNAP`` returns 0.
    ======= ================ ====== ============ ==================================================
    Address Name             Access Reset        Contents
    ======= ================ ====== ============ ==================================================
-   0x00    ``ID``           RO     0x49545831   block identifier
+   0x00    ``ID``           RO     0x49545832   block identifier (0x49545831 before
+                                                release 1.4, section 3.6)
    0x01    ``CTRL``         RW     0x0000001E   [0] ``BD10`` 10-bit video, [1] ``SEC_EN``,
                                                 [2] ``IST_EN``, [3] ``EXP_EN``, [4] ``PBT_EN``
    0x02    ``STATUS``       RO     0            [0] configuration transfer in flight,
@@ -279,3 +282,49 @@ Resets
    - Configuration reset: no access completes during it. The first access
      after it waits until the synchronizer has been loaded twice, so its
      ``IDLE`` is a sample taken after the release, with the lag above.
+
+3.6 Changes of release 1.4
+--------------------------
+
+Release 1.4 (level ``avs3_itx_compact_eco``, a metal-only fix on the compact
+derivative's layout) changes two things that the firmware reads, and
+nothing else of the ports, clocks or timing.
+
+Parity errors around a length error
+   One framing fault used to show as two or three errors. A TU whose length
+   is wrong (``coef_last`` late or early against the counted last beat, or
+   ``log2_w`` or ``log2_h`` outside 2 to 6) counts a length error, and its
+   nonzero count covers other coefficients than the source's TU, so it most
+   often counted a parity error as well. The TU after it is most often
+   misframed too: a descriptor that reads 4x4 for a 4x8 TU ends the first TU
+   at beat 4 without ``coef_last``, and beats 5 to 8 form a second TU of the
+   right length whose parity is that of half a TU. From release 1.4 a TU
+   counts a parity mismatch only when neither it nor the TU before it
+   counted a length error. The block holds one bit: whether the last TU to
+   end counted a length error. It is loaded as a TU's last beat is taken,
+   held while the block stalls, and cleared by a core reset, so the first TU
+   after a core reset is judged by its own length alone. Length errors count
+   as before. Kernel selection keeps using the descriptor's ``parity``, and
+   both counts still saturate at 0xFFFF; a length error counts for the rule
+   whether or not its count has saturated.
+
+Identifier
+   ``ID`` reads 0x49545832. The base (releases 1.0 to 1.3) reads
+   0x49545831, so firmware that reads ``ID`` can tell which rule
+   ``ERRORS`` follows.
+
+.. table:: What the base and release 1.4 count
+
+   ================================================ ================ ===========
+   Sequence                                         Base             Release 1.4
+   ================================================ ================ ===========
+   TU of the right length with a parity mismatch    1 parity         1 parity
+   ``coef_last`` late or early, parity mismatch     1 length,        1 length
+                                                    most often
+                                                    1 parity
+   4x8 TU under a 4x4 descriptor (splits in two)    1 length,        1 length
+                                                    0 to 2 parity
+   right length and mismatch after a length error   1 parity         none
+   the TU after that, with a mismatch               1 parity         1 parity
+   a core reset, then a TU with a mismatch          1 parity         1 parity
+   ================================================ ================ ===========

@@ -1073,3 +1073,103 @@ the final layout. ``compact/spares.tsv`` lists every spare of the base
 layout with its place, region and connections, and ``make COMPACT=1
 check-spares`` fails when a spare is missing, moved, resized or connected
 otherwise, unless ``compact/spares_used.tsv`` names it as used by a fix.
+
+13 Release 1.4: the Metal-Only Fix
+==================================
+
+Release 1.4, level ``avs3_itx_compact_eco``, is a fix of the compact
+derivative made in metal only, as a block owner makes one after the
+front-end masks are ordered. Release 1.3's layout is the base: the same
+cells in the same places, fill included, the same clock tree, with only
+wires and vias of M1 to M4 changed, and the spare cells of section 12.3
+wired into the fix. Releases 1.0 to 1.3 keep rebuilding byte for byte, and
+the fix's layout stage rebuilds release 1.3's database before it changes
+it.
+
+13.1 Function
+-------------
+
+Two changes, both in what the firmware reads (interface document, section
+3.6); nothing else of the function, ports, clocks, constraints or bench
+figures changes.
+
+1. A TU counts a parity mismatch only when neither it nor the TU before it
+   counted a length error (``coef_last`` off its counted last beat, or
+   ``log2_w`` or ``log2_h`` outside 2 to 6). One bit of state in the input
+   stage, ``after_len_err_q``, holds whether the last TU to end counted a
+   length error. It is loaded as a TU's last beat is taken, on the input
+   stage's stall-held gated clock, so it holds under stall, and a core reset
+   clears it. The length event is the raw one of the input stage, not the
+   length count's increment, which carries the saturation term. Kernel
+   selection keeps the descriptor's parity, and both counts still saturate
+   at 0xFFFF.
+2. ``ID`` reads 0x49545832.
+
+The RTL change is a patch (``compact_eco/rtl.patch``) that make applies to
+a copy of the sources after release 1.1's patches; ``rtl/`` and the earlier
+patches stay as they are.
+
+13.2 Targets
+------------
+
+Everything of the compact derivative's locked limits holds, with its die
+area goal, and the project's margins: setup at 941 ps at SS, hold of at
+least 6 ps at FF and SS in both modes, power of at most 42 mW, and release
+1.1's bench figures. Sign-off's frozen check holds release 1.3's final
+layout: ports, pins, pin order, outline, base layers and clock tree kept,
+and the wires, vias and fill of M5 to M9 and V4 to V8 unchanged; no cell is
+added, removed, moved or resized.
+
+13.3 Gate Patch
+---------------
+
+The patched RTL is synthesized at 941 ps with release 1.1's script. That
+netlist is the reference of sign-off's equivalence for the level; the
+layout keeps release 1.1's gates and is proved against it with four times
+the default time-outs.
+
+The patch on release 1.3's netlist changes the two points and nothing else
+(``compact_eco/gates.tsv`` by role, ``compact_eco/patch.tsv`` with the
+spares chosen):
+
+* Parity count: the input stage's mismatch (net ``_041308_``) reached the
+  count's increment through AND2 ``_088997_`` input A. That input now takes
+  mismatch AND no length error in this TU (``_030891_``, which is NOT
+  ``len_err_q`` AND NOT ``len_mismatch``) AND no length error in the TU
+  before (the state flop's QN), through two spare AND2 gates.
+* State bit: a spare flop of the input region on the input stage's own
+  gated clock, kept in its scan chain. Its D is
+  ``rst_n AND (fire ? len_error : state)`` with ``fire`` = ``valid_q`` AND
+  ``tu_last_q``, built of four spare gates (NOR2, OAI21, NAND2, AOI21) from
+  the QN outputs of ``valid_q`` and ``tu_last_q``, ``_030891_`` and a net of
+  the synchronized core reset's buffer tree.
+* ``ID`` bit 1: the read path's AOI21 ``_084654_`` takes NOT
+  ``read_data[1]`` as ``_034555_`` AND ``_043192_``; its input A2 now takes
+  ``_043192_`` AND ``_026298_`` (the address is not 0x00) through a spare
+  AND2, so the bit reads 1 at address 0x00.
+* ``ID`` bit 0: the AND5 ``_084650_`` forms NOT ``read_data[0]`` from four
+  terms of other addresses and ``_026298_``; its input E moves to the first
+  term's net, so the bit reads 0 at address 0x00. It needs no gate, since
+  at address 0x00 every other term is 1.
+
+The patch uses eight spares (a flop, three AND2, a NOR2, an OAI21, a NAND2
+and an AOI21) and nets that the base already has. Each spare is the free
+one of its kind whose summed distance to the pins it serves is least, found
+by ``scripts/fix_spares.py`` from release 1.3's inventory; the flop is
+taken among the input region's flops on the input stage's gated clock. No
+base gate is left without a load: each net whose load moves feeds the spare
+that takes its place, and the base's cells keep every input connected.
+
+13.4 Layout
+-----------
+
+``make FIX=1`` runs a scripted stage on release 1.3's final database
+(``compact_eco/eco.tcl``): it frees the used spares' inputs from their tie
+nets, connects the patch, and routes the new pieces only, on M2 to M4 (M1
+within the cells' pins), with every other net held. The router keeps the
+existing shapes of the changed nets and takes off only the pieces at the
+pins that left them. No cell is added, moved, resized or removed, the
+fillers stay, and the GDS is streamed anew. The fix's own checks hold it
+to that (``make FIX=1 check-fix-wires``, ``check-fix-masks``), and its
+spare check holds every spare it does not list to release 1.3's
+inventory and each listed one to its list (``compact_eco/spares_used.tsv``).

@@ -25,7 +25,8 @@ proc lookup {values key default} {
 # ----------------------------------------------------------------------------
 set step [lookup [array get ::env] SPARE_STEP ""]
 set needed [lookup {inventory {SPARE_ODB SPARE_CHAINS SPARE_INVENTORY} fault {SPARE_ODB SPARE_FAULT_ODB}
-                    check {SPARE_ODB SPARE_CHAINS SPARE_INVENTORY SPARE_USED}} $step ""]
+                    check {SPARE_ODB SPARE_CHAINS SPARE_INVENTORY SPARE_USED}
+                    used_fault {SPARE_ODB SPARE_USED SPARE_FAULT_ODB}} $step ""]
 if {$needed eq ""} {
   give_up "unknown step '$step'"
 }
@@ -62,6 +63,99 @@ proc read_table {path header} {
     }
   }
   return [lrange $lines 1 end]
+}
+
+# ----------------------------------------------------------------------------
+# Used spares
+# ----------------------------------------------------------------------------
+# Release 1.3's list holds one column, instance, and the spares it names are
+# left out of the check. A fix's list has the columns instance, kind (as the
+# inventory has it) and pins. Its pins name the net of every signal pin of
+# the cell as PIN=NET; PIN=NET, with the layout's net names and - for a pin
+# on no net. A spare on such a list must be wired exactly so and keep the
+# master, place and orientation of the inventory, firm-placed. Its
+# don't-touch mark is not checked, because the fix clears it to rewire the
+# pins. A tie cell can't be listed, so every tie net stays don't-touch, and
+# its inventory fanout is lowered by the inputs that the list takes off it.
+set used      {}
+set listing   {}
+set used_kind [dict create]
+set used_pins [dict create]
+if {$step in {check used_fault}} {
+  set handle [open $::env(SPARE_USED) r]
+  set first_line [lsearch -inline -not -glob [split [read $handle] "\n"] "#*"]
+  close $handle
+  set listing [expr {$first_line eq "instance" ? "instance" : {instance kind pins}}]
+  set rows [read_table $::env(SPARE_USED) $listing]
+  if {$listing eq "instance"} {
+    set used [lmap row $rows {lindex $row 0}]
+    set rows {}
+  }
+  foreach row $rows {
+    lassign $row name kind pins
+    if {$name in $used} {
+      give_up "$::env(SPARE_USED): $name is listed twice"
+    }
+    set nets [dict create]
+    foreach item [split [string map {"; " ";"} $pins] ";"] {
+      if {![regexp {^([A-Za-z0-9]+)=(\S+)$} $item -> pin net] || [dict exists $nets $pin]} {
+        give_up "$::env(SPARE_USED): cannot parse the pins of $name"
+      }
+      dict set nets $pin $net
+    }
+    lappend used $name
+    dict set used_kind $name $kind
+    dict set used_pins $name $nets
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Used fault step
+# ----------------------------------------------------------------------------
+# The first input of a listed spare that the list puts off the tie is moved
+# onto its cluster's tie net. Don't-touch marks are cleared for the move and
+# then set back.
+if {$step eq "used_fault"} {
+  if {$listing eq "instance"} {
+    give_up "$::env(SPARE_USED) names no pins"
+  }
+  set choice {}
+  foreach name [lsort $used] {
+    set inst [$block findInst $name]
+    if {$choice ne "" || $inst eq "NULL" || ![regexp {^(spare_c[0-9]+r[0-9]+)_} $name -> cluster]} {
+      continue
+    }
+    set tie_net [$block findNet ${cluster}_tie_lo]
+    dict for {pin listed} [dict get $used_pins $name] {
+      set iterm [$inst findITerm $pin]
+      if {$choice eq "" && $iterm ne "NULL" && [$iterm isInputSignal] && $tie_net ne "NULL" && $listed ne [$tie_net getName]} {
+        set choice [list $name $iterm $tie_net]
+      }
+    }
+  }
+  if {$choice eq ""} {
+    give_up "no input of a listed spare is off its tie net"
+  }
+
+  lassign $choice name iterm net
+  set old_net [$iterm getNet]
+  set locked [list [$iterm getInst] $net]
+  if {$old_net ne "NULL"} {
+    lappend locked $old_net
+  }
+  set marks [lmap object $locked {$object isDoNotTouch}]
+  foreach object $locked {
+    $object setDoNotTouch 0
+  }
+  $iterm disconnect
+  $iterm connect $net
+  foreach object $locked mark $marks {
+    $object setDoNotTouch $mark
+  }
+  write_db $::env(SPARE_FAULT_ODB)
+  puts "spares: fault $name [[$iterm getMTerm] getName] moved from\
+      [expr {$old_net eq "NULL" ? "no net" : [$old_net getName]}] to [$net getName]"
+  exit 0
 }
 
 # ----------------------------------------------------------------------------
@@ -292,11 +386,6 @@ dict for {name row} $spares {
 # ----------------------------------------------------------------------------
 # Rules
 # ----------------------------------------------------------------------------
-set used {}
-if {$step eq "check"} {
-  set used [lmap row [read_table $::env(SPARE_USED) instance] {lindex $row 0}]
-}
-
 foreach name [lsort [dict keys $spares]] {
   lassign [dict get $spares $name] - cluster kind - - - - - dont_touch
   set pins [dict get $signatures $name]
@@ -361,13 +450,85 @@ if {$step eq "check"} {
       fail "$::env(SPARE_USED) names $name, which the inventory lacks"
     }
   }
+
+  # Spares of a fix's list
+  set freed [dict create]
+  foreach name [expr {$listing eq "instance" ? {} : [lsort $used]}] {
+    if {![dict exists $inventory $name]} {
+      continue
+    }
+    lassign [dict get $inventory $name] - cluster kind master x y orient - - pins
+    set listed [dict get $used_pins $name]
+    set errors $failures
+    if {$kind eq "tie"} {
+      fail "$name is a tie cell, whose net must stay as the inventory has it"
+      continue
+    } elseif {[dict get $used_kind $name] ne $kind} {
+      fail "$name is listed as [dict get $used_kind $name], inventory $kind"
+    }
+    foreach item [split [string map {"; " ";"} $pins] ";"] {
+      lassign [split $item =] pin was
+      if {$was eq "tie" && [lookup $listed $pin ${cluster}_tie_lo] ne "${cluster}_tie_lo"} {
+        dict incr freed $cluster
+      }
+    }
+    if {![dict exists $spares $name]} {
+      fail "$name is missing"
+      continue
+    }
+    lassign [dict get $spares $name] - - - now_master now_x now_y now_orient
+    if {$now_master ne $master} {
+      fail "$name is $now_master, inventory $master"
+    }
+    if {"$now_x $now_y $now_orient" ne "$x $y $orient"} {
+      fail "$name at $now_x $now_y $now_orient, inventory $x $y $orient"
+    }
+    set inst [$block findInst $name]
+    if {![$inst isFixed]} {
+      fail "$name is not firm-placed"
+    }
+    set nets [dict create]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        set net [$iterm getNet]
+        dict set nets [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "-" : [$net getName]}]
+      }
+    }
+    dict for {pin net} $nets {
+      if {![dict exists $listed $pin]} {
+        fail "$name $pin=$net is not on the list"
+      } elseif {[dict get $listed $pin] ne $net} {
+        fail "$name $pin=$net, list $pin=[dict get $listed $pin]"
+      }
+    }
+    dict for {pin net} $listed {
+      if {![dict exists $nets $pin]} {
+        fail "$name has no signal pin $pin, list $pin=$net"
+      }
+    }
+    if {$failures == $errors} {
+      puts "spares: used $name [join [lmap {pin net} $nets {string cat $pin = $net}] {; }]"
+    }
+  }
+
   foreach name [lsort [dict keys $inventory]] {
-    lassign [dict get $inventory $name] - - - master x y orient - - pins
+    lassign [dict get $inventory $name] - cluster kind master x y orient - - pins
     if {$name in $used} {
       continue
     } elseif {![dict exists $spares $name]} {
       fail "$name is missing"
       continue
+    }
+    # A tie loses the inputs that listed spares of its cluster took off it.
+    set lowered ""
+    if {$kind eq "tie" && [dict exists $freed $cluster]} {
+      set count [dict get $freed $cluster]
+      if {![regexp {^L=fanout ([0-9]+)$} $pins -> fanout]} {
+        give_up "$::env(SPARE_INVENTORY): no fanout in the row of $name"
+      }
+      set pins "L=fanout [expr {$fanout - $count}]"
+      set lowered " with $count inputs freed"
+      puts "spares: $name L=fanout $fanout lowered by $count"
     }
     lassign [dict get $spares $name] - - - now_master now_x now_y now_orient - - now_pins
     if {$now_master ne $master} {
@@ -380,7 +541,7 @@ if {$step eq "check"} {
     set now [split [string map {"; " ";"} $now_pins] ";"]
     if {$now ne $was} {
       fail "$name [join [lmap item $now {expr {$item in $was ? [continue] : $item}}] {; }],\
-          inventory [join [lmap item $was {expr {$item in $now ? [continue] : $item}}] {; }]"
+          inventory [join [lmap item $was {expr {$item in $now ? [continue] : $item}}] {; }]$lowered"
     }
   }
   foreach name [lsort [dict keys $spares]] {
@@ -410,6 +571,6 @@ if {$failures > 0} {
 } elseif {$step eq "inventory"} {
   puts "spares: pass, $summary written to $::env(SPARE_INVENTORY)"
 } else {
-  puts "spares: pass, $summary as $::env(SPARE_INVENTORY) lists them, [llength $used] used"
+  puts "spares: pass, $summary as $::env(SPARE_INVENTORY) lists them, [llength $used] used[expr {$listing eq "instance" ? "" : " as $::env(SPARE_USED) lists them"}]"
 }
 exit 0
