@@ -52,3 +52,4 @@ include tools/eq.mk
 include tools/regs.mk
 include tools/eco.mk
 include tools/grade.mk
+include tools/fix.mk
