@@ -76,7 +76,7 @@ SIGNOFF_CFG := signoff/$(DESIGN)$(VARIANT).toml
 export NUM_CORES RESULTS_DIR SDC_FILE SYNTH_NETLIST GRADE_SETTINGS
 export SHIFT_SDC_FILE := $(SHIFT_SDC)
 
-.PHONY: synth place ci-place route final signoff ci eco-ci check-floorplan \
+.PHONY: synth place ci-place route final signoff ci eco-ci fix-ci check-floorplan \
         picture picture-final early eq-ci FORCE
 FORCE:
 
@@ -335,11 +335,15 @@ eq-ci: ci-place $(EQ_CI_REF)
 	$(call eq_check,$(CI_DIR)/$(DESIGN).v,ci,$(dir $(SYNTH_NETLIST))hints)
 
 # The release 1.1 ECO's benches run on the patched copy of the sources.
-ci: regs-bench check-floorplan early eq-ci eco-ci grade-ci compact-ci
+ci: regs-bench check-floorplan early eq-ci eco-ci grade-ci compact-ci fix-ci
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 eco-ci: regs-bench-eco
 	signoff run signoff/$(DESIGN)_eco.toml --only design,bench,coverage --out build/signoff_ci_eco
+
+# Release 1.4's benches run on its patched copy of the sources.
+fix-ci: regs-bench-fix
+	signoff run signoff/$(DESIGN)_compact_eco.toml --only design,bench,coverage --out build/signoff_ci_fix
 
 route: $(RESULTS_DIR)/route.odb
 
