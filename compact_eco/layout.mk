@@ -25,6 +25,8 @@ endif
 # ----------------------------------------------------------------------------
 # Checks and records of the fix
 # ----------------------------------------------------------------------------
+# check-fix-netlist: the layout's netlist has the patched netlist's cells and
+# connections.
 # check-fix-wires: every net the patch does not change keeps its wires, vias
 # and patches; the changed nets keep theirs but for pieces on M1 to M4 near
 # the pins that left them, and gain pieces on M1 to M4 alone.
@@ -36,11 +38,16 @@ endif
 FIX_RECORDS    := $(RESULTS_DIR)/records
 FIX_LOWER      := M1,V1,M2,V2,M3,V3,M4
 FIX_LAYER_MAP  := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
-FIX_CROPS      := parity:8,22,52,36 identifier:36,0,52,12
+FIX_CROPS      := parity:8,22,52,36 identifier:40,4,50,12
 
-.PHONY: check-fix-wires check-fix-masks fix-paths fix-crops
+.PHONY: check-fix-wires check-fix-masks check-fix-netlist fix-paths fix-crops
 ifneq ($(FIX),)
-OWN_CHECKS += check-fix-wires check-fix-masks
+OWN_CHECKS += check-fix-netlist check-fix-wires check-fix-masks
+
+# The layout's netlist is the patched netlist: the same cells and the same
+# net on every pin.
+check-fix-netlist: $(FIX_PATCHED_NETLIST)
+	python3 scripts/fix_spares.py same $(FIX_PATCHED_NETLIST) $(FINAL_NETLIST)
 
 check-fix-wires:
 	@mkdir -p $(FIX_RECORDS)

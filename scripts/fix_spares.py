@@ -16,6 +16,9 @@
       spares that the spare check reads.
   fix_spares.py apply PATCH BASE.v OUT.v
       Writes the base netlist with the patch's connections.
+  fix_spares.py same PATCHED.v LAYOUT.v
+      Fails (exit 1) unless both netlists hold the same cells, each with the
+      same master and the same net on every pin.
 
 Distances are Manhattan distances in um between the cells' origins. Any
 line that can't be read stops the script with exit status 2.
@@ -74,7 +77,7 @@ def read_def_places(path):
     return places
 
 
-INSTANCE = re.compile(r"^ (\w+) (\\\S+|\S+) \((.*?)\);\n", re.S | re.M)
+INSTANCE = re.compile(r"^ (\w+) (\\\S+ |\S+) ?\((.*?)\);\n", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 
 
@@ -83,7 +86,7 @@ def read_netlist(path):
     cells = {}
     nets = {}
     for match in INSTANCE.finditer(text):
-        master, name = match.group(1), match.group(2).lstrip("\\")
+        master, name = match.group(1), match.group(2).strip().lstrip("\\")
         pins = {pin: net.strip().lstrip("\\") for pin, net in PIN.findall(match.group(3)) if net.strip()}
         cells[name] = (master, pins)
         for pin, net in pins.items():
@@ -260,7 +263,7 @@ def apply(patch_path, netlist_path, out_path):
 
     def rewrite(match):
         master, name, body = match.group(1), match.group(2), match.group(3)
-        plain = name.lstrip("\\")
+        plain = name.strip().lstrip("\\")
         if plain not in changes:
             return match.group(0)
         pins = {pin: net for pin, net in PIN.findall(body)}
@@ -271,7 +274,7 @@ def apply(patch_path, netlist_path, out_path):
             pins[pin] = net
         del changes[plain]
         lines = ",\n    ".join(f".{pin}({pins[pin]})" for pin in order)
-        return f" {master} {name} ({lines});\n"
+        return f" {master} {name}{'' if name.endswith(' ') else ' '}({lines});\n"
 
     text = INSTANCE.sub(rewrite, text)
     if changes:
@@ -287,8 +290,27 @@ def apply(patch_path, netlist_path, out_path):
     print(f"fix_spares: {len(rows)} rows applied, {out_path}")
 
 
+def same(first_path, second_path):
+    _, first, _ = read_netlist(first_path)
+    _, second, _ = read_netlist(second_path)
+    def pins(cells):
+        return {(name, master, pin, net) for name, (master, nets) in cells.items() for pin, net in nets.items()}
+    a, b = pins(first), pins(second)
+    if set(first) != set(second) or a != b:
+        for item in sorted(a - b)[:10]:
+            print(f"fix_spares: FAIL only in {first_path}: {' '.join(item)}")
+        for item in sorted(b - a)[:10]:
+            print(f"fix_spares: FAIL only in {second_path}: {' '.join(item)}")
+        print(f"fix_spares: FAIL {len(a - b)} and {len(b - a)} pin connections differ, "
+              f"{len(set(first) ^ set(second))} cells are in one netlist only")
+        sys.exit(1)
+    print(f"fix_spares: pass, {len(first)} cells and {len(a)} pin connections alike in both netlists")
+
+
 if __name__ == "__main__":
-    if len(sys.argv) == 8 and sys.argv[1] == "choose":
+    if len(sys.argv) == 4 and sys.argv[1] == "same":
+        same(*sys.argv[2:])
+    elif len(sys.argv) == 8 and sys.argv[1] == "choose":
         choose(*sys.argv[2:])
     elif len(sys.argv) == 5 and sys.argv[1] == "apply":
         apply(*sys.argv[2:])
