@@ -50,6 +50,23 @@ avs3_itx_compact,setup_slack_ns,0.019202
 avs3_itx_compact,synth_cells,51406
 avs3_itx_compact,timed_endpoints,45812
 avs3_itx_compact,wire_length_um,300143
+avs3_itx_compact_eco,bench_sec_latency_cycles,27
+avs3_itx_compact_eco,bench_stall_cycles,1
+avs3_itx_compact_eco,bench_tu4_cycles,14
+avs3_itx_compact_eco,bench_tu64_cycles,5472
+avs3_itx_compact_eco,cell_area_um2,9237.2
+avs3_itx_compact_eco,core_area_um2,18854.4
+avs3_itx_compact_eco,die_area_um2,19457.6
+avs3_itx_compact_eco,excepted_endpoints,3038
+avs3_itx_compact_eco,exceptions,17
+avs3_itx_compact_eco,hold_slack_ns,0.009417
+avs3_itx_compact_eco,max_delays_ns,9.941
+avs3_itx_compact_eco,period_ns,0.941
+avs3_itx_compact_eco,power_mw,40.3716
+avs3_itx_compact_eco,setup_slack_ns,0.019202
+avs3_itx_compact_eco,synth_cells,51523
+avs3_itx_compact_eco,timed_endpoints,45814
+avs3_itx_compact_eco,wire_length_um,300330
 avs3_itx_eco,bench_sec_latency_cycles,27
 avs3_itx_eco,bench_stall_cycles,1
 avs3_itx_eco,bench_tu4_cycles,14
