@@ -361,8 +361,51 @@ layout. Each spare flop is a scan flop clocked behind a stall-held clock
 gate and stitched into a chain, so a fix that uses it as a register keeps
 the chain's order and length.
 
-9 What Was Not Judged
-=====================
+9 Release 1.4: the Metal-Only Fix
+=================================
+
+Release 1.4, ``avs3_itx_compact_eco``, is the compact derivative with a
+fix in metal: the parity count skips a TU that counted a length error and
+the TU after it, and ``ID`` reads 0x49545832 (interface document, section
+3.6). Its base layers, outline, pins, clock tree and upper metal are
+release 1.3's, so the SoC keeps release 1.3's floorplan, abstract and
+supply connection; ``views/avs3_itx_compact_eco.lef`` equals
+``views/avs3_itx_compact.lef`` but for its title line. ``make FIX=1
+handoff`` writes the whole set with a MANIFEST that names release 1.4.
+
+.. table:: What changes for release 1.4, run 012
+
+   ============================ ==================================== =====================================
+   Item                         Release 1.3                          Release 1.4
+   ============================ ==================================== =====================================
+   ``ID``                       0x49545831                           0x49545832
+   Parity errors                every TU with a mismatch             not behind a length error of the TU
+                                                                     or of the TU before it
+   Masks                        --                                   M1, V1, M2, V2, M3, V3, M4 re-made;
+                                                                     every other mask as release 1.3's
+   Spare cells                  615 free                             8 used (``compact_eco/spares_used.tsv``),
+                                                                     607 free
+   Worst hold slack             9.4 ps FF, 28.4 ps SS                9.4 ps FF, 28.4 ps SS
+   Power (estimate)             40.37 mW                             40.37 mW
+   Static drop, worse rail      8.56 mV (1.22%), VSS                 8.56 mV (1.22%), VSS
+   ============================ ==================================== =====================================
+
+The spares used are the flop of cluster ``c0r1`` (the state bit, on the
+input stage's gated clock, still in chain 2 at its place), three AND2 gates
+(``c2r1``, ``c1r1``, ``c2r0``), and a NOR2, an OAI21, a NAND2 and an AOI21
+(``c2r1``, ``c1r1``). The scan chains, their order and length are
+unchanged; the state flop shifts with its chain as before.
+
+For the mask order: the fix changes only M1 to M4 and V1 to V3 (M1 only at
+the landings of V1 vias). Front-end layers, M5 to M9, V4 to V8, the pin and
+label layers, the fill and every cell are the same as release 1.3's, shape
+for shape (``make FIX=1 check-fix-masks``, runs/012 section 6).
+
+Firmware that reads ``ID`` = 0x49545831 counts errors by release 1.3's
+rule; with 0x49545832, by release 1.4's.
+
+10 What Was Not Judged
+======================
 
 
 The items below were not judged, or were judged in part, in run 007.

@@ -101,6 +101,18 @@ time behind the clock tree.
    * - ``scripts/check_spares.tcl``
      - every spare of the compact derivative as its base inventory lists it, but for the spares that a fix uses
      - a spare's output connected to another spare's input (``make COMPACT=1 check-spares-fault``)
+   * - ``scripts/fix_wires.py compare``
+     - release 1.4: every net the patch does not change keeps its wires; a changed net keeps its shapes but for pieces on M1 to M4 within 3 um of a pin that left it, and gains pieces on M1 to M4 alone
+     - a trial routing whose router drew two pin-access patches of the reset net ``net1870`` anew, 15 um from its new branch
+   * - ``scripts/gds_layers.py``
+     - release 1.4: every cell of the GDS as in release 1.3's, and no layer changed but M1 to M4 and V1 to V3
+     - the fix's GDS with M4 left off the list of layers that may change
+   * - ``scripts/fix_spares.py same``
+     - release 1.4: the layout's netlist has the patched netlist's cells and connections
+     - release 1.3's netlist against the fix's (20 and 27 connections differ)
+   * - ``scripts/check_spares.tcl`` with a list of used spares
+     - release 1.4: each used spare wired exactly as ``compact_eco/spares_used.tsv`` lists it, the others as release 1.3's inventory, tie fanouts lowered by the freed inputs
+     - a used spare's input moved onto its tie net (``make FIX=1 check-spares-used-fault``); a list naming a wrong net, a pin left off, an unlisted spare changed
    * - ``scripts/vt_mix``
      - SLVT at most 32% of cells
      - a netlist renamed to SLVT
@@ -405,4 +417,97 @@ spare, on a don't-touch mark removed from a gate or put on a flop, and on a
 flop clocked from a gate that the stall does not hold. It compares a gate's
 direct neighbours only, so a buffer that a fix adds on a spare flop's scan
 path is not flagged, and a spare listed as used is exempt from every rule.
+
+9 Release 1.4: the Metal-Only Fix
+=================================
+
+Release 1.4 changes the parity rule and the identifier (interface document,
+section 3.6). Its design description (``compact_eco/design.json``) names the
+patched copy of the sources and keeps release 1.1's twelve bench runs; the
+register run gains ``+framing``, which runs the new cases after the idle
+test. The bench and its model come from the specification's rule, not from
+the RTL change.
+
+The model keeps one bit, loaded as each TU ends by its counted beats and
+cleared by a core reset, and counts a parity mismatch only where neither the
+TU nor the one before it counted a length error; ``ID_VALUE`` is
+0x49545832. The framing cases run twice, once with ``res_ready`` high and
+once with the counted last beat of each marked TU held in the input
+register by a stall (1 to 3 cycles), each after a clean 8x8 TU, and each
+checks ``ERRORS`` through a snapshot against the model and against the
+counts written into the case:
+
+.. list-table:: Framing cases of the top-level bench
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Case
+     - Length, parity added
+   * - ``coef_last`` missing on the counted last beat, with a mismatch, then a right-length TU with a mismatch (not counted) and another (counted)
+     - 1, 1
+   * - ``coef_last`` one beat late, on the next TU's first beat, then the same two TUs
+     - 2, 1
+   * - ``coef_last`` early, with a mismatch, then the same two TUs
+     - 1, 1
+   * - ``log2_w`` = 7, and ``log2_h`` = 1, each with a mismatch, then the same two TUs
+     - 2, 2
+   * - a 4x8 source TU under a 4x4 descriptor, both halves mismatched, then a mismatch TU
+     - 1, 1
+   * - two 4x4 TUs under a 4x8 descriptor, with a mismatch, then the two TUs
+     - 1, 1
+   * - wrong length with the right parity, then the two TUs
+     - 1, 1
+   * - length error, 40 idle cycles, then a mismatch TU (not counted) and another (counted)
+     - 1, 1
+   * - length error, core reset, then two mismatch TUs (both counted)
+     - 1, 2
+
+A configuration reset during traffic is followed by ``ID`` in the first
+access, and ``ID`` is read again while TUs stream; ``reset_core`` and
+``reset_cfg`` check the identifier in their first access after each reset.
+The intra TUs with a mismatch check through their residuals that kernel
+selection still follows the descriptor's parity.
+
+Saturation is tested in the register block bench (review finding E1),
+which drives the events directly: parity alone to 0xFFFE, parity reaching
+0xFFFF in a cycle with a length error, further events alone and together,
+length to 0xFFFF, events of both kinds and of each kind with both counts
+saturated, and, after a core reset, length saturated first and held while
+parity counts. ``make regs-bench-fix`` passes eight seeds in 8 to 11 s. Two
+scratch copies of the register block were seen to fail it: one whose
+parity count wraps, one whose length count stops once the parity count
+saturates.
+
+.. table:: Faults of release 1.4, each a patch of the copy of the RTL
+
+   ================================== ================================================
+   Fault (``compact_eco/faults/``)    Runs that catch it
+   ================================== ================================================
+   ``same_tu_term``                   framing
+   ``prev_tu_term``                   framing, vectors
+   ``state_reset``                    framing (a mismatch after a core reset)
+   ``state_every_beat``               framing, vectors
+   ``state_ungated``                  framing, in the stalled pass only
+   ``id_value``                       regs, reset_core, reset_cfg
+   ================================== ================================================
+
+Sign-off's ``faults`` check runs the six and release 1.1's three idle faults
+on the fix's copy. Neither sign-off draw of mutants (default, and seed 11)
+landed on the new term or the state bit; 13 mutants of the new logic made by
+hand (each operand of the new parity term stuck or inverted, the state
+bit's load enable stuck at 0 or 1, inverted or with ``valid_q`` stuck at 1,
+the loaded value inverted or stuck at 1, the reset value 1, and both inputs
+of the length term stuck at 0) were all caught, the reset value only by the
+framing run. The default draw kills 29 of 30 and 19 of 20, the two
+survivors being those of section 5; seed 11 leaves the three of that seed.
+
+Equivalence and the layout checks of the fix are recorded in
+``runs/012_fix.rst``: the synthesized patched RTL is proved equal to the
+patched RTL, sign-off proves the layout's netlist against that synthesis,
+and the layout's netlist has the patched netlist's connections. The
+equivalence checker left the patched netlist against the patched RTL
+undecided, which stays open.
+
+Not run: a gate-level run of the new bench cases beyond sign-off's own
+gate simulation, and a mutant draw restricted to the new logic.
 

@@ -36,6 +36,8 @@ sign-off run written with ``--record``.
          1.1's slot (three routed attempts)
    011   compact derivative, 15.5% smaller     sign-off, PASS   +19.2     0        +9.4    0         0     9,237
          slot, 615 spare cells
+   012   release 1.4, metal-only fix on run    sign-off, PASS   +19.2     0        +9.4    --        0     9,237
+         011's layout, 8 spares, M1 to M4
    ===== ===================================== ================ ========= ======== ======= ========= ===== ============
 
 .. [1] Synthesis's own estimate of wire load, ideal clocks.
