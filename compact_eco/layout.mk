@@ -17,6 +17,11 @@ $(FIX_START): FORCE
 
 $(FIX_BASE_DEF) $(FIX_BASE_NETLIST) $(FIX_CHAINS): $(FIX_START)
 
+# The layout stages read neither the patched sources nor their synthesis,
+# but the level's checks and sign-off do (the design description, the
+# four-state reset simulation, the Vt mix and the equivalence reference).
+signoff-level: $(FIX_SYNTH)
+
 $(eval $(call stage,fix_cells,compact_eco/eco.tcl,$(FIX_START) $(FIX_PATCH) $(FIX_CHAINS),ECO_STEP=cells))
 $(eval $(call stage,fix_route,compact_eco/eco.tcl,$(RESULTS_DIR)/fix_cells.odb $(SHIFT_SDC),ECO_STEP=route))
 $(eval $(call stage,fill,compact_eco/eco.tcl,$(RESULTS_DIR)/fix_route.odb,ECO_STEP=check))
