@@ -568,6 +568,33 @@ verification plan, section 5); coverage read 99.9% of lines and 99.8% of
 branches; ``goals`` held the bench figures, power, hold, the die area and
 the cells and nets that change (17 of 17).
 
+From a fresh clone of commit 46ff325 with an empty build folder and an
+empty ``HOME``, ``make signoff SIGNOFF_FLAGS=--release`` built the five
+layouts in 22 minutes and gave, in 147 minutes::
+
+   SIGNOFF PASS avs3_itx: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS avs3_itx_eco: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS avs3_itx_1125: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS avs3_itx_compact: 32 passed; not applicable: antenna, levels
+
+with ``own-checks: pass`` on each. Level 1.4 failed there: its own checks
+stopped at the four-state reset simulation and the Vt mix, and sign-off's
+``design`` check at the patched sources, because the fix's layout chain
+makes neither those sources nor their synthesis (they had been made by hand
+in the working build). The level was stopped, the dependency added (commit
+92631e5) and pulled into the same clone, and ``make FIX=1 signoff-level
+SIGNOFF_FLAGS=--release`` gave::
+
+   own-checks: pass
+   SIGNOFF PASS avs3_itx_compact_eco: 32 passed; not applicable: antenna, levels
+
+in 37 minutes alone on 14 cores, the record among the checks (19 of 19
+figures as ``runs/signoff.csv`` holds them), with nothing open.
+
+The final DEFs of releases 1.0 to 1.3 in that clone equal those of runs 008
+to 011 byte for byte (``4f1b5446``, ``60cf6e43``, ``bae1ec6d``,
+``80ea93da``), and the fix's (``359fe573``) equals the working build's.
+
 .. table:: Release 1.4 figures (sign-off; power and IR drop are estimates)
 
    =============================== ===========================================
