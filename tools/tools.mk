@@ -53,3 +53,5 @@ include tools/regs.mk
 include tools/eco.mk
 include tools/grade.mk
 include tools/fix.mk
+include tools/lp.mk
+include tools/lp_sim.mk
