@@ -55,3 +55,4 @@ include tools/grade.mk
 include tools/fix.mk
 include tools/lp.mk
 include tools/lp_sim.mk
+include tools/lp_estimate.mk
