@@ -9,6 +9,7 @@ ECO          ?=
 GRADE        ?=
 COMPACT      ?=
 FIX          ?=
+LP           ?=
 
 # ----------------------------------------------------------------------------
 # Core clock period
@@ -20,6 +21,14 @@ ifneq ($(ECO)$(GRADE),)
 $(error release 1.4 is a fix of the compact derivative's layout: give FIX alone)
 endif
 override COMPACT := 1
+endif
+
+# LP=1 selects release 1.5, the power recovery of release 1.1's design in
+# its slot at 941 ps, in folders of its own.
+ifneq ($(LP),)
+ifneq ($(ECO)$(GRADE)$(COMPACT)$(FIX),)
+$(error release 1.5 is built from its own patched RTL: give LP alone)
+endif
 endif
 
 # COMPACT=1 selects the compact derivative, release 1.1's design laid out in
@@ -57,19 +66,24 @@ endif
 export CORE_PERIOD_PS
 
 include compact_eco/fix.mk
+include lp/lp.mk
 TOOLS_MK     ?= tools/tools.mk
 include $(TOOLS_MK)
 
 NUM_CORES   := $(TOOL_THREADS)
 RELEASE_DIR := build/$(DESIGN)
-VARIANT     := $(if $(ECO),_eco)$(if $(GRADE),_$(GRADE))$(if $(COMPACT),_compact)$(if $(FIX),_eco)
+# LP_TRIAL=NAME with LP_SETTINGS=FILE builds a trial of release 1.5's layout
+# in a folder of its own, with FILE in place of the level's settings.
+LP_TRIAL    ?=
+LP_SETTINGS ?= lp/settings.tcl
+VARIANT     := $(if $(ECO),_eco)$(if $(GRADE),_$(GRADE))$(if $(COMPACT),_compact)$(if $(FIX),_eco)$(if $(LP),_lp$(if $(LP_TRIAL),_$(LP_TRIAL)))
 RESULTS_DIR := $(RELEASE_DIR)$(VARIANT)
 LOG_DIR     := $(RESULTS_DIR)/logs
 CI_DIR      := $(RESULTS_DIR)/ci
 SDC_FILE    := constraints/func.sdc
 SHIFT_SDC   := constraints/shift.sdc
 # A grade's or the derivative's layout settings, over the release's
-GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)$(if $(FIX),compact_eco/settings.tcl,$(if $(COMPACT),flow/compact.tcl))
+GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)$(if $(FIX),compact_eco/settings.tcl,$(if $(COMPACT),flow/compact.tcl))$(if $(LP),$(LP_SETTINGS))
 SETTINGS    := flow/settings.tcl $(if $(FIX),flow/compact.tcl) $(GRADE_SETTINGS)
 SIGNOFF_CFG := signoff/$(DESIGN)$(VARIANT).toml
 
@@ -105,13 +119,13 @@ endef
 # from release 1.1's committed abstract, and sign-off holds them to that
 # final layout.
 RELEASE_11_DEF := build/$(DESIGN)_eco/final/$(DESIGN).def
-PIN_SOURCE_DEF := $(if $(GRADE),$(RELEASE_11_DEF))
+PIN_SOURCE_DEF := $(if $(GRADE)$(LP),$(RELEASE_11_DEF))
 PIN_SOURCE_LEF := $(if $(COMPACT),views/$(DESIGN)_eco.lef)
 export PIN_SOURCE_DEF PIN_SOURCE_LEF
 
-ifneq ($(GRADE)$(COMPACT),)
+ifneq ($(GRADE)$(COMPACT)$(LP),)
 $(RELEASE_11_DEF): FORCE
-	@$(MAKE) --no-print-directory GRADE= COMPACT= ECO=1 CORE_PERIOD_PS=941 final
+	@$(MAKE) --no-print-directory GRADE= COMPACT= LP= ECO=1 CORE_PERIOD_PS=941 final
 endif
 
 # The derivative lays out release 1.1's netlist, synthesized at 941 ps. The
@@ -140,6 +154,7 @@ $(eval $(call stage,fill,flow/final.tcl,$(RESULTS_DIR)/route.odb,FINAL_STEP=fill
 endif
 include eco/eco.mk
 include compact_eco/layout.mk
+include lp/estimate.mk
 $(eval $(call stage,final,flow/final.tcl,$(RESULTS_DIR)/fill.odb,FINAL_STEP=outputs))
 
 # ----------------------------------------------------------------------------
@@ -153,8 +168,8 @@ HANDOFF      := $(RESULTS_DIR)/final
 DELIVERY     := $(RESULTS_DIR)/handoff
 VIEW_CORNERS := slow fast
 VIEW_MODES   := func shift
-VIEW_TAG     := $(if $(ECO), of the release 1.1 ECO)$(if $(GRADE), of the 1.125 GHz grade)$(if $(FIX), of release 1.4,$(if $(COMPACT), of the compact derivative))
-MAKE_VARIANT := $(if $(ECO),ECO=1 )$(if $(GRADE),GRADE=$(GRADE) )$(if $(FIX),FIX=1 ,$(if $(COMPACT),COMPACT=1 ))
+VIEW_TAG     := $(if $(ECO), of the release 1.1 ECO)$(if $(GRADE), of the 1.125 GHz grade)$(if $(FIX), of release 1.4,$(if $(COMPACT), of the compact derivative))$(if $(LP), of release 1.5)
+MAKE_VARIANT := $(if $(ECO),ECO=1 )$(if $(GRADE),GRADE=$(GRADE) )$(if $(FIX),FIX=1 ,$(if $(COMPACT),COMPACT=1 ))$(if $(LP),LP=1 )
 KEEPOUT_UM   := $(if $(COMPACT),124.470 87.480,138.402 98.280)
 
 VIEW_SDCS     := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(mode)_$(corner).sdc))
@@ -296,7 +311,7 @@ FINAL_DEF     := $(HANDOFF)/$(DESIGN).def
 FINAL_NETLIST := $(HANDOFF)/$(DESIGN).v
 SCAN_CHAINS   := $(HANDOFF)/scan_chains.tsv
 CHECK_RESULTS := $(RESULTS_DIR)
-CHECK_DIR     := $(if $(ECO)$(GRADE)$(COMPACT),$(RESULTS_DIR)/checks,build/checks)
+CHECK_DIR     := $(if $(ECO)$(GRADE)$(COMPACT)$(LP),$(RESULTS_DIR)/checks,build/checks)
 CHECK_THREADS := $(NUM_CORES)
 LAYOUT_DIE_UM := $(if $(COMPACT),159.084 122.310,173.016 133.110)
 # The grade's mean clock arrivals are held within 10 ps of release 1.1's,
@@ -375,12 +390,13 @@ SIGNOFF_JOBS  ?= 2
 SIGNOFF_CORES ?= 7
 SIGNOFF_LOGS  := build/signoff_levels
 
-LEVEL_ARGS_1.0   := ECO= GRADE= COMPACT= FIX= CORE_PERIOD_PS=941
-LEVEL_ARGS_1.1   := ECO=1 GRADE= COMPACT= FIX= CORE_PERIOD_PS=941
-LEVEL_ARGS_grade := ECO= GRADE=1125 COMPACT= FIX= CORE_PERIOD_PS=888
-LEVEL_ARGS_1.3   := ECO= GRADE= COMPACT=1 FIX= CORE_PERIOD_PS=941
-LEVEL_ARGS_1.4   := ECO= GRADE= COMPACT= FIX=1 CORE_PERIOD_PS=941
-LEVELS           := 1.0 1.1 grade 1.3 1.4
+LEVEL_ARGS_1.0   := ECO= GRADE= COMPACT= FIX= LP= CORE_PERIOD_PS=941
+LEVEL_ARGS_1.1   := ECO=1 GRADE= COMPACT= FIX= LP= CORE_PERIOD_PS=941
+LEVEL_ARGS_grade := ECO= GRADE=1125 COMPACT= FIX= LP= CORE_PERIOD_PS=888
+LEVEL_ARGS_1.3   := ECO= GRADE= COMPACT=1 FIX= LP= CORE_PERIOD_PS=941
+LEVEL_ARGS_1.4   := ECO= GRADE= COMPACT= FIX=1 LP= CORE_PERIOD_PS=941
+LEVEL_ARGS_1.5   := ECO= GRADE= COMPACT= FIX= LP=1 CORE_PERIOD_PS=941
+LEVELS           := 1.0 1.1 grade 1.3 1.4 1.5
 
 .PHONY: signoff-level signoff-levels $(addprefix layout-,$(LEVELS)) $(addprefix level-,$(LEVELS))
 signoff:
@@ -398,6 +414,7 @@ signoff-levels: $(addprefix level-,$(LEVELS))
 # Layouts, each after those it reads
 layout-1.1: layout-1.0
 layout-grade: layout-1.1
+layout-1.5: layout-1.1
 layout-1.4: layout-1.3
 $(addprefix layout-,$(LEVELS)): layout-%:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -453,6 +470,29 @@ MANIFEST_TITLE := 1.125 GHz grade of release 1.1, core clock $(CORE_PERIOD_PS) p
 RISK_SIGNOFF := build/signoff/$(DESIGN)_$(GRADE)
 RISK_DIR := $(RESULTS_DIR)/risk
 CLASS_SIGNOFF := build/signoff/$(DESIGN)_$(GRADE)
+CLASS_DIR := $(RESULTS_DIR)/classes
+endif
+
+# ----------------------------------------------------------------------------
+# Release 1.5
+# ----------------------------------------------------------------------------
+# Release 1.5 fits release 1.1's slot as the grade does: its abstract equals
+# release 1.1's in every line but the title.
+LP_LEF ?= build/$(DESIGN)_lp/handoff/$(DESIGN).lef
+
+.PHONY: check-lp-lef lp-ci
+check-lp-lef:
+	@$(MAKE) --no-print-directory check-grade-lef GRADE_LEF=$(LP_LEF)
+
+include lp/checks.mk
+
+ifneq ($(LP),)
+signoff-level: $(RELEASE_11_DEF)
+OWN_CHECKS += check-lp-lef $(LP_OWN_CHECKS)
+MANIFEST_TITLE := release 1.5, power recovery of release 1.1, core clock $(CORE_PERIOD_PS) ps
+RISK_SIGNOFF := build/signoff/$(DESIGN)_lp
+RISK_DIR := $(RESULTS_DIR)/risk
+CLASS_SIGNOFF := build/signoff/$(DESIGN)_lp
 CLASS_DIR := $(RESULTS_DIR)/classes
 endif
 

@@ -35,13 +35,20 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
-# cts_cluster_diameter, if set, bounds the span of the sink clusters. Each
-# clock source net in cts_own_trees {NET SIZE DIAMETER ...} gets its tree
-# built again on its own afterwards, with its own cluster size and span
+# cts_cluster_diameter and cts_cluster_size, if set, bound the span and the
+# count of the sink clusters, and cts_max_slew the slew that the leaves aim
+# at. Each clock source net in cts_own_trees {NET SIZE DIAMETER ...} gets its
+# tree built again on its own afterwards, with its own cluster size and span
 # ("-" for the tree builder's choice).
 set cts_options {}
 if {$cts_cluster_diameter ne ""} {
   lappend cts_options -sink_clustering_max_diameter $cts_cluster_diameter
+}
+if {$cts_cluster_size ne ""} {
+  lappend cts_options -sink_clustering_size $cts_cluster_size
+}
+if {$cts_max_slew ne ""} {
+  lappend cts_options -max_slew $cts_max_slew
 }
 clock_tree_synthesis \
   -root_buf $cts_root_buffer \

@@ -24,6 +24,10 @@ if {$step eq "global"} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
+  if {$power_recovery > 0} {
+    repair_timing -recover_power $power_recovery
+    repair_timing -hold -hold_margin $hold_margin
+  }
   detailed_placement
   global_route -end_incremental
   check_placement -verbose

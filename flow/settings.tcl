@@ -144,6 +144,10 @@ set setup_margin       0.0
 # own top, and sign-off reads about 1 ps less than the repair after routing.
 set hold_margin        10.0
 
+# Share of the paths with slack that are resized for power after the repair
+# on global routes; 0 resizes none.
+set power_recovery     0
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -151,6 +155,8 @@ set cts_buffers        {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_root_buffer    BUFx12_ASAP7_75t_L
 set cts_max_skew       40.0
 set cts_cluster_diameter {}
+set cts_cluster_size   {}
+set cts_max_slew       {}
 set cts_own_trees      {}
 set sram_clock_buffer  BUFx4_ASAP7_75t_L
 set clock_wire_layer   M5
@@ -164,6 +170,10 @@ set signal_layer_top   M7
 set power_layers       {M8 M9}
 set route_adjustment   {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
 set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# A file of the layout tool's own commands, read after each stage's design
+# is loaded; empty for none.
+set layout_hook        {}
 
 # ----------------------------------------------------------------------------
 # Shared steps
@@ -199,7 +209,7 @@ proc set_wire_values {} {
 # Stages behind the clock tree read the constraints with the tree built, so
 # that port budgets count from its mean arrival.
 proc load_stage {stage {clocks ideal}} {
-  global results_dir sdc_file dont_use_cells signal_layers clock_layers
+  global results_dir sdc_file dont_use_cells signal_layers clock_layers layout_hook
   load_libraries
   read_db $results_dir/$stage.odb
   set_mode func
@@ -213,6 +223,9 @@ proc load_stage {stage {clocks ideal}} {
   set_wire_values
   set_dont_use $dont_use_cells
   set_routing_layers -signal $signal_layers -clock $clock_layers
+  if {$layout_hook ne ""} {
+    source $layout_hook
+  }
 }
 
 # Hold is repaired in shift mode too, where each scan flop's input comes
