@@ -67,6 +67,7 @@ export CORE_PERIOD_PS
 
 include compact_eco/fix.mk
 include lp/lp.mk
+include lp/proof.mk
 TOOLS_MK     ?= tools/tools.mk
 include $(TOOLS_MK)
 
@@ -84,7 +85,7 @@ SDC_FILE    := constraints/func.sdc
 SHIFT_SDC   := constraints/shift.sdc
 # A grade's or the derivative's layout settings, over the release's
 GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)$(if $(FIX),compact_eco/settings.tcl,$(if $(COMPACT),flow/compact.tcl))$(if $(LP),$(LP_SETTINGS))
-SETTINGS    := flow/settings.tcl $(if $(FIX),flow/compact.tcl) $(GRADE_SETTINGS)
+SETTINGS    := flow/settings.tcl $(if $(FIX),flow/compact.tcl) $(GRADE_SETTINGS) $(if $(LP),$(filter-out $(LP_SETTINGS),lp/settings.tcl) $(wildcard tools/hooks/*.tcl))
 SIGNOFF_CFG := signoff/$(DESIGN)$(VARIANT).toml
 
 export NUM_CORES RESULTS_DIR SDC_FILE SYNTH_NETLIST GRADE_SETTINGS
@@ -123,9 +124,13 @@ PIN_SOURCE_DEF := $(if $(GRADE)$(LP),$(RELEASE_11_DEF))
 PIN_SOURCE_LEF := $(if $(COMPACT),views/$(DESIGN)_eco.lef)
 export PIN_SOURCE_DEF PIN_SOURCE_LEF
 
+# Release 1.1's layout is remade on the release's own thread count, which its
+# stage stamps and its DEF byte for byte rest on.
+RELEASE_THREADS := 8
+
 ifneq ($(GRADE)$(COMPACT)$(LP),)
 $(RELEASE_11_DEF): FORCE
-	@$(MAKE) --no-print-directory GRADE= COMPACT= LP= ECO=1 CORE_PERIOD_PS=941 final
+	@$(MAKE) --no-print-directory GRADE= COMPACT= LP= ECO=1 CORE_PERIOD_PS=941 TOOL_THREADS=$(RELEASE_THREADS) final
 endif
 
 # The derivative lays out release 1.1's netlist, synthesized at 941 ps. The
@@ -350,11 +355,16 @@ eq-ci: ci-place $(EQ_CI_REF)
 	$(call eq_check,$(CI_DIR)/$(DESIGN).v,ci,$(dir $(SYNTH_NETLIST))hints)
 
 # The release 1.1 ECO's benches run on the patched copy of the sources.
-ci: regs-bench check-floorplan early eq-ci eco-ci grade-ci compact-ci fix-ci
+ci: regs-bench check-floorplan early eq-ci eco-ci grade-ci compact-ci fix-ci lp-ci
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 eco-ci: regs-bench-eco
 	signoff run signoff/$(DESIGN)_eco.toml --only design,bench,coverage --out build/signoff_ci_eco
+
+# Release 1.5's benches, gate proofs and clock-activity check run on its
+# patched copy of the sources.
+lp-ci: lp-proof lp-proof-fault check-clock-activity check-clock-activity-fault
+	signoff run signoff/$(DESIGN)_lp.toml --only design,bench,coverage --out build/signoff_ci_lp
 
 # Release 1.4's benches run on its patched copy of the sources.
 fix-ci: regs-bench-fix
@@ -453,15 +463,15 @@ check-grade-design:
 GRADE_LEF ?= build/$(DESIGN)_1125/handoff/$(DESIGN).lef
 
 check-grade-lef:
-	@test -s $(GRADE_LEF) || { echo "grade_lef: FAIL no $(GRADE_LEF)"; exit 1; }
+	@test -s $(GRADE_LEF) || { echo "slot_lef: FAIL no $(GRADE_LEF)"; exit 1; }
 	@mkdir -p $(dir $(GRADE_LEF))compare
 	@tail -n +2 views/$(DESIGN)_eco.lef > $(dir $(GRADE_LEF))compare/release_1.1.lef
 	@tail -n +2 $(GRADE_LEF) > $(dir $(GRADE_LEF))compare/grade.lef
 	@if cmp -s $(dir $(GRADE_LEF))compare/release_1.1.lef $(dir $(GRADE_LEF))compare/grade.lef; then \
-	  echo "grade_lef: pass, $(GRADE_LEF) equals views/$(DESIGN)_eco.lef but for its title line"; \
+	  echo "slot_lef: pass, $(GRADE_LEF) equals views/$(DESIGN)_eco.lef but for its title line"; \
 	else \
 	  diff $(dir $(GRADE_LEF))compare/release_1.1.lef $(dir $(GRADE_LEF))compare/grade.lef | head -20; \
-	  echo "grade_lef: FAIL $(GRADE_LEF) differs from views/$(DESIGN)_eco.lef below its title line"; exit 1; \
+	  echo "slot_lef: FAIL $(GRADE_LEF) differs from views/$(DESIGN)_eco.lef below its title line"; exit 1; \
 	fi
 
 ifneq ($(GRADE),)
@@ -488,7 +498,7 @@ include lp/checks.mk
 
 ifneq ($(LP),)
 signoff-level: $(RELEASE_11_DEF)
-OWN_CHECKS += check-lp-lef $(LP_OWN_CHECKS)
+OWN_CHECKS += check-lp-lef lp-proof lp-proof-fault $(LP_OWN_CHECKS)
 MANIFEST_TITLE := release 1.5, power recovery of release 1.1, core clock $(CORE_PERIOD_PS) ps
 RISK_SIGNOFF := build/signoff/$(DESIGN)_lp
 RISK_DIR := $(RESULTS_DIR)/risk
@@ -600,3 +610,8 @@ runs/place.png: $(RESULTS_DIR)/place.odb flow/picture.tcl
 runs/grade_layout.png: build/$(DESIGN)_1125/final.odb flow/picture.tcl
 	$(MAKE) --no-print-directory GRADE=1125 COMPACT= CORE_PERIOD_PS=888 picture-final
 	convert build/$(DESIGN)_1125/pictures/final.png -resize 480x -colors 48 -strip $@
+
+# Release 1.5's final layout for its run record.
+runs/lp_layout.png: build/$(DESIGN)_lp/final.odb flow/picture.tcl
+	$(MAKE) --no-print-directory LP=1 picture-final
+	convert build/$(DESIGN)_lp/pictures/final.png -resize 480x -colors 48 -strip $@

@@ -305,3 +305,43 @@ are its own. Each finding names the test or run of the fix that covers it.
      - Release 1.1's small change made synthesis map the secondary transform's sums differently, and 65 registers stayed undecided until the proofs had four times the time-outs; the fix sets up the same situation, since the layout keeps release 1.1's gates and the reference is a fresh synthesis.
      - The fix's sign-off configuration gives the proofs four times the time-outs, as release 1.1's does; an undecided point still fails.
      - sign-off ``equiv`` and ``rtl`` on ``signoff/avs3_itx_compact_eco.toml`` (``patience = 4``)
+
+7 Review of the Power Recovery
+==============================
+
+The plan for release 1.5, the power recovery of release 1.1's design
+(architecture plan, section 15), was reviewed in one pass that recomputed
+the power budget from the released power tables, read which registers hold
+in the 64x64 DCT-II workload, and walked gated register groups through a TU
+boundary, a bank wait and the workload's ramp and drain. Each finding names
+the run or test of the level that covers it.
+
+.. list-table:: Findings of the power-recovery review
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - serious
+     - Synthesis already turns every register enable into a clock gate, so the plan's first gating candidates were gated in release 1.1 and their saving is in its power; only the engines' operand and product pipelines clock in every unstalled cycle, worth about 0.5 mW in steady state against 2.2 mW.
+     - The breakdown is measured first, by group, unit, register group and clock tree level, and each lever's saving is estimated before it is built; the rest is sought in the clock tree and in cell sizes, the bound on mean arrival is dropped and the arrivals are published; a shortfall is recorded with its cause.
+     - the breakdown and estimate tables of runs/013 (sections 1 and 2, ``scripts/power_breakdown.py`` on sign-off's per-instance power), and sign-off power over the window on each routed attempt (runs/013)
+   * - P2
+     - serious
+     - The column engine waits about 2,656 cycles a TU for a bank while the input stage rewrites the strip buffer row that the issue register reads, so a gate on the issue valid bit alone leaves the broadcast register stale where release 1.1's follows the row.
+     - The broadcast register loads when an issue is valid or when the row that it reads was written in the cycle before, the product register one cycle behind; operand holding is removed.
+     - ``make lp-proof`` (proofs ``bc`` and ``pr`` on release 1.1's units, and ``lp-proof-fault``, where the enable without the written-row term fails), the locked bench on the level (sign-off ``bench``, ``gatesim``)
+   * - P3
+     - serious
+     - The secondary transform carries rows 0 to 3 of every strip, so a gate keyed on the TU's secondary flags leaves beats stale and every residual wrong.
+     - The candidate is removed; no register of the secondary transform gains a gate.
+     - the locked bench's sizes and workload runs on the level (sign-off ``bench`` and ``gatesim`` on ``signoff/avs3_itx_lp.toml``)
+   * - P4
+     - serious
+     - Sign-off averages the whole workload run, whose ramp and drain flatter gating of idle units, so the whole-run figure is lower than sustained operation.
+     - The goal is judged on a steady-state window of four whole TUs with sign-off's power window; release 1.1 is measured over the same window and the whole-run figure is given beside it.
+     - sign-off power with the window on release 1.1 (``signoff/avs3_itx_eco_window.toml``) and on the level (``signoff/avs3_itx_lp.toml``), runs/013 section 1

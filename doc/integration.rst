@@ -404,7 +404,42 @@ for shape (``make FIX=1 check-fix-masks``, runs/012 section 6).
 Firmware that reads ``ID`` = 0x49545831 counts errors by release 1.3's
 rule; with 0x49545832, by release 1.4's.
 
-10 What Was Not Judged
+10 Release 1.5: Power Recovery
+==============================
+
+Release 1.5 (``avs3_itx_lp``) takes the slot of release 1.1: its LEF equals
+release 1.1's below the title line (``make LP=1 check-lp-lef``), so
+outline, keep-out, pins, pin order and the M9 straps of section 3 are the
+same, and the function, ports, registers, cycle behaviour and port budgets
+are release 1.1's. Its clock tree is built anew for power, so the mean
+clock arrivals move; the top balances to the figures below, and every
+port budget of section 4.2 counts from the level's own mean arrival, which
+its resolved SDC files state.
+
+.. table:: What changes for release 1.5, run 013
+
+   ============================ ==================================== =====================================
+   Item                         Release 1.1                          Release 1.5
+   ============================ ==================================== =====================================
+   Mean ``core_clk`` arrival    237.5 ps SS, 140.1 ps FF             259.2 ps SS, 147.3 ps FF
+   Mean ``cfg_clk`` arrival     90.4 ps SS, 52.4 ps FF               91.2 ps SS, 52.4 ps FF
+   ``core_clk`` skew (SS, FF)   38.3 ps, 22.8 ps                     54.1 ps, 30.2 ps
+   Clock buffers                1,118                                936
+   Power over the window        41.17 mW                             40.21 mW
+   Power over the whole run     40.16 mW                             39.17 mW
+   Power on the sizes run       39.20 mW                             38.38 mW
+   Static drop, worse rail      11.36 mV (1.62%), VSS                               10.96 mV (1.57%), VDD
+   Worst hold slack             7.1 ps FF, 17.3 ps SS                9.4 ps FF, 27.5 ps SS
+   Views                        ``views/avs3_itx_eco*``,             ``views/avs3_itx_lp*``,
+                                ``make ECO=1 handoff``               ``make LP=1 handoff``
+   ============================ ==================================== =====================================
+
+A top balanced to release 1.1's arrivals takes release 1.5 with its core
+clock 21.7 ps later at SS and 7.2 ps later at FF. Power and drop rest on
+the typical-only SRAM model and are estimates. The level is not signed
+off: its power over the window misses the goal of 38.0 mW (run 013).
+
+11 What Was Not Judged
 ======================
 
 

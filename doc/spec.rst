@@ -1173,3 +1173,111 @@ fillers stay, and the GDS is streamed anew. The fix's own checks hold it
 to that (``make FIX=1 check-fix-wires``, ``check-fix-masks``), and its
 spare check holds every spare it does not list to release 1.3's
 inventory and each listed one to its list (``compact_eco/spares_used.tsv``).
+
+14 Release 1.5: Power Recovery
+==============================
+
+Release 1.5, level ``avs3_itx_lp``, is a new implementation of release
+1.1's function for release 1.1's slot at 941 ps, with its power recovered.
+Ports, registers, cycle behaviour, constraints, clocks, modes, bench and
+bench figures are release 1.1's, and its abstract equals release 1.1's
+below the title line, so the SoC can take either level in one slot. The
+goal is at most 38.0 mW in sustained operation, which is sign-off's power
+over a steady-state window of the workload run: from the start of the
+second TU's row pass (7,877 ns) to the end of the fifth TU (28,483 ns).
+
+14.1 Where the Power Goes
+-------------------------
+
+Over the window release 1.1 draws 41.17 mW at the typical corner: clock
+network 3.58, registers 8.65, combinational logic 10.97 and SRAMs
+17.97 mW. The SRAM figure rests on the typical-only model plus the limits'
+1.5 mW a macro, so it is an estimate, and its clocks, enables and access
+pattern stay exactly as release 1.1's. The row engine with its kernel
+generator draws 13.3 mW and issues in every window cycle. Of the 3,820
+flops clocked in every unstalled cycle, the column engine's broadcast and
+product registers are the only group that holds for long: the engine waits
+for a bank in 48.5% of the window's cycles.
+
+14.2 Clock Gates
+----------------
+
+Two gates are added in the column engine, each through the clock gate
+wrapper with ``scan_en`` as its test enable, cascaded below the engine's
+stall-held gate ``u_cg``, so that the stall flops gain no load or logic.
+
+.. list-table:: Clock gates of release 1.5
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Flops
+     - Enable
+     - Window share
+   * - ``u_col_eng.u_cg_bc``
+     - broadcast: ``a_x_q``, ``a_sign_q``, ``a_mag_q`` and the issue fields behind them
+     - 133
+     - ``iss_valid_q``, ``bc_written_q``, reset
+     - 51.45%
+   * - ``u_col_eng.u_cg_pr``
+     - product: ``p_prod_q``, ``p_sign_q`` and the fields behind them
+     - 561
+     - ``pr_en_q``, reset
+     - 51.45%
+
+``bc_written_q`` registers the strip buffer's ``rd_written``, which is high
+when the row that the issue register reads (``rd_buf``, ``rd_row``) takes a
+write: rows 4 to 31 from a beat of that row, rows 0 to 3 from any column
+write of that buffer. ``pr_en_q`` registers the broadcast enable, so the
+product registers open one cycle behind. Both registers are clocked by the
+stall-held gate and load 1 in reset. With the gates, every register holds
+exactly the value that it holds in release 1.1: the broadcast registers
+change only after an issue or after a write of the row they read, and the
+product registers only a cycle after the broadcast registers. The valid
+bits ``a_valid_q`` and ``p_valid_q`` stay on the stall-held gate. No
+register is removed or retimed, and no other group gains a gate: the
+transpose buffer's read-hold registers load only in stalled cycles and the
+register block's counters count through stalls, so neither could sit below
+a stall-held gate. The change is ``lp/rtl.patch``, applied after release
+1.1's patch to a copy of the sources.
+
+14.3 Layout for Power
+---------------------
+
+The clock tree is built anew. Its leaves aim at a 55 ps slew instead of
+the libraries' 36.5 ps, within sign-off's limit of 60 ps at typical, and
+BUFx12 stands only at the root, so that the tree holds 936 buffers against
+release 1.1's 1,118. The mean clock arrivals move (section 14.4) and are
+published in the integration document. Synthesis is release 1.1's script
+at 941 ps; placement and every repair give slack beyond their targets to
+power and area, price the power of random inputs, and line registers up by
+the gate that clocks them (``lp/settings.tcl``, ``tools/hooks/power.tcl``).
+The SLVT share stays within 32%.
+
+14.4 Targets and Results
+------------------------
+
+The level holds every limit of release 1.1 and the project's margins:
+setup at 941 ps at SS with 5% OCV, hold of at least 6 ps at FF and SS in
+both modes, skew within 80 ps, static drop of at most 1.62% on the worse
+rail, SLVT at most 32% and release 1.1's bench figures. The results below
+are those of run 013, the level's record sign-off; power figures rest on
+the typical-only SRAM model and are estimates.
+
+.. table:: Release 1.5 against release 1.1 (window power, sign-off)
+
+   ===============================  ===================  ===================
+   Figure                           Release 1.1          Release 1.5
+   ===============================  ===================  ===================
+   Power over the window            41.17 mW             40.21 mW
+   Clock network                    3.58 mW              3.09 mW
+   Registers                        8.65 mW              8.30 mW
+   Combinational                    10.97 mW             10.85 mW
+   SRAM                             17.97 mW             17.97 mW
+   Clock buffers                    1,118                936
+   Mean arrival core_clk, SS / FF   237.5 ps / 140.1 ps  259.2 ps / 147.3 ps
+   Skew core_clk, SS                38.3 ps              54.1 ps
+   ===============================  ===================  ===================
+
+The goal of 38.0 mW is not met: the level recovers 0.96 mW of the 3.17 mW
+that it asks for, and stands open on it (runs/013).

@@ -511,3 +511,102 @@ undecided, which stays open.
 Not run: a gate-level run of the new bench cases beyond sign-off's own
 gate simulation, and a mutant draw restricted to the new logic.
 
+
+Further mutant draws on release 1.4 (``signoff run
+signoff/avs3_itx_compact_eco.toml --only mutants --seed N``, seeds 1 to 9,
+each in its own output folder, 9 to 17 minutes a seed) are listed mutant by
+mutant in ``runs/fix_mutants.tsv``. Five mutants landed on the new parity
+term's lines (seed 1 mutant 108, seed 4 mutant 106, seed 5 mutant 106, seed
+6 mutant 100, seed 9 mutant 105) and all were caught, by the ``yuv``,
+``reset_cfg`` and ``regs`` runs; none of them touches the term of the TU
+before, and seed 9's is an operand that the line had before the fix. After
+nine seeds no draw had landed on the state bit or on the identifier, whose
+only change is the constant ``ID_VALUE`` read at one address, so both rest
+on the faults above, and the aim of hitting each with a draw was not met.
+Seed 3 caught 25 of its 30 mutants over all modules, one below the bar.
+The nine seeds left 42 survivors, none on the fix's lines; three invert one
+lane's flag of ``beat_parity`` in the input stage and have a trace to an
+output, a gap of the bench that predates release 1.4 and stays open.
+
+10 Release 1.5: Power Recovery
+==============================
+
+Release 1.5 runs release 1.1's bench and cases unchanged
+(``lp/design.json`` names the level's copy of the RTL and release 1.1's
+bench files); it adds clock gates and changes no register's value, so the
+bench cannot see the gates and their checks stand apart from it.
+
+10.1 Proofs of the Gates
+------------------------
+
+Each new enable is proved on release 1.1's RTL: with the enable off, no
+register of its group would change. ``make lp-proof`` runs SymbiYosys on a
+harness (``lp/proof/itx_gate_check.sv``) of release 1.1's strip buffer and
+column engine with its kernel generator, all inputs free, one free stall
+for both stall copies, ``scan_en`` at 0 and a reset in the first cycle. A
+monitor builds the patch's enables from release 1.1's own signals; the
+clock gates are modelled as an ideal latch and AND and turned into clock
+enables before the proof.
+
+.. table:: Proofs of the new gates, k-induction with yices
+
+   ============  ==========================================================  =======  =====
+   Task          Property                                                    Verdict  Depth
+   ============  ==========================================================  =======  =====
+   ``bc``        broadcast registers hold in every tick with the enable off  PASS     2
+   ``pr``        product fields and their operands hold with the enable off  PASS     2
+   ``bc_fault``  the same, with the written-row term left out                FAIL     2
+   ``pr_fault``  the same for the product gate                               FAIL     3
+   ============  ==========================================================  =======  =====
+
+
+The lemmas, each proved with the rule, are that with the broadcast enable
+off every broadcast register equals its next value (``a_x_q`` equals the
+strip buffer row that the issue register points at), and that with the
+product enable off the product fields equal the broadcast fields and the
+broadcast operands equal those of the product held. ``p_prod_q`` itself is
+not compared: its input depends on ``a_x_q`` and ``a_mag_q`` alone, so
+equal operands give an equal product by reading the RTL, while every
+formulation that asked the solver to match two multipliers stayed
+undecided (the induction step after 5 minutes, a bounded run after 1,200 s).
+``make lp-proof-fault`` passes only if both fault tasks fail with a trace;
+in ``bc_fault`` the reset writes every strip buffer row and the gate
+without the written-row term stays closed while release 1.1's ``a_x_q``
+loads. A miter of the level's units against release 1.1's was not run.
+
+10.2 Clock Activity
+-------------------
+
+A mutant that holds a gate open changes power alone, so the bench passes
+on it. ``make LP=1 check-clock-activity`` runs the workload test with a
+monitor bound into the column engine (``lp/clock_activity.sv``) and counts
+the edges of each new gate's clock over the window and the whole run;
+``scripts/clock_activity.py`` fails if a gate's share of core cycles
+exceeds the share in ``lp/gates.tsv`` by more than 2 points. The shares in
+``lp/gates.tsv`` were made by ``make lp-gate-shares`` on release 1.1's RTL
+with would-be gates built from the patch's enables: both groups are
+clocked in 51.452% of the window's 21,898 cycles (47.36% of the whole run),
+and release 1.1 changes a group's register in no cycle where its would-be
+gate is closed. The level measures exactly these shares. With
+``lp/faults/bc_gate_open.patch`` the bench passes all twelve runs and the
+check fails on ``u_col_eng.u_cg_bc`` at 100% of the window's cycles; the
+fault is a ``[[fault]]`` of the level's sign-off configuration and
+``make LP=1 check-clock-activity-fault``. The check bounds the share from
+above only: a mutant that moved a group back onto the stall-held gate would
+add no edges on the new gates and is not caught by it.
+
+10.3 Reset, Scan and Mutants
+----------------------------
+
+The four-state reset simulation checks, with ``XPROP_GATES=1``, the enable
+of every clock gate cell at every core clock edge from the release of both
+resets to the end of the run (``make LP=1 check-gate-enables``). On the
+level's synthesized and final netlists none of the 379 enables is unknown,
+nor any of release 1.1's 377; a copy of the level's netlist with
+``u_cg_bc``'s enable on an undriven net fails with that gate named. The
+scan shift runs through all 16 chains of the final netlist; their count
+and clock domains are release 1.1's (15 on ``core_clk`` of 718 to 719
+flops, one of 256 on ``cfg_clk``). Sign-off's mutants and coverage run on
+the level's copy of the RTL. A mutant of a new enable changes no output,
+so sign-off's proof replaces it; the draw's survivors are those of release
+1.1's design (section 5), recorded in run 013.

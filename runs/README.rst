@@ -38,6 +38,8 @@ sign-off run written with ``--record``.
          slot, 615 spare cells
    012   release 1.4, metal-only fix on run    sign-off, PASS   +19.2     0        +9.4    --        0     9,237
          011's layout, 8 spares, M1 to M4
+   013   release 1.5, power recovery of        sign-off, OPEN   +14.0     0        +9.4    --        0     9,101
+         release 1.1 (40.21 mW against 38.0)
    ===== ===================================== ================ ========= ======== ======= ========= ===== ============
 
 .. [1] Synthesis's own estimate of wire load, ideal clocks.

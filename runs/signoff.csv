@@ -84,3 +84,20 @@ avs3_itx_eco,setup_slack_ns,0.028956
 avs3_itx_eco,synth_cells,51406
 avs3_itx_eco,timed_endpoints,45730
 avs3_itx_eco,wire_length_um,298594
+avs3_itx_lp,bench_sec_latency_cycles,27
+avs3_itx_lp,bench_stall_cycles,1
+avs3_itx_lp,bench_tu4_cycles,14
+avs3_itx_lp,bench_tu64_cycles,5472
+avs3_itx_lp,cell_area_um2,9100.89
+avs3_itx_lp,core_area_um2,22373.6
+avs3_itx_lp,die_area_um2,23030.2
+avs3_itx_lp,excepted_endpoints,3044
+avs3_itx_lp,exceptions,17
+avs3_itx_lp,hold_slack_ns,0.009381
+avs3_itx_lp,max_delays_ns,9.941
+avs3_itx_lp,period_ns,0.941
+avs3_itx_lp,power_mw,40.2116
+avs3_itx_lp,setup_slack_ns,0.013958
+avs3_itx_lp,synth_cells,51660
+avs3_itx_lp,timed_endpoints,45742
+avs3_itx_lp,wire_length_um,296042

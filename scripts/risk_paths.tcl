@@ -517,5 +517,23 @@ dict for {group worst} $input_worst {
 verdict "SRAM read" $read_worst
 verdict "SRAM inputs" [tcl::mathfunc::min {*}[lmap {group worst} $input_worst {lindex $worst 0}]]
 
+# ----------------------------------------------------------------------------
+# Column engine gates
+# ----------------------------------------------------------------------------
+# The clock gating check at each gate of the column engine, the stall-held
+# one and those cascaded below it.
+put ""
+put "column engine gates: worst $check_name path to the enable"
+put [format "%-28s %9s  %s" gate slack_ps startpoint]
+set gate_cells [lsort [lmap cell [get_cells -hierarchical -quiet {u_col_eng.u_cg*.u_icg}] {get_full_name $cell}]]
+if {[llength $gate_cells] == 0} {
+  fail "no clock gate of the column engine"
+}
+foreach gate $gate_cells {
+  lassign [worst_path "gate $gate" {} [get_pins [list $gate/ENA]]] slack endpoint path
+  put [format "%-28s %9.1f  %s" [string map {.u_icg {}} $gate] $slack \
+    [get_full_name [get_property $path startpoint]]]
+}
+
 close $table
 puts "risk_paths: tables in $table_file, paths in $report_file"
