@@ -610,3 +610,9 @@ flops, one of 256 on ``cfg_clk``). Sign-off's mutants and coverage run on
 the level's copy of the RTL. A mutant of a new enable changes no output,
 so sign-off's proof replaces it; the draw's survivors are those of release
 1.1's design (section 5), recorded in run 013.
+
+``make eq-synth-lp`` proves the level's synthesized netlist equal to the
+level's RTL (43 s), and sign-off's ``equiv`` proves the layout's netlist
+against that synthesis; sign-off's ``rtl`` leaves 1,040 of 33,523 compare
+points (the column engine's accumulators) on random cycles, as for the
+earlier levels.

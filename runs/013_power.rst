@@ -293,7 +293,9 @@ check measures 51.452% of the window's cycles at each gate against
 gate enables is unknown after reset; the scan shift passes through all 16
 chains. Sign-off's ``faults`` check ran release 1.1's three idle faults on
 the level's copy and the held-open fault with the clock-activity check
-(4 of 4). Its mutant draw on the level's RTL passed both bars; its
+(4 of 4). ``make eq-synth-lp`` proved the level's synthesized netlist equal
+to its RTL (equivalence checker, 43 s), and sign-off's ``equiv`` proved the
+layout's netlist against that synthesis. Its mutant draw on the level's RTL passed both bars; its
 survivors (``u_core_rst_sync.meta_q`` stuck at 1, and bit 21 of the beat
 count's increment) are release 1.1's, and no mutant of a new enable was
 drawn, since one changes no output and is replaced.
@@ -364,7 +366,33 @@ The floorplan, pins, keep-out and M9 straps are release 1.1's, and the
 abstract equals release 1.1's below its title (``make LP=1 check-lp-lef``).
 The SRAM joins carry a V5 cut every 0.512 um, as in the grade.
 
-8. Not Judged or Left Open
+8. Release Run
+==============
+
+From a fresh clone of ``eb57150`` with an empty build folder and an empty
+``HOME``, one uninterrupted ``make signoff SIGNOFF_FLAGS=--release`` ran the
+six levels in 161 minutes (layouts 17 minutes, two at a time).
+
+.. code-block:: text
+
+   signoff: level 1.0: SIGNOFF PASS avs3_itx: 30 passed
+   signoff: level 1.1: SIGNOFF PASS avs3_itx_eco: 32 passed
+   signoff: level grade: SIGNOFF PASS avs3_itx_1125: 32 passed
+   signoff: level 1.3: SIGNOFF PASS avs3_itx_compact: 32 passed
+   signoff: level 1.4: SIGNOFF PASS avs3_itx_compact_eco: 32 passed
+   signoff: level 1.5: SIGNOFF FAIL avs3_itx_lp (not signed off): 31 passed;
+            failed: goals
+   FAIL  goals        12 of 13 items passed
+         fail power_mw: 40.212 (at most 38) [open: ...]
+
+Own checks passed at every level. Under the release bars the open power
+goal counts as a failure; every other check of release 1.5 passed, the
+record 19 of 19 among them. The final DEFs of releases 1.0 to 1.4 were
+byte for byte those of runs 008 to 012 (SHA-256 4f1b5446, 60cf6e43,
+bae1ec6d, 80ea93da, 359fe573), and release 1.5's that of the working build
+(4eaf0728).
+
+9. Not Judged or Left Open
 ==========================
 
 * The power goal of 38.0 mW is missed by 2.21 mW and stands in
