@@ -15,8 +15,12 @@ set_thread_count 4
 # Libraries
 # ----------------------------------------------------------------------------
 # LVT and SLVT at SS. The first file sets the units (ps, fF), and the SRAM
-# view comes last.
+# view comes last. SYNTH_SRAM names another of the kit's SRAM macros.
 set platform $::env(FLOW_HOME)/platforms/asap7
+set sram_master fakeram_256x64
+if {[info exists ::env(SYNTH_SRAM)] && $::env(SYNTH_SRAM) ne ""} {
+  set sram_master $::env(SYNTH_SRAM)
+}
 set lib_dir  $platform/lib/NLDM
 foreach vt {LVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
@@ -25,12 +29,12 @@ foreach vt {LVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/$sram_master.lib
 
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/$sram_master.lef
 
 # ----------------------------------------------------------------------------
 # Cells

@@ -56,3 +56,4 @@ include tools/fix.mk
 include tools/lp.mk
 include tools/lp_sim.mk
 include tools/lp_estimate.mk
+include tools/sram8.mk
