@@ -10,6 +10,7 @@ GRADE        ?=
 COMPACT      ?=
 FIX          ?=
 LP           ?=
+SRAM8        ?=
 
 # ----------------------------------------------------------------------------
 # Core clock period
@@ -28,6 +29,15 @@ endif
 ifneq ($(LP),)
 ifneq ($(ECO)$(GRADE)$(COMPACT)$(FIX),)
 $(error release 1.5 is built from its own patched RTL: give LP alone)
+endif
+endif
+
+# SRAM8=1 selects release 1.6, release 1.1's function in its slot at 941 ps
+# with each transpose SRAM built from two 128x64 depth banks, in folders of
+# its own.
+ifneq ($(SRAM8),)
+ifneq ($(ECO)$(GRADE)$(COMPACT)$(FIX)$(LP),)
+$(error release 1.6 is built from its own patched RTL: give SRAM8 alone)
 endif
 endif
 
@@ -68,6 +78,7 @@ export CORE_PERIOD_PS
 include compact_eco/fix.mk
 include lp/lp.mk
 include lp/proof.mk
+include sram8/sram8.mk
 TOOLS_MK     ?= tools/tools.mk
 include $(TOOLS_MK)
 
@@ -77,15 +88,18 @@ RELEASE_DIR := build/$(DESIGN)
 # in a folder of its own, with FILE in place of the level's settings.
 LP_TRIAL    ?=
 LP_SETTINGS ?= lp/settings.tcl
-VARIANT     := $(if $(ECO),_eco)$(if $(GRADE),_$(GRADE))$(if $(COMPACT),_compact)$(if $(FIX),_eco)$(if $(LP),_lp$(if $(LP_TRIAL),_$(LP_TRIAL)))
+# SRAM8_TRIAL=NAME with SRAM8_SETTINGS=FILE does the same for release 1.6.
+SRAM8_TRIAL    ?=
+SRAM8_SETTINGS ?= sram8/settings.tcl
+VARIANT     := $(if $(ECO),_eco)$(if $(GRADE),_$(GRADE))$(if $(COMPACT),_compact)$(if $(FIX),_eco)$(if $(LP),_lp$(if $(LP_TRIAL),_$(LP_TRIAL)))$(if $(SRAM8),_sram8$(if $(SRAM8_TRIAL),_$(SRAM8_TRIAL)))
 RESULTS_DIR := $(RELEASE_DIR)$(VARIANT)
 LOG_DIR     := $(RESULTS_DIR)/logs
 CI_DIR      := $(RESULTS_DIR)/ci
 SDC_FILE    := constraints/func.sdc
 SHIFT_SDC   := constraints/shift.sdc
 # A grade's or the derivative's layout settings, over the release's
-GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)$(if $(FIX),compact_eco/settings.tcl,$(if $(COMPACT),flow/compact.tcl))$(if $(LP),$(LP_SETTINGS))
-SETTINGS    := flow/settings.tcl $(if $(FIX),flow/compact.tcl) $(GRADE_SETTINGS) $(if $(LP),$(filter-out $(LP_SETTINGS),lp/settings.tcl) $(wildcard tools/hooks/*.tcl))
+GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)$(if $(FIX),compact_eco/settings.tcl,$(if $(COMPACT),flow/compact.tcl))$(if $(LP),$(LP_SETTINGS))$(if $(SRAM8),$(SRAM8_SETTINGS))
+SETTINGS    := flow/settings.tcl $(if $(FIX),flow/compact.tcl) $(GRADE_SETTINGS) $(if $(LP),$(filter-out $(LP_SETTINGS),lp/settings.tcl) $(wildcard tools/hooks/*.tcl))$(if $(SRAM8),$(filter-out $(SRAM8_SETTINGS),sram8/settings.tcl))
 SIGNOFF_CFG := signoff/$(DESIGN)$(VARIANT).toml
 
 export NUM_CORES RESULTS_DIR SDC_FILE SYNTH_NETLIST GRADE_SETTINGS
@@ -120,17 +134,25 @@ endef
 # from release 1.1's committed abstract, and sign-off holds them to that
 # final layout.
 RELEASE_11_DEF := build/$(DESIGN)_eco/final/$(DESIGN).def
-PIN_SOURCE_DEF := $(if $(GRADE)$(LP),$(RELEASE_11_DEF))
+PIN_SOURCE_DEF := $(if $(GRADE)$(LP)$(SRAM8),$(RELEASE_11_DEF))
 PIN_SOURCE_LEF := $(if $(COMPACT),views/$(DESIGN)_eco.lef)
 export PIN_SOURCE_DEF PIN_SOURCE_LEF
+
+# The SRAM macro and its simulation model, for the scripts that read them
+ifneq ($(SRAM8),)
+export SRAM_MACRO := $(SRAM8_MACRO)
+export SRAM_MODEL := tb/models/$(SRAM8_MACRO).v
+else
+unexport SRAM_MACRO SRAM_MODEL
+endif
 
 # Release 1.1's layout is remade on the release's own thread count, which its
 # stage stamps and its DEF byte for byte rest on.
 RELEASE_THREADS := 8
 
-ifneq ($(GRADE)$(COMPACT)$(LP),)
+ifneq ($(GRADE)$(COMPACT)$(LP)$(SRAM8),)
 $(RELEASE_11_DEF): FORCE
-	@$(MAKE) --no-print-directory GRADE= COMPACT= LP= ECO=1 CORE_PERIOD_PS=941 TOOL_THREADS=$(RELEASE_THREADS) final
+	@$(MAKE) --no-print-directory GRADE= COMPACT= LP= SRAM8= ECO=1 CORE_PERIOD_PS=941 TOOL_THREADS=$(RELEASE_THREADS) final
 endif
 
 # The derivative lays out release 1.1's netlist, synthesized at 941 ps. The
@@ -173,8 +195,8 @@ HANDOFF      := $(RESULTS_DIR)/final
 DELIVERY     := $(RESULTS_DIR)/handoff
 VIEW_CORNERS := slow fast
 VIEW_MODES   := func shift
-VIEW_TAG     := $(if $(ECO), of the release 1.1 ECO)$(if $(GRADE), of the 1.125 GHz grade)$(if $(FIX), of release 1.4,$(if $(COMPACT), of the compact derivative))$(if $(LP), of release 1.5)
-MAKE_VARIANT := $(if $(ECO),ECO=1 )$(if $(GRADE),GRADE=$(GRADE) )$(if $(FIX),FIX=1 ,$(if $(COMPACT),COMPACT=1 ))$(if $(LP),LP=1 )
+VIEW_TAG     := $(if $(ECO), of the release 1.1 ECO)$(if $(GRADE), of the 1.125 GHz grade)$(if $(FIX), of release 1.4,$(if $(COMPACT), of the compact derivative))$(if $(LP), of release 1.5)$(if $(SRAM8), of release 1.6)
+MAKE_VARIANT := $(if $(ECO),ECO=1 )$(if $(GRADE),GRADE=$(GRADE) )$(if $(FIX),FIX=1 ,$(if $(COMPACT),COMPACT=1 ))$(if $(LP),LP=1 )$(if $(SRAM8),SRAM8=1 )
 KEEPOUT_UM   := $(if $(COMPACT),124.470 87.480,138.402 98.280)
 
 VIEW_SDCS     := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(mode)_$(corner).sdc))
@@ -316,7 +338,7 @@ FINAL_DEF     := $(HANDOFF)/$(DESIGN).def
 FINAL_NETLIST := $(HANDOFF)/$(DESIGN).v
 SCAN_CHAINS   := $(HANDOFF)/scan_chains.tsv
 CHECK_RESULTS := $(RESULTS_DIR)
-CHECK_DIR     := $(if $(ECO)$(GRADE)$(COMPACT)$(LP),$(RESULTS_DIR)/checks,build/checks)
+CHECK_DIR     := $(if $(ECO)$(GRADE)$(COMPACT)$(LP)$(SRAM8),$(RESULTS_DIR)/checks,build/checks)
 CHECK_THREADS := $(NUM_CORES)
 LAYOUT_DIE_UM := $(if $(COMPACT),159.084 122.310,173.016 133.110)
 # The grade's mean clock arrivals are held within 10 ps of release 1.1's,
@@ -340,7 +362,7 @@ ci-place: $(RESULTS_DIR)/scan_stitch.odb
 
 # The derivative's slot starts at 64.7% utilization (the specification's
 # compact derivative), with the keep-out of release 1.1's size.
-FLOORPLAN_ENV := $(if $(COMPACT),CHECK_UTILIZATION=64.7 CHECK_KEEPOUT_UM="34.614 34.830")
+FLOORPLAN_ENV := $(if $(COMPACT),CHECK_UTILIZATION=64.7 CHECK_KEEPOUT_UM="34.614 34.830")$(if $(SRAM8),CHECK_MACROS=8 CHECK_SRAM_CHANNEL_UM=$(SRAM8_CHANNEL_UM))
 
 check-floorplan: ci-place
 	env $(FLOORPLAN_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(RESULTS_DIR)/scan_swap.def $(PNR_RUN) scripts/check_floorplan.tcl
@@ -400,13 +422,14 @@ SIGNOFF_JOBS  ?= 2
 SIGNOFF_CORES ?= 7
 SIGNOFF_LOGS  := build/signoff_levels
 
-LEVEL_ARGS_1.0   := ECO= GRADE= COMPACT= FIX= LP= CORE_PERIOD_PS=941
-LEVEL_ARGS_1.1   := ECO=1 GRADE= COMPACT= FIX= LP= CORE_PERIOD_PS=941
-LEVEL_ARGS_grade := ECO= GRADE=1125 COMPACT= FIX= LP= CORE_PERIOD_PS=888
-LEVEL_ARGS_1.3   := ECO= GRADE= COMPACT=1 FIX= LP= CORE_PERIOD_PS=941
-LEVEL_ARGS_1.4   := ECO= GRADE= COMPACT= FIX=1 LP= CORE_PERIOD_PS=941
-LEVEL_ARGS_1.5   := ECO= GRADE= COMPACT= FIX= LP=1 CORE_PERIOD_PS=941
-LEVELS           := 1.0 1.1 grade 1.3 1.4 1.5
+LEVEL_ARGS_1.0   := ECO= GRADE= COMPACT= FIX= LP= SRAM8= CORE_PERIOD_PS=941
+LEVEL_ARGS_1.1   := ECO=1 GRADE= COMPACT= FIX= LP= SRAM8= CORE_PERIOD_PS=941
+LEVEL_ARGS_grade := ECO= GRADE=1125 COMPACT= FIX= LP= SRAM8= CORE_PERIOD_PS=888
+LEVEL_ARGS_1.3   := ECO= GRADE= COMPACT=1 FIX= LP= SRAM8= CORE_PERIOD_PS=941
+LEVEL_ARGS_1.4   := ECO= GRADE= COMPACT= FIX=1 LP= SRAM8= CORE_PERIOD_PS=941
+LEVEL_ARGS_1.5   := ECO= GRADE= COMPACT= FIX= LP=1 SRAM8= CORE_PERIOD_PS=941
+LEVEL_ARGS_1.6   := ECO= GRADE= COMPACT= FIX= LP= SRAM8=1 CORE_PERIOD_PS=941
+LEVELS           := 1.0 1.1 grade 1.3 1.4 1.5 1.6
 
 .PHONY: signoff-level signoff-levels $(addprefix layout-,$(LEVELS)) $(addprefix level-,$(LEVELS))
 signoff:
@@ -425,6 +448,7 @@ signoff-levels: $(addprefix level-,$(LEVELS))
 layout-1.1: layout-1.0
 layout-grade: layout-1.1
 layout-1.5: layout-1.1
+layout-1.6: layout-1.1
 layout-1.4: layout-1.3
 $(addprefix layout-,$(LEVELS)): layout-%:
 	@mkdir -p $(SIGNOFF_LOGS)

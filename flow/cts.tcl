@@ -23,11 +23,29 @@ set dbu   [$block getDefUnits]
 # Afterwards each gets a buffer of its own at the pin, fed from the net above
 # the nearest register leaf, so that it sits level with the leaf buffers and
 # adds no long wire to a leaf.
+#
+# With sram_clock_gates set, each macro's clock pin is driven by a bank gate
+# of the netlist instead. The gate's clock input is taken off, and the gate
+# is later fed the same way and set beside the pin, which it drives alone.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set clock_pin [$inst findITerm clk]
-    lappend srams [list $inst [$clock_pin getNet]]
+    if {$sram_clock_gates} {
+      set gate NULL
+      foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set gate [$iterm getInst]
+        }
+      }
+      if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "no bank gate drives the clock pin of [$inst getName]"
+      }
+      set clock_pin [$gate findITerm CLK]
+      lappend srams [list $inst [$clock_pin getNet] $gate]
+    } else {
+      lappend srams [list $inst [$clock_pin getNet]]
+    }
     $clock_pin disconnect
   }
 }
@@ -123,7 +141,7 @@ proc ungated_leaf {net} {
 }
 
 foreach item $srams {
-  lassign $item inst root_net
+  lassign $item inst root_net gate
   set clock_pin [$inst findITerm clk]
   lassign [$clock_pin getAvgXY] found pin_x pin_y
   set best_net NULL
@@ -148,11 +166,21 @@ foreach item $srams {
   }
   set leaf_buffer [[driver_of $best_net] getInst]
   set branch_net [[single_input_of $leaf_buffer] getNet]
-  $clock_pin connect $branch_net
 
   set macro_box [$inst getBBox]
   set side [expr {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax]) ? -1 : 1}]
   set location [list [expr {($pin_x + $side * round(($sram_halo + 1.0) * $dbu)) / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+  if {$sram_clock_gates} {
+    [$gate findITerm CLK] connect $branch_net
+    set gate_width [[$gate getMaster] getWidth]
+    set gate_x [expr {$side > 0 ? $pin_x + round(($sram_halo + 0.5) * $dbu) : $pin_x - round(($sram_halo + 0.5) * $dbu) - $gate_width}]
+    $gate setLocation $gate_x [expr {$pin_y - [[$gate getMaster] getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+    puts [format "cts: %s gated by %s beside %s, whose register is %.1f um away" [$inst getName] \
+      [$gate getName] [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
+    continue
+  }
+  $clock_pin connect $branch_net
   set sram_pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == clk"]
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins $sram_pin -location $location \
     -buffer_name sram_clkbuf -net_name sram_clknet

@@ -43,8 +43,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 set placed_area [expr {$cell_area + $sram_area}]
-if {[llength $srams] != 4} {
-  error "expected 4 SRAM macros, found [llength $srams]"
+if {[llength $srams] != 4 * $sram_banks} {
+  error "expected [expr {4 * $sram_banks}] SRAM macros, found [llength $srams]"
 }
 
 # ----------------------------------------------------------------------------
@@ -178,6 +178,22 @@ set upper_y [expr {$lower_y + $sram_height + $sram_stack_gap}]
 set sram_places [list \
   [list $west_x $lower_y MY] [list $west_x $upper_y MY] \
   [list $east_x $lower_y R0] [list $east_x $upper_y R0]]
+
+# With two depth banks to an SRAM, each column holds the four banks of its
+# two SRAMs, stacked. The read data pins lie at the low end of the pin edge
+# in R0, so the lower bank of each pair is mirrored about the pair's common
+# edge and the two banks' read pins meet there. Instances sort as SRAM 0 to
+# 3, bank 0 before bank 1; SRAMs 0 and 1 are transpose bank 0, west.
+if {$sram_banks == 2} {
+  set sram_places {}
+  foreach column [list [list $west_x R180 MY] [list $east_x MX R0]] {
+    lassign $column x lower_orient upper_orient
+    for {set level 0} {$level < 4} {incr level} {
+      set y [expr {$lower_y + $level * ($sram_height + $sram_stack_gap)}]
+      lappend sram_places [list $x $y [expr {$level % 2 == 0 ? $lower_orient : $upper_orient}]]
+    }
+  }
+}
 foreach inst $srams place $sram_places {
   lassign $place x y orient
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient

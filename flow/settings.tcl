@@ -76,6 +76,8 @@ set sram_channel       15.0
 set sram_stack_gap     2.016
 set sram_halo          1.0
 set sram_track_step    2.16
+# Depth banks to a transpose SRAM: 1, or 2 for a store of two macros
+set sram_banks         1
 
 # Pin edges, fractions of the south edge
 set pin_layer_hor      M4
@@ -159,6 +161,8 @@ set cts_cluster_size   {}
 set cts_max_slew       {}
 set cts_own_trees      {}
 set sram_clock_buffer  BUFx4_ASAP7_75t_L
+# 1 where a bank gate of the netlist drives each macro's clock pin
+set sram_clock_gates   0
 set clock_wire_layer   M5
 
 # ----------------------------------------------------------------------------

@@ -77,6 +77,17 @@ if {[info exists ::env(CHECK_UTILIZATION)] && $::env(CHECK_UTILIZATION) ne ""} {
 if {[info exists ::env(CHECK_KEEPOUT_UM)] && $::env(CHECK_KEEPOUT_UM) ne ""} {
   set spec_keepout_size $::env(CHECK_KEEPOUT_UM)
 }
+# A derivative with depth banks plans more macros, and its cluster's window
+# follows from its channel width about release 1.1's centre.
+set spec_macro_count 4
+set spec_sram_channel {}
+if {[info exists ::env(CHECK_MACROS)] && $::env(CHECK_MACROS) ne ""} {
+  set spec_macro_count $::env(CHECK_MACROS)
+}
+if {[info exists ::env(CHECK_SRAM_CHANNEL_UM)] && $::env(CHECK_SRAM_CHANNEL_UM) ne ""} {
+  set spec_sram_channel $::env(CHECK_SRAM_CHANNEL_UM)
+}
+set spec_cluster_centre 0.465
 if {[catch {load_lefs; load_libraries; read_def $check_def} message]} {
   give_up "reading $check_def: $message"
 }
@@ -350,8 +361,8 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-if {[llength $macros] != 4} {
-  fail "[llength $macros] macros, 4 planned"
+if {[llength $macros] != $spec_macro_count} {
+  fail "[llength $macros] macros, $spec_macro_count planned"
 }
 set grid [expr {round([$tech getManufacturingGrid])}]
 if {$grid <= 0} {
@@ -396,6 +407,42 @@ foreach inst $macros {
     pass "macro $name [$inst getOrient], pins face the channel"
   } else {
     fail "macro $name [$inst getOrient], pins face away from the channel"
+  }
+}
+
+# With a channel width given, the two columns stand that far apart about the
+# cluster's planned centre, and the cluster with its halos stays inside the
+# window that the width gives.
+if {$spec_sram_channel ne "" && [llength $macros] > 0} {
+  set die_box [$block getDieArea]
+  set halo_dbu [um $sram_halo]
+  set x_low {}
+  set x_high {}
+  foreach inst $macros {
+    lappend x_low [[$inst getBBox] xMin]
+    lappend x_high [[$inst getBBox] xMax]
+  }
+  set macro_width [[[lindex $macros 0] getMaster] getWidth]
+  set west_edges [lsort -integer -unique $x_low]
+  set cluster_x0 [expr {[tcl::mathfunc::min {*}$x_low] - $halo_dbu}]
+  set cluster_x1 [expr {[tcl::mathfunc::max {*}$x_high] + $halo_dbu}]
+  set channel [expr {([tcl::mathfunc::max {*}$x_low] - [tcl::mathfunc::min {*}$x_low] - $macro_width) / double($dbu)}]
+  set width_dbu [expr {2 * $macro_width + [um $spec_sram_channel] + 2 * $halo_dbu}]
+  set window_x0 [expr {$spec_cluster_centre * [$die_box dx] - $width_dbu / 2.0}]
+  set window_x1 [expr {$spec_cluster_centre * [$die_box dx] + $width_dbu / 2.0}]
+  set slack_dbu [um $site_width]
+  if {[llength $west_edges] != 2} {
+    fail "macros stand in [llength $west_edges] columns, 2 planned"
+  } elseif {abs($channel - $spec_sram_channel) > $site_width} {
+    fail [format "SRAM channel %.3f um, planned %.3f um" $channel $spec_sram_channel]
+  } elseif {$cluster_x0 < $window_x0 - $slack_dbu || $cluster_x1 > $window_x1 + $slack_dbu} {
+    fail [format "SRAM cluster %.3f to %.3f um, outside its window %.3f to %.3f um" \
+      [expr {$cluster_x0 / double($dbu)}] [expr {$cluster_x1 / double($dbu)}] \
+      [expr {$window_x0 / double($dbu)}] [expr {$window_x1 / double($dbu)}]]
+  } else {
+    pass [format "SRAM channel %.3f um, cluster %.3f to %.3f um (%.4f to %.4f of the width) inside its window" \
+      $channel [expr {$cluster_x0 / double($dbu)}] [expr {$cluster_x1 / double($dbu)}] \
+      [expr {double($cluster_x0) / [$die_box dx]}] [expr {double($cluster_x1) / [$die_box dx]}]]
   }
 }
 

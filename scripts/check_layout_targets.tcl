@@ -45,7 +45,11 @@ if {[catch {
   foreach vt {L R SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
-  read_lef $platform_dir/lef/fakeram_256x64.lef
+  set sram_macro fakeram_256x64
+  if {[info exists ::env(SRAM_MACRO)] && $::env(SRAM_MACRO) ne ""} {
+    set sram_macro $::env(SRAM_MACRO)
+  }
+  read_lef $platform_dir/lef/$sram_macro.lef
   read_def $def_file
 } message]} {
   stop "reading $def_file: $message"

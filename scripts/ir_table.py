@@ -12,9 +12,11 @@ supply left to the level above. Fails on a missing or empty file.
 """
 
 import csv
+import re
 import sys
 
-SRAM = "u_sram.u_mem"
+# The macro of a transpose SRAM, or of one of its depth banks
+SRAM = re.compile(r"u_sram\.(g_bank\[\d\]\.)?u_mem")
 
 
 def rail(path, net, volts):
@@ -28,7 +30,7 @@ def rail(path, net, volts):
             drop = volts - value if net == "VDD" else value
             total += drop
             count += 1
-            if SRAM in row["Instance"]:
+            if SRAM.search(row["Instance"]):
                 worst_sram = max(worst_sram, drop)
             elif drop > worst_cell:
                 worst_cell = drop

@@ -21,7 +21,7 @@ options.lefdef_config.lef_files = [
     os.path.join(lef_dir, "asap7_tech_1x_201209.lef"),
     os.path.join(lef_dir, "asap7sc7p5t_28_L_1x_220121a.lef"),
     os.path.join(lef_dir, "asap7sc7p5t_28_SL_1x_220121a.lef"),
-    os.path.join(lef_dir, "fakeram_256x64.lef"),
+    os.path.join(lef_dir, os.environ.get("SRAM_MACRO", "fakeram_256x64") + ".lef"),
 ]
 options.lefdef_config.macro_resolution_mode = 2
 

@@ -1,0 +1,238 @@
+# ============================================================================
+# avs3_itx_sram8.toml
+# Sign-off configuration of release 1.6, the derivative with 128x64 banks
+# ============================================================================
+
+# Release 1.6 is release 1.1's function in release 1.1's slot, with each
+# transpose SRAM built from two fakeram7_128x64 depth banks, each clocked
+# through a gate of its own (sram8/rtl.patch), and a layout of its own. It
+# runs release 1.1's bench and cases.
+include = "signoff/avs3_itx_sram8.limits.toml"
+design  = "sram8/design.json"
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# The layout is handed over as DEF, which every sign-off tool reads.
+[files]
+synth = "build/avs3_itx_sram8/synth/avs3_itx.v"
+def   = "build/avs3_itx_sram8/final/avs3_itx.def"
+gds   = "build/avs3_itx_sram8/final/avs3_itx.gds"
+
+# ----------------------------------------------------------------------------
+# Same slot as release 1.1
+# ----------------------------------------------------------------------------
+[frozen]
+start  = "build/avs3_itx_eco/final/avs3_itx.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.6 is a new implementation for release 1.1's slot in the SoC floorplan, so only its outline, keep-out, ports, pins and pin order are held to release 1.1's"
+
+# ----------------------------------------------------------------------------
+# Targets of the level
+# ----------------------------------------------------------------------------
+# The slot's power budget since release 1.2, over the whole workload run.
+[[goal]]
+figure = "power_mw"
+max    = 46.0
+
+# The top keeps the IR share that the integration notes give it, so the
+# block's drop stays within release 1.1's 1.62% on the worse rail.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.62
+
+# Hold of at least 6 ps at every corner and mode, as for release 1.0.
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.006
+
+# The bench figures in cycles are release 1.1's.
+[[goal]]
+figure = "bench_max_tu64_cycles"
+max    = 5472
+
+[[goal]]
+figure = "bench_max_tu4_cycles"
+max    = 14
+
+[[goal]]
+figure = "bench_max_sec_latency_cycles"
+max    = 27
+
+[[goal]]
+figure = "bench_max_stall_cycles"
+max    = 1
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+# The functional constraints read the core clock period from CORE_PERIOD_PS.
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "941" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "941" }
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The kit's model ORs a write into the stored word; the project's own model
+# replaces it, as the macro does, with the 256x64 model's rule for a clocked
+# cycle without ce_in.
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan flops are swapped in and the chains stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Ports beyond the specification's budgets
+# ----------------------------------------------------------------------------
+# Clocks and resets take the same driver as the data inputs.
+[[timing.port]]
+name   = "*_clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name   = "*_rst_n"
+driver = "BUFx2_ASAP7_75t_L"
+
+# Scan chains, against the clock of each chain.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.425]
+output_ns = [0.0, 0.375]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+# Functional ports in shift keep their functional budgets.
+[[timing.port]]
+name      = "coef_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.425]
+output_ns = [0.0, 0.375]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "res_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.425]
+output_ns = [0.0, 0.375]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_cdc.xfer_req_q", "u_regs.u_cdc.snap_req_q", "u_regs.u_cdc.echo_q",
+          "u_regs.u_cdc.core_xfer_ack_q", "u_regs.u_cdc.core_snap_ack_q",
+          "u_regs.u_cdc.core_valid_q", "u_regs.u_cdc.core_alive_q", "u_regs.u_cdc.core_idle_q"]
+reason = "four-phase request and acknowledge levels of the configuration and snapshot transfers, and the core state levels (valid, alive, and idle from release 1.1), each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_cdc.xfer_data_q"]
+to     = ["u_regs.u_cdc.core_cfg"]
+reason = "CTRL held stable from the request until its acknowledge, captured by the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_cdc.core_hold_q"]
+to     = ["u_regs.snap_q"]
+reason = "counter copies held stable while the snapshot acknowledge is high, loaded on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_core_rst_sync.meta_q", "u_core_rst_sync.sync_q"]
+reason = "asynchronous core reset, released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["cfg_rst_n"]
+to     = ["u_cfg_rst_sync.meta_q", "u_cfg_rst_sync.sync_q"]
+reason = "asynchronous configuration reset, released through its two-stage synchronizer"
+
+# In shift, scan_mode bypasses the reset synchronizers.
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["core_rst_n", "cfg_rst_n"]
+reason = "with the synchronizers bypassed each reset pin reaches the control registers of its domain directly, and it is held steady while the chains shift"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+# CTRL holds bits 4:0 and no other register is written, so the upper write
+# data bits have no load.
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the only writable register, CTRL, holds bits 4:0; writes of the upper bits are ignored as the interface document states"
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------------
+# The level's abstract and timing views are committed under their own names,
+# and each must equal the one that make SRAM8=1 handoff builds.
+[[rebuilt]]
+committed = "views/avs3_itx_sram8.lef"
+built     = "build/avs3_itx_sram8/handoff/avs3_itx.lef"
+
+[[rebuilt]]
+committed = "views/avs3_itx_sram8_slow.lib"
+built     = "build/avs3_itx_sram8/handoff/avs3_itx_slow.lib"
+
+[[rebuilt]]
+committed = "views/avs3_itx_sram8_fast.lib"
+built     = "build/avs3_itx_sram8/handoff/avs3_itx_fast.lib"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# Release 1.1's idle faults, on the level's copy of the RTL (the patches of
+# eco/faults with the copy's paths).
+[[fault]]
+patch = "sram8/faults/idle_reset_term.patch"
+fails = "bench"
+
+[[fault]]
+patch = "sram8/faults/idle_config_term.patch"
+fails = "bench"
+
+[[fault]]
+patch = "sram8/faults/idle_busy_term.patch"
+fails = "bench"

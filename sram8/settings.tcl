@@ -1,0 +1,51 @@
+# ============================================================================
+# settings.tcl
+# Layout settings of release 1.6, over those of the release
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+# Each transpose SRAM is two 128x64 depth banks, eight macros in all. The
+# macro's timing view takes the 256x64's place in every corner's libraries.
+set sram_old_lib  $sram_lib
+set sram_master   fakeram7_128x64
+set sram_lef      $platform_dir/lef/$sram_master.lef
+set sram_lib      $platform_dir/lib/NLDM/$sram_master.lib
+set sram_banks    2
+dict for {corner libs} $corner_libs {
+  dict set corner_libs $corner [lreplace $libs [lsearch -exact $libs $sram_old_lib] [lsearch -exact $libs $sram_old_lib] $sram_lib]
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The cluster keeps release 1.1's centre, 0.465 of the die width. Its width
+# is two macros (16.72 um), the channel and a halo on each side, and the
+# window and the regions beside it follow from the channel width.
+set sram_channel       20.0
+set sram_cluster_width [expr {2 * 16.72 + $sram_channel + 2 * $sram_halo}]
+set sram_window_x      [list [expr {0.465 - $sram_cluster_width / 2.0 / 173.016}] \
+                             [expr {0.465 + $sram_cluster_width / 2.0 / 173.016}]]
+set unit_plan [list \
+  input     {u_in.* u_strip_buf.*}  {0.00 0.18} \
+  column    {u_sec.* u_col_eng.*}   [list 0.14 [lindex $sram_window_x 0]] \
+  transpose {u_tbuf.*}              $sram_window_x \
+  row       {u_row_eng.*}           [list [lindex $sram_window_x 1] 0.92] \
+  output    {u_out.*}               {0.80 1.00} \
+  register  {u_regs.*}              {0.28 0.66}]
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# Each macro's M4 supply pins are joined from M8 with a V5 cut every
+# 0.512 um, as in the 1.125 GHz grade.
+set sram_v5_step       0.512
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The bank gates of the netlist drive the macros' clock pins; each is fed
+# from the net above the register leaf nearest to its pin and set beside
+# the pin, in place of release 1.1's SRAM clock buffer.
+set sram_clock_gates   1
