@@ -371,7 +371,7 @@ check-floorplan: ci-place
 early: ci-place
 	signoff run $(SIGNOFF_CFG) --early $(CI_DIR)/$(DESIGN).def --out build/signoff_early$(VARIANT)
 
-EQ_CI_REF := $(if $(COMPACT),$(ECO_EQ_REF),$(EQ_REF))
+EQ_CI_REF := $(if $(COMPACT),$(ECO_EQ_REF),$(if $(SRAM8),$(SRAM8_EQ_REF),$(EQ_REF)))
 
 eq-ci: ci-place $(EQ_CI_REF)
 	$(call eq_check,$(CI_DIR)/$(DESIGN).v,ci,$(dir $(SYNTH_NETLIST))hints)
@@ -530,6 +530,32 @@ CLASS_SIGNOFF := build/signoff/$(DESIGN)_lp
 CLASS_DIR := $(RESULTS_DIR)/classes
 endif
 
+# ----------------------------------------------------------------------------
+# Release 1.6
+# ----------------------------------------------------------------------------
+# Release 1.6 fits release 1.1's slot as the grade does: its abstract equals
+# release 1.1's in every line but the title.
+SRAM8_LEF ?= build/$(DESIGN)_sram8/handoff/$(DESIGN).lef
+
+.PHONY: check-sram8-lef sram8-ci
+check-sram8-lef:
+	@$(MAKE) --no-print-directory check-grade-lef GRADE_LEF=$(SRAM8_LEF)
+
+-include sram8/checks.mk
+
+ifneq ($(SRAM8),)
+signoff-level: $(RELEASE_11_DEF)
+OWN_CHECKS += check-sram8-lef $(SRAM8_OWN_CHECKS)
+MANIFEST_TITLE := release 1.6, release 1.1 with 128x64 transpose banks, core clock $(CORE_PERIOD_PS) ps
+RISK_SIGNOFF := build/signoff/$(DESIGN)_sram8
+RISK_DIR := $(RESULTS_DIR)/risk
+CLASS_SIGNOFF := build/signoff/$(DESIGN)_sram8
+CLASS_DIR := $(RESULTS_DIR)/classes
+eq-ci: EQ_REF := $(SRAM8_EQ_REF)
+eq-ci: EQ_DIR := $(RESULTS_DIR)/eq
+eq-ci: EQ_LIBS := $(SRAM8_EQ_LIBS)
+endif
+
 # The grade's benches run at its own core period.
 grade-ci: check-grade-design
 	signoff run signoff/$(DESIGN)_1125.toml --only design,bench --out build/signoff_ci_grade
@@ -639,3 +665,13 @@ runs/grade_layout.png: build/$(DESIGN)_1125/final.odb flow/picture.tcl
 runs/lp_layout.png: build/$(DESIGN)_lp/final.odb flow/picture.tcl
 	$(MAKE) --no-print-directory LP=1 picture-final
 	convert build/$(DESIGN)_lp/pictures/final.png -resize 480x -colors 48 -strip $@
+
+# Routing demand by tile of a global-routed layout, for the run records
+CONGESTION_ODB ?= $(RESULTS_DIR)/global_route.odb
+
+.PHONY: congestion-map
+congestion-map:
+	@mkdir -p $(RESULTS_DIR)/congestion
+	@env CONGESTION_ODB=$(CONGESTION_ODB) CONGESTION_WORK=$(RESULTS_DIR)/congestion $(PNR_RUN) scripts/congestion_map.tcl \
+	  > $(RESULTS_DIR)/congestion/map.log 2>&1 || { tail -20 $(RESULTS_DIR)/congestion/map.log; exit 1; }
+	@grep '^congestion:' $(RESULTS_DIR)/congestion/map.log

@@ -108,10 +108,10 @@ proc single_input_of {inst} {
   return NULL
 }
 
-proc ungated_leaf {net} {
+proc ungated_leaf {net {port {}}} {
   for {set depth 0} {$depth < 64} {incr depth} {
     if {[llength [$net getBTerms]] > 0} {
-      return 1
+      return [expr {$port eq "" || [[lindex [$net getBTerms] 0] getName] eq $port}]
     }
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -146,6 +146,14 @@ foreach item $srams {
   lassign [$clock_pin getAvgXY] found pin_x pin_y
   set best_net NULL
   set best_distance 1e18
+  # A bank gate takes a leaf of its own clock only.
+  set port {}
+  if {$sram_clock_gates} {
+    if {[llength [$root_net getBTerms]] == 0} {
+      error "the clock of [$gate getName] comes from no port"
+    }
+    set port [[lindex [$root_net getBTerms] 0] getName]
+  }
   foreach flop [$block getInsts] {
     if {![regexp {^SDF[HL]x} [[$flop getMaster] getName]]} {
       continue
@@ -156,7 +164,7 @@ foreach item $srams {
     }
     lassign [$flop getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance && [ungated_leaf $net]} {
+    if {$distance < $best_distance && [ungated_leaf $net $port]} {
       set best_distance $distance
       set best_net $net
     }

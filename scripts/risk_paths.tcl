@@ -478,44 +478,86 @@ verdict broadcast $broadcast_worst
 # the macro, both as derated on the path.
 put ""
 put "SRAM read and inputs"
-put [format "%-4s %9s %9s %-31s %9s %-31s %9s %9s %9s" \
-  sram clk_to_out hold_reg endpoint bank_mux endpoint addr_in wd_in enables]
+put [format "%-4s %9s %9s %-31s %9s %-31s %9s %9s %9s %9s" \
+  sram clk_to_out hold_reg endpoint bank_mux endpoint addr_in wd_in enables gate_en]
 set read_worst 1e9
 set hold_registers [registers_named {^u_tbuf\.hold_q\[}]
 set word_registers [registers_named {^u_tbuf\.rd_word\[}]
 set input_worst {address {1e9} data {1e9} enables {1e9}}
+set gate_worst {}
+# Each transpose SRAM is one macro, or two depth banks each behind a gate of
+# its own, whose enable is checked at the gate's clock pin. Without the
+# read-data hold registers the SRAM's read runs to the bank multiplexer only.
 for {set s 0} {$s < 4} {incr s} {
-  set name "u_tbuf.g_sram\[$s\].u_sram.u_mem"
-  if {![dict exists $sequential $name]} {
-    fail "no SRAM $name"
-  }
-  set sram [get_cells [list $name]]
-  lassign [worst_path "sram $s read to the hold register" $sram [sta_cells $hold_registers]] \
-    hold_slack hold_end
-  lassign [worst_path "sram $s read to the bank multiplexer" $sram [sta_cells $word_registers]] \
-    mux_slack mux_end mux_path
-  set launch [get_property [lindex [get_property $mux_path points] 0] arrival]
-  set clock_arrival [get_property [get_pins [list $name/clk]] arrival_${check}_rise]
-  set clock_to_output [expr {$launch - $clock_arrival}]
-  set read_worst [expr {min($read_worst, $hold_slack, $mux_slack)}]
-  set inputs {}
-  foreach {group pins} {address addr_in* data wd_in* enables {ce_in we_in}} {
-    set targets [get_pins [lmap pin $pins {expr {"$name/$pin"}}]]
-    lassign [worst_path "sram $s $group" {} $targets] slack endpoint path
-    if {$slack < [lindex [dict get $input_worst $group] 0]} {
-      dict set input_worst $group [list $slack $endpoint [get_full_name [get_property $path startpoint]]]
+  set macros {}
+  if {[dict exists $sequential "u_tbuf.g_sram\[$s\].u_sram.u_mem"]} {
+    lappend macros $s "u_tbuf.g_sram\[$s\].u_sram.u_mem" {}
+  } else {
+    for {set b 0} {$b < 2} {incr b} {
+      set name "u_tbuf.g_sram\[$s\].u_sram.g_bank\[$b\].u_mem"
+      set gates [registers_named "^u_tbuf\\.g_sram\\\[$s\\\]\\.u_sram\\.g_bank\\\[$b\\\]\\.u_cg\\."]
+      if {[llength $gates] != 1} {
+        fail "SRAM $s bank $b has [llength $gates] gates"
+      }
+      lappend macros "$s.$b" $name [lindex $gates 0]
     }
-    lappend inputs $slack
   }
-  put [format "%-4d %9.1f %9.1f %-31s %9.1f %-31s %9.1f %9.1f %9.1f" \
-    $s $clock_to_output $hold_slack $hold_end $mux_slack $mux_end {*}$inputs]
+  foreach {label name gate} $macros {
+    if {![dict exists $sequential $name]} {
+      fail "no SRAM $name"
+    }
+    set sram [get_cells [list $name]]
+    if {[llength $hold_registers] > 0} {
+      lassign [worst_path "sram $label read to the hold register" $sram [sta_cells $hold_registers]] \
+        hold_slack hold_end
+    } else {
+      set hold_slack NaN
+      set hold_end -
+    }
+    lassign [worst_path "sram $label read to the bank multiplexer" $sram [sta_cells $word_registers]] \
+      mux_slack mux_end mux_path
+    set launch [get_property [lindex [get_property $mux_path points] 0] arrival]
+    set clock_arrival [get_property [get_pins [list $name/clk]] arrival_${check}_rise]
+    set clock_to_output [expr {$launch - $clock_arrival}]
+    set read_worst [expr {min($read_worst, $mux_slack)}]
+    if {$hold_slack ne "NaN"} {
+      set read_worst [expr {min($read_worst, $hold_slack)}]
+    }
+    set inputs {}
+    foreach {group pins} {address addr_in* data wd_in* enables {ce_in we_in}} {
+      set targets [get_pins [lmap pin $pins {expr {"$name/$pin"}}]]
+      lassign [worst_path "sram $label $group" {} $targets] slack endpoint path
+      if {$slack < [lindex [dict get $input_worst $group] 0]} {
+        dict set input_worst $group [list $slack $endpoint [get_full_name [get_property $path startpoint]]]
+      }
+      lappend inputs $slack
+    }
+    set gate_slack NaN
+    if {$gate ne ""} {
+      set gate_name [plain [$gate getName]]
+      lassign [worst_path "sram $label gate enable" {} [get_pins [list $gate_name/ENA]]] gate_slack gate_end gate_path
+      if {$gate_worst eq "" || $gate_slack < [lindex $gate_worst 0]} {
+        set gate_worst [list $gate_slack $gate_end [get_full_name [get_property $gate_path startpoint]]]
+      }
+    }
+    put [format "%-4s %9.1f %9s %-31s %9.1f %-31s %9.1f %9.1f %9.1f %9s" \
+      $label $clock_to_output [expr {$hold_slack eq "NaN" ? "-" : [format %.1f $hold_slack]}] $hold_end \
+      $mux_slack $mux_end {*}$inputs [expr {$gate_slack eq "NaN" ? "-" : [format %.1f $gate_slack]}]]
+  }
 }
 dict for {group worst} $input_worst {
   lassign $worst slack endpoint start
   put [format "  %-8s %7.1f ps at %s from %s" $group $slack $endpoint $start]
 }
+if {$gate_worst ne ""} {
+  lassign $gate_worst slack endpoint start
+  put [format "  %-8s %7.1f ps at %s from %s" gates $slack $endpoint $start]
+}
 verdict "SRAM read" $read_worst
 verdict "SRAM inputs" [tcl::mathfunc::min {*}[lmap {group worst} $input_worst {lindex $worst 0}]]
+if {$gate_worst ne ""} {
+  verdict "SRAM bank gate enables" [lindex $gate_worst 0]
+}
 
 # ----------------------------------------------------------------------------
 # Column engine gates
