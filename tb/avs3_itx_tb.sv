@@ -2006,6 +2006,55 @@ module avs3_itx_tb;
     snapshot_over_core_reset();
     snapshot_timing(core_period, 6);
     snapshot_timing(12.0, 6);
+
+    writes_keep_snapshot();
+    parity_count_past_64();
+  endtask
+
+  // ==========================================================================
+  // Snapshot against other writes, and a long parity count
+  // ==========================================================================
+
+  // The first write checks of the run meet a zero snapshot and zero counts,
+  // so they are repeated here with counts that have moved on.
+  task automatic writes_keep_snapshot();
+    logic [31:0] kept [4:9];
+    logic [31:0] data;
+
+    sink_mode = SINK_READY;
+    push(random_tu(9, 3));
+    wait_drained();
+    read_counters(kept);
+    push(random_tu(9, 3));
+    wait_drained();
+    if (32'(model_beats_in) == kept[REG_BEATS_IN])
+      fail("writes and snapshot: no beats counted after the snapshot");
+
+    ctrl_write(ctrl_model);
+    reg_write(REG_ID, 32'hFFFF_FFFF);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    for (int a = REG_TU_COUNT; a <= REG_ERRORS; a++)
+      reg_write(6'(a), 32'hFFFF_FFFF);
+    reg_write(6'h0A, 32'h1);
+    reg_write(6'h3F, 32'h1);
+    cfg_cycles(8);
+    for (int a = REG_TU_COUNT; a <= REG_ERRORS; a++) begin
+      reg_read(6'(a), data);
+      if (data !== kept[a])
+        fail($sformatf("register 0x%02h read 0x%08h after writes to other registers, its snapshot was 0x%08h",
+                       a, data, kept[a]));
+    end
+    check_counters_idle("after writes to other registers");
+  endtask
+
+  // Bit 6 and above of the parity count are reached only past 63 errors.
+  task automatic parity_count_past_64();
+    sink_mode = SINK_READY;
+    for (int i = 0; i < 70; i++)
+      push(new_tu(make_desc(2, 2, variant_flags(0)), STYLE_DENSE, 2, 0));
+    check_counters_idle("70 parity errors");
+    if (model_parity < 64)
+      fail($sformatf("parity count: only %0d errors counted by the bench", model_parity));
   endtask
 
   // ==========================================================================
