@@ -236,3 +236,11 @@ fails = "bench"
 [[fault]]
 patch = "sram8/faults/idle_busy_term.patch"
 fails = "bench"
+
+# A bank gate held open changes power alone: the bench passes, and the bank
+# gate check of the workload run must fail on that gate.
+[[fault]]
+patch   = "sram8/faults/bank_gate_open.patch"
+build   = "rm -f build/avs3_itx_sram8/checks/bank_gates/workload.log"
+command = "make SRAM8=1 check-bank-gates"
+says    = "bank_gates: FAIL u_tbuf.g_sram[2].u_sram.g_bank[1].u_cg"

@@ -1608,6 +1608,27 @@ module avs3_itx_tb;
     if (stall_max != 1)
       fail($sformatf("stall response %0d cycles, expected 1", stall_max));
     check_counters_idle("stall");
+
+    // Backpressure on reads across SRAM address 128
+    // While the row engine reads a 64x64 TU, four TUs of 64, 32, 2 and 32
+    // words fill the other bank, so the last one is read across address
+    // 128. The extra 64x64 TU in odd rounds moves the pattern to the other
+    // bank.
+    sink_mode = SINK_RANDOM;
+    sink_pct  = 50;
+    for (int i = 0; i < 8; i++) begin
+      push(new_tu(make_desc(6, 6, variant_flags(0)), STYLE_SPARSE, 4));
+      if (i % 2)
+        push(new_tu(make_desc(6, 6, variant_flags(0)), STYLE_SPARSE, 4));
+      push(new_tu(make_desc(4, 5, variant_flags(0)), STYLE_DENSE, 4));
+      push(new_tu(make_desc(3, 5, variant_flags(0)), STYLE_DENSE, 4));
+      push(new_tu(make_desc(2, 2, variant_flags(0)), STYLE_DENSE, 4));
+      push(new_tu(make_desc(2, 6, variant_flags(0)), STYLE_DENSE, 4));
+    end
+    wait_drained();
+    if (stall_max != 1)
+      fail($sformatf("stall response %0d cycles over reads across SRAM address 128, expected 1", stall_max));
+    check_counters_idle("stall across SRAM address 128");
   endtask
 
   // ==========================================================================
