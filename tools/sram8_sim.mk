@@ -9,7 +9,6 @@ SRAM8_WRAPPER_BENCH := sram8/tb/itx_sram_bench.sv
 SRAM8_WRAPPER_SEEDS ?= 1 2 3
 SRAM8_WRAPPER_SECONDS ?= 60
 
-SRAM8_BENCH_DIR     := build/avs3_itx_eco/src/tb
 SRAM8_BENCH_TOP     := $(shell python3 -c 'import json; print(json.load(open("sram8/design.json"))["bench"]["top"])' 2>/dev/null)
 SRAM8_BENCH_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("sram8/design.json"))["bench"]["files"]))' 2>/dev/null)
 SRAM8_BENCH_INC     := $(shell python3 -c 'import json; print(" ".join(json.load(open("sram8/design.json"))["bench"]["inc"]))' 2>/dev/null)
