@@ -616,3 +616,137 @@ level's RTL (43 s), and sign-off's ``equiv`` proves the layout's netlist
 against that synthesis; sign-off's ``rtl`` leaves 1,040 of 33,523 compare
 points (the column engine's accumulators) on random cycles, as for the
 earlier levels.
+
+11 Release 1.6: Two-Bank SRAMs
+==============================
+
+Each transpose SRAM of release 1.6 is built from two ``fakeram7_128x64``
+macros split by depth. Address bit 7 picks the bank, each bank's clock
+passes a gate of its own enabled by the bank's ``ce_in``, and a select
+register loaded in every cycle with ``ce_in`` picks the read data. The
+transpose buffer's read-data hold registers are removed, so a stall between
+a read and the use of its data relies on the bank holding its outputs. The
+project's own model of the 128x64 macro (``tb/models/fakeram7_128x64.v``)
+follows the 256x64 model's rule: a write replaces the word, and the read
+data turn unknown after a clocked cycle without ``ce_in``. Sign-off's
+design, bench and coverage checks pass on the level with the extended
+stall test of section 11.3: all twelve runs pass, and line and branch
+coverage are 99.90% and 99.81%.
+
+11.1 Wrapper Bench
+------------------
+
+``make SRAM8=1 sram8-wrapper-bench`` runs the level's ``itx_sram`` beside
+the 256x64 model with the same inputs (``sram8/tb/itx_sram_bench.sv``).
+After every access the wrapper must give what the model gives. In idle
+cycles the model turns unknown, and the wrapper must still give the word
+that the model returned on the last access, while the idle cycles carry
+random addresses. The sequences fill and read every address, read the two
+banks in turn back to back, read and write one address in both orders,
+put one to six idle cycles between a read and the next access, and end
+with random traffic and a short run with ``test_en`` high. The table below
+gives the counts of seed 1.
+
+.. table:: Wrapper bench, seed 1
+
+   ==============================================  ======
+   Item                                            Count
+   ==============================================  ======
+   Addresses read and written                      256
+   Reads in alternate banks back to back           7,000
+   Read then write of one address                  397
+   Write then read of one address                  522
+   Reads followed by idle cycles                   6,198
+   Compared accesses                               26,663
+   Held-data checks in idle cycles                 23,690
+   ==============================================  ======
+
+Seeds 1, 2 and 3 pass. With ``sram8/faults/bank_sel_current.patch`` the
+read data are picked by the current address bit 7, and every seed fails
+at its first back-to-back read of the other bank
+(``make SRAM8=1 sram8-wrapper-bench-fault``).
+
+11.2 Bank Gate Check
+--------------------
+
+``make SRAM8=1 check-bank-gates`` runs the workload test with a monitor
+bound into every wrapper (``sram8/bank_gates.sv``). In each cycle of the
+ungated clock it compares a rise of the macro's clock pin with ``ce_in``
+at the macro's pin, and ``scripts/bank_monitor.py`` fails if a bank has an
+edge without an access, an access without an edge, or no access at all.
+Every bank was clocked in exactly its access cycles, as the table below
+shows.
+
+.. table:: Bank clock edges in the workload test
+
+   ==========================================  =====  ========
+   Gate                                        Edges  Accesses
+   ==========================================  =====  ========
+   ``u_tbuf.g_sram[0].u_sram.g_bank[0].u_cg``  1,656  1,656
+   ``u_tbuf.g_sram[0].u_sram.g_bank[1].u_cg``  1,656  1,656
+   ``u_tbuf.g_sram[1].u_sram.g_bank[0].u_cg``  1,680  1,680
+   ``u_tbuf.g_sram[1].u_sram.g_bank[1].u_cg``  1,656  1,656
+   ``u_tbuf.g_sram[2].u_sram.g_bank[0].u_cg``  1,656  1,656
+   ``u_tbuf.g_sram[2].u_sram.g_bank[1].u_cg``  1,656  1,656
+   ``u_tbuf.g_sram[3].u_sram.g_bank[0].u_cg``  1,680  1,680
+   ``u_tbuf.g_sram[3].u_sram.g_bank[1].u_cg``  1,656  1,656
+   ==========================================  =====  ========
+
+With ``sram8/faults/bank_gate_open.patch`` the enable of bank 1's gate in
+SRAM 2 is held high. The workload test still passes, and the check fails on
+that gate alone with 35,749 edges for 1,656 accesses
+(``make SRAM8=1 check-bank-gates-fault``). The fault is a ``[[fault]]`` of
+the level's sign-off configuration.
+
+11.3 Stall Coverage
+-------------------
+
+``make SRAM8=1 sram8-stall-cover`` runs the stall test with a monitor bound
+into the transpose buffer (``sram8/stall_cover.sv``). For each SRAM and
+bank it counts the stalls that start in the cycle after a read of that
+bank, and of those the ones whose next access of the same SRAM is a read
+of the other bank. The target fails on any zero count, and it fails today.
+The test was extended by a directed sequence at its end: while the row
+engine reads a 64x64 TU, TUs of 64, 32, 2 and 32 words fill the other
+bank, so the last one is read across address 128 in both SRAM pairs. The
+stall figure stays at 1 cycle. The counts are given in the table below.
+
+.. table:: Stalls after reads in the stall test
+
+   ====  ====  ================  =================  ===============
+   SRAM  Bank  Release 1.1 test  With the sequence  Other bank next
+   ====  ====  ================  =================  ===============
+   0     0     150               382                0
+   0     1     54                213                0
+   1     0     158               400                0
+   1     1     54                217                0
+   2     0     81                308                0
+   2     1     0                 163                0
+   3     0     85                322                0
+   3     1     0                 165                0
+   ====  ====  ================  =================  ===============
+
+A stall after a read of a bank is now reached for every bank. A read of the
+other bank right after such a stall is not reached. The row engine reads an
+SRAM at most once in four cycles, so no read can fall in the first cycle
+after a stall that follows a read, and the next read came three unstalled
+cycles later in every case. A stall starts only in a cycle in which the
+output stage holds a new beat. In the runs measured this happened almost
+only after even-numbered reads of a row group, while the last read below
+address 128 of a row of two or more words is odd-numbered, because TU bases
+are even. No layout tried put a stall after that read: 32x32 and 16x64 TUs
+at base 2, and 4x64 TUs of one-word rows across address 128. The case needs
+another stimulus or a proof.
+
+11.4 Gate Enables after Reset
+-----------------------------
+
+``make SRAM8=1 check-gate-enables`` runs the four-state reset simulation
+with ``XPROP_GATES=1`` on the level's netlists, with the project's model
+of the 128x64 macro (``SRAM_MODEL``). On the synthesized netlist none of
+the 388 gate enables (380 x1 gates and the 8 bank gates) is unknown at any
+of the 565 core clock edges from the release of both resets. A copy of
+that netlist with the enable of ``u_tbuf.g_sram[1].u_sram.g_bank[0].u_cg``
+on an undriven net fails with that gate named, and without the macro model
+the simulation fails. The final netlist is not yet built, so the target
+fails on it for now. The script's file list for release 1.5 is unchanged.
