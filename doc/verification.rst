@@ -748,5 +748,6 @@ the 388 gate enables (380 x1 gates and the 8 bank gates) is unknown at any
 of the 565 core clock edges from the release of both resets. A copy of
 that netlist with the enable of ``u_tbuf.g_sram[1].u_sram.g_bank[0].u_cg``
 on an undriven net fails with that gate named, and without the macro model
-the simulation fails. The final netlist is not yet built, so the target
-fails on it for now. The script's file list for release 1.5 is unchanged.
+the simulation fails. The final netlist of the level's present layout,
+which is not yet the signed-off one, passes with the same counts. The
+script's file list for release 1.5 is unchanged.
