@@ -140,6 +140,73 @@ proc ungated_leaf {net {port {}}} {
   return 0
 }
 
+# A bank gate adds its own delay where release 1.1's buffer added its own,
+# so it joins the net above a leaf buffer, level with the leaves. Of the
+# leaf buffers of its clock within sram_gate_reach um of the pin, it takes
+# the one whose input, with the gate's delay added, comes nearest the mean
+# arrival at the registers, each micron of distance counting as
+# sram_gate_um_ps. Arrivals are the timer's on the placed trees, before the
+# gates join them.
+if {$sram_clock_gates} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set register_arrivals {}
+  foreach flop [$block getInsts] {
+    if {[regexp {^SDF[HL]x} [[$flop getMaster] getName]]} {
+      set pin [get_pins -quiet "[$flop getName]/CLK"]
+      if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+        lappend register_arrivals $arrival
+      }
+    }
+  }
+  set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+  puts [format "cts: registers' mean clock arrival %.1f ps, gate delay taken as %.1f ps" $register_mean $sram_gate_delay]
+}
+
+proc gate_leaf {inst pin_x pin_y port} {
+  global block dbu sram_gate_reach sram_gate_um_ps sram_gate_delay register_mean gate_choice
+  set best NULL
+  set best_cost 1e18
+  set seen {}
+  foreach flop [$block getInsts] {
+    if {![regexp {^SDF[HL]x} [[$flop getMaster] getName]]} {
+      continue
+    }
+    set net [[$flop findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![ungated_leaf $net $port]} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set input [single_input_of $buffer]
+    lassign [$buffer getLocation] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$input eq "NULL" || $distance > $sram_gate_reach} {
+      continue
+    }
+    set arrival [get_property [get_pins -quiet "[$buffer getName]/[[$input getMTerm] getName]"] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      continue
+    }
+    set estimate [expr {$arrival + $sram_gate_delay}]
+    set cost [expr {abs($estimate - $register_mean) + $sram_gate_um_ps * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $net
+      set gate_choice [dict create distance [expr {round($distance * $dbu)}] estimate $estimate]
+    }
+  }
+  return $best
+}
+
 foreach item $srams {
   lassign $item inst root_net gate
   set clock_pin [$inst findITerm clk]
@@ -154,6 +221,10 @@ foreach item $srams {
     }
     set port [[lindex [$root_net getBTerms] 0] getName]
   }
+  if {$sram_clock_gates} {
+    set best_net [gate_leaf $inst $pin_x $pin_y $port]
+    set best_distance [dict get $gate_choice distance]
+  } else {
   foreach flop [$block getInsts] {
     if {![regexp {^SDF[HL]x} [[$flop getMaster] getName]]} {
       continue
@@ -168,6 +239,7 @@ foreach item $srams {
       set best_distance $distance
       set best_net $net
     }
+  }
   }
   if {$best_net eq "NULL"} {
     error "no register leaf for [$inst getName]"
@@ -184,8 +256,8 @@ foreach item $srams {
     set gate_x [expr {$side > 0 ? $pin_x + round(($sram_halo + 0.5) * $dbu) : $pin_x - round(($sram_halo + 0.5) * $dbu) - $gate_width}]
     $gate setLocation $gate_x [expr {$pin_y - [[$gate getMaster] getHeight] / 2}]
     $gate setPlacementStatus PLACED
-    puts [format "cts: %s gated by %s beside %s, whose register is %.1f um away" [$inst getName] \
-      [$gate getName] [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
+    puts [format "cts: %s gated by %s beside %s, %.1f um away, estimated arrival %.1f ps" [$inst getName] \
+      [$gate getName] [$leaf_buffer getName] [expr {$best_distance / double($dbu)}] [dict get $gate_choice estimate]]
     continue
   }
   $clock_pin connect $branch_net

@@ -415,7 +415,7 @@ foreach inst $macros {
 # window that the width gives.
 if {$spec_sram_channel ne "" && [llength $macros] > 0} {
   set die_box [$block getDieArea]
-  set halo_dbu [um $sram_halo]
+  set halo_dbu [expr {round($sram_halo * $dbu)}]
   set x_low {}
   set x_high {}
   foreach inst $macros {
@@ -427,10 +427,10 @@ if {$spec_sram_channel ne "" && [llength $macros] > 0} {
   set cluster_x0 [expr {[tcl::mathfunc::min {*}$x_low] - $halo_dbu}]
   set cluster_x1 [expr {[tcl::mathfunc::max {*}$x_high] + $halo_dbu}]
   set channel [expr {([tcl::mathfunc::max {*}$x_low] - [tcl::mathfunc::min {*}$x_low] - $macro_width) / double($dbu)}]
-  set width_dbu [expr {2 * $macro_width + [um $spec_sram_channel] + 2 * $halo_dbu}]
+  set width_dbu [expr {2 * $macro_width + round($spec_sram_channel * $dbu) + 2 * $halo_dbu}]
   set window_x0 [expr {$spec_cluster_centre * [$die_box dx] - $width_dbu / 2.0}]
   set window_x1 [expr {$spec_cluster_centre * [$die_box dx] + $width_dbu / 2.0}]
-  set slack_dbu [um $site_width]
+  set slack_dbu [expr {round($site_width * $dbu)}]
   if {[llength $west_edges] != 2} {
     fail "macros stand in [llength $west_edges] columns, 2 planned"
   } elseif {abs($channel - $spec_sram_channel) > $site_width} {

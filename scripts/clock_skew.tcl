@@ -253,6 +253,14 @@ puts [format "clock_skew: %-5s %-6s %-7s latency %8.1f to %8.1f ps, skew   %6.1f
   $skew_corner $mode nominal $first $last $skew]
 puts "clock_skew: $skew_corner $mode earliest $earliest, latest $latest"
 
+# The SRAM clock pins' nominal arrivals, for the integration notes
+foreach pin $sinks {
+  if {[get_property $pin lib_pin_name] eq "clk"} {
+    puts [format "clock_skew: %-5s %-6s SRAM clock %-46s %7.1f ps" \
+      $skew_corner $mode [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  }
+}
+
 set report [open $work_dir/skew_${skew_corner}_$mode.txt w]
 puts $report [format "%-8s %-8s %10s %10s" corner mode skew_ps limit_ps]
 puts $report [format "%-8s %-8s %10.1f %10.1f" $skew_corner $mode $skew $skew_limit]

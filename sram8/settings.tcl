@@ -49,3 +49,10 @@ set sram_v5_step       0.512
 # from the net above the register leaf nearest to its pin and set beside
 # the pin, in place of release 1.1's SRAM clock buffer.
 set sram_clock_gates   1
+# Each gate joins the net above a leaf buffer of core_clk within 100 um of
+# its pin, the one whose input arrival with the gate's own delay (taken as
+# 65 ps at SS) comes nearest the registers' mean arrival, a micron of
+# distance counting as 0.5 ps.
+set sram_gate_reach    100.0
+set sram_gate_delay    65.0
+set sram_gate_um_ps    0.5
