@@ -477,6 +477,7 @@ module avs3_itx_tb;
   // one access at a time, served by a single process
   bit          master_go    = 0;
   bit          master_immediate = 0;
+  bit          master_retry = 1;
   logic [31:0] master_rdata = '0;
 
   task automatic reg_access(input bit we, input logic [5:0] addr, input logic [31:0] wdata,
@@ -528,6 +529,8 @@ module avs3_itx_tb;
           reg_req = 1'b0;
           accesses_dropped++;
           @(posedge cfg_rst_n);
+          if (!master_retry)
+            break;
           continue;
         end
         if (waited > 4000) begin
@@ -2411,6 +2414,30 @@ module avs3_itx_tb;
       settle_config();
       wait_drained();
       check_counters_idle($sformatf("configuration reset %0d cycles into a SNAP write", k));
+    end
+
+    // SNAP write dropped by a configuration reset and not restarted
+    // The sweep above restarts the dropped write, whose snapshot would hide
+    // one that the reset left pending. Without the restart the snapshot
+    // registers must read 0 after the reset.
+    for (int k = 0; k <= 2; k++) begin
+      sink_mode = SINK_READY;
+      background_traffic(4, 3);
+      wait_drained();
+      master_retry = 0;
+      fork
+        reg_write(REG_SNAP, 32'h1);
+        begin
+          @(posedge reg_req);
+          repeat (k) @(posedge cfg_clk);
+          cfg_reset_pulse(4);
+        end
+      join
+      master_retry = 1;
+      settle_config();
+      cfg_cycles(20);
+      for (int a = REG_TU_COUNT; a <= REG_ERRORS; a++)
+        reg_expect(6'(a), 32'h0, $sformatf("snapshot after a SNAP write dropped %0d cycles in", k));
     end
 
     // configuration reset alone, no access, traffic continuing
