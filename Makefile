@@ -376,8 +376,28 @@ EQ_CI_REF := $(if $(COMPACT),$(ECO_EQ_REF),$(if $(SRAM8),$(SRAM8_EQ_REF),$(EQ_RE
 eq-ci: ci-place $(EQ_CI_REF)
 	$(call eq_check,$(CI_DIR)/$(DESIGN).v,ci,$(dir $(SYNTH_NETLIST))hints)
 
-# The release 1.1 ECO's benches run on the patched copy of the sources.
-ci: regs-bench check-floorplan early eq-ci eco-ci grade-ci compact-ci fix-ci lp-ci
+# make ci brings up the sources and netlists that several levels read, then
+# runs the levels' parts side by side, CI_JOBS at a time, each part's output
+# in one piece. Every part runs even after another has failed.
+CI_JOBS  ?= 3
+CI_PARTS := ci-base eco-ci grade-ci compact-ci fix-ci lp-ci sram8-ci
+
+.PHONY: ci-prep ci-parts ci-base
+ci:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory ci-prep || status=1; \
+	if [ $$status -eq 0 ]; then $(MAKE) --no-print-directory -k -j $(CI_JOBS) -O ci-parts || status=1; fi; \
+	echo "ci: $$(( ($$(date +%s) - start) / 60 )) min $$(( ($$(date +%s) - start) % 60 )) s, exit $$status"; \
+	exit $$status
+
+ci-prep: $(SYNTH_NETLIST) $(ECO_SYNTH) build/avs3_itx_eco/src/patched $(FIX_SRC)/patched lp-sources sram8-sources
+
+ci-parts: $(CI_PARTS)
+
+# Release 1.0's register bench, floorplan, early sign-off and proof of its
+# placed netlist; the release 1.1 ECO's benches run on the patched copy of
+# the sources.
+ci-base: regs-bench check-floorplan early eq-ci
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 eco-ci: regs-bench-eco
@@ -387,6 +407,19 @@ eco-ci: regs-bench-eco
 # patched copy of the sources.
 lp-ci: lp-proof lp-proof-fault check-clock-activity check-clock-activity-fault
 	signoff run signoff/$(DESIGN)_lp.toml --only design,bench,coverage --out build/signoff_ci_lp
+
+# Release 1.6's flow through global placement with release 1.1's pins from
+# its committed abstract, in a folder of its own, its floorplan and chain
+# check, early sign-off and proof of the placed netlist; its memory and bank
+# gate checks; and its benches on the patched copy of the sources.
+SRAM8_CI_ARGS := ECO= GRADE= COMPACT= FIX= LP= SRAM8=1 SRAM8_TRIAL=ci CORE_PERIOD_PS=941 \
+                 PIN_SOURCE_DEF= PIN_SOURCE_LEF=views/$(DESIGN)_eco.lef
+SRAM8_CI_CHECKS := sram8-wrapper-bench sram8-wrapper-bench-fault check-bank-gates check-bank-gates-fault \
+                   sram8-stall-cover
+sram8-ci:
+	$(MAKE) --no-print-directory $(SRAM8_CI_ARGS) check-floorplan early eq-ci
+	$(MAKE) --no-print-directory SRAM8=1 $(SRAM8_CI_CHECKS)
+	signoff run signoff/$(DESIGN)_sram8.toml --only design,bench,coverage --out build/signoff_ci_sram8
 
 # Release 1.4's benches run on its patched copy of the sources.
 fix-ci: regs-bench-fix

@@ -24,6 +24,10 @@ dict for {corner libs} $corner_libs {
 # is two macros (16.72 um), the channel and a halo on each side, and the
 # window and the regions beside it follow from the channel width.
 set sram_channel       20.0
+# The keep-out is release 1.1's, as the slot's frozen outline holds it; it
+# is given here so that a layout taking release 1.1's pins from its
+# abstract (make ci) can map the east edge below it.
+set keepout_size       {34.614 34.830}
 set sram_cluster_width [expr {2 * 16.72 + $sram_channel + 2 * $sram_halo}]
 set sram_window_x      [list [expr {0.465 - $sram_cluster_width / 2.0 / 173.016}] \
                              [expr {0.465 + $sram_cluster_width / 2.0 / 173.016}]]
