@@ -8,6 +8,9 @@ SRAM8_MODELS        := $(sort $(wildcard tb/models/*.v))
 SRAM8_WRAPPER_BENCH := sram8/tb/itx_sram_bench.sv
 SRAM8_WRAPPER_SEEDS ?= 1 2 3
 SRAM8_WRAPPER_SECONDS ?= 60
+SRAM8_TBUF_BENCH    := sram8/tb/itx_tbuf_stall_bench.sv
+SRAM8_TBUF_SEEDS    ?= 1 2 3
+SRAM8_TBUF_SECONDS  ?= 60
 
 SRAM8_BENCH_TOP     := $(shell python3 -c 'import json; print(json.load(open("sram8/design.json"))["bench"]["top"])' 2>/dev/null)
 SRAM8_BENCH_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("sram8/design.json"))["bench"]["files"]))' 2>/dev/null)
@@ -16,16 +19,17 @@ SRAM8_BENCH_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load
 SRAM8_RUN_SECONDS   ?= 240
 
 # ----------------------------------------------------------------------------
-# Wrapper bench
+# Unit benches over seeds
 # ----------------------------------------------------------------------------
-# $(call sram8_wrapper_run,RTL_DIR) runs every seed into $(@D) and writes
-# their logs, one after another, into $@. A seed that ends in a time-out or
-# a non-zero exit leaves its status line in the log for the verdict.
-define sram8_wrapper_run
+# $(call sram8_seed_run,FILES,TOP,SEEDS,SECONDS) runs every seed into $(@D)
+# and writes their logs, one after another, into $@. A seed that ends in a
+# time-out or a non-zero exit leaves its status line in the log for the
+# verdict.
+define sram8_seed_run
 	@mkdir -p $(@D)
-	@printf '%s\n' $(SRAM8_MODELS) $(1)/itx_clock_gate.sv $(1)/itx_sram.sv $(SRAM8_WRAPPER_BENCH) > $(@D)/run.f
-	@rm -f $@.tmp; for seed in $(SRAM8_WRAPPER_SEEDS); do \
-	  timeout -k 5 $(SRAM8_WRAPPER_SECONDS) $(SIM_RUN) --timescale 1ns/1ps --top itx_sram_bench --threads 1 \
+	@printf '%s\n' $(1) > $(@D)/run.f
+	@rm -f $@.tmp; for seed in $(3); do \
+	  timeout -k 5 $(4) $(SIM_RUN) --timescale 1ns/1ps --top $(2) --threads 1 \
 	    --seed $$seed -f $(@D)/run.f +seed=$$seed > $(@D)/seed_$$seed.log 2>&1; \
 	  status=$$?; \
 	  echo "SEED $$seed status $$status" >> $@.tmp; \
@@ -34,12 +38,33 @@ define sram8_wrapper_run
 	@mv $@.tmp $@
 endef
 
+# ----------------------------------------------------------------------------
+# Wrapper bench
+# ----------------------------------------------------------------------------
+sram8_wrapper_run = $(call sram8_seed_run,$(SRAM8_MODELS) $(1)/itx_clock_gate.sv $(1)/itx_sram.sv \
+                      $(SRAM8_WRAPPER_BENCH),itx_sram_bench,$(SRAM8_WRAPPER_SEEDS),$(SRAM8_WRAPPER_SECONDS))
+
 $(SRAM8_CHECK_DIR)/wrapper/bench.log: $(SRAM8_SRC)/patched $(SRAM8_MODELS) $(SRAM8_WRAPPER_BENCH) FORCE
 	$(call sram8_wrapper_run,$(SRAM8_SRC)/rtl)
 
 $(SRAM8_CHECK_DIR)/wrapper_fault/bench.log: $(SRAM8_CHECK_DIR)/wrapper_fault/patched $(SRAM8_MODELS) \
                                             $(SRAM8_WRAPPER_BENCH) FORCE
 	$(call sram8_wrapper_run,$(SRAM8_CHECK_DIR)/wrapper_fault/rtl)
+
+# ----------------------------------------------------------------------------
+# Transpose buffer bench
+# ----------------------------------------------------------------------------
+# The stall monitor of the top bench is bound into the buffer as well.
+sram8_tbuf_run = $(call sram8_seed_run,$(SRAM8_MODELS) $(addprefix $(1)/,itx_clock_gate.sv itx_sram.sv itx_tbuf.sv) \
+                   sram8/stall_cover.sv $(SRAM8_TBUF_BENCH),itx_tbuf_stall_bench,$(SRAM8_TBUF_SEEDS),$(SRAM8_TBUF_SECONDS))
+
+$(SRAM8_CHECK_DIR)/tbuf_stall/bench.log: $(SRAM8_SRC)/patched $(SRAM8_MODELS) sram8/stall_cover.sv \
+                                         $(SRAM8_TBUF_BENCH) FORCE
+	$(call sram8_tbuf_run,$(SRAM8_SRC)/rtl)
+
+$(SRAM8_CHECK_DIR)/tbuf_stall_%/bench.log: $(SRAM8_CHECK_DIR)/tbuf_stall_%/patched $(SRAM8_MODELS) \
+                                           sram8/stall_cover.sv $(SRAM8_TBUF_BENCH) FORCE
+	$(call sram8_tbuf_run,$(SRAM8_CHECK_DIR)/tbuf_stall_$*/rtl)
 
 # ----------------------------------------------------------------------------
 # Top bench with a monitor
