@@ -87,6 +87,12 @@ vars = { CORE_PERIOD_PS = "941" }
 name  = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.v"]
 
+# Release 1.1's macro, which the level does not place, is named so that the
+# [frozen] comparison can read release 1.1's final layout.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
