@@ -11,6 +11,8 @@ import sys
 GATE_LINE = re.compile(r"^BANK_GATES (\S+)\.u_sram\.u_bank_gates\.u_bank\d bank (\d) edges (\d+) accesses (\d+) "
                        r"extra (\d+) missing (\d+) unknown (\d+)$")
 STALL_LINE = re.compile(r"^STALL_COVER sram (\d) bank (\d) stalls after a read (\d+), then the other bank read (\d+)$")
+# The top bench passes with a bare line, the unit benches add their figures.
+PASS_LINE = re.compile(r"^BENCH PASS(: .*)?$")
 TBUF_PATH = re.compile(r"(?:^|\.)(u_tbuf\.g_sram\[(\d)\])$")
 SRAMS = 4
 BANKS = 2
@@ -26,7 +28,7 @@ def read_log(path, tag):
             lines = handle.read().splitlines()
     except OSError as error:
         raise Failure(f"cannot read {path}: {error.strerror}")
-    if "BENCH PASS" not in (line.rstrip() for line in lines):
+    if not any(PASS_LINE.match(line.rstrip()) for line in lines):
         raise Failure(f"no BENCH PASS in {path}")
     return [line.rstrip() for line in lines if line.startswith(tag)]
 
@@ -75,7 +77,10 @@ def check_gates(path):
 # ----------------------------------------------------------------------------
 # Stall coverage
 # ----------------------------------------------------------------------------
-def check_stalls(path):
+# Stalls after a read and reads of the other bank after such a stall are
+# judged apart, from the same report.
+def check_stalls(path, other_bank):
+    prefix = "stall_other_bank" if other_bank else "stall_cover"
     counts = {}
     for line in read_log(path, "STALL_COVER"):
         match = STALL_LINE.match(line)
@@ -85,33 +90,38 @@ def check_stalls(path):
         counts[(sram, bank)] = (stalls, switches)
 
     failed = []
-    print(f"stall_cover: {'sram':>4} {'bank':>4} {'stalls':>7} {'switches':>8}")
+    print(f"{prefix}: {'sram':>4} {'bank':>4} {'stalls':>7} {'switches':>8}")
     for sram in range(SRAMS):
         for bank in range(BANKS):
             if (sram, bank) not in counts:
                 raise Failure(f"no report of SRAM {sram} bank {bank} in {path}")
             stalls, switches = counts[(sram, bank)]
-            print(f"stall_cover: {sram:>4} {bank:>4} {stalls:>7} {switches:>8}")
-            if stalls == 0:
-                failed.append(f"SRAM {sram} bank {bank} has no stall in the cycle after a read")
-            if switches == 0:
+            print(f"{prefix}: {sram:>4} {bank:>4} {stalls:>7} {switches:>8}")
+            if other_bank and switches == 0:
                 failed.append(f"SRAM {sram} bank {bank} has no read of the other bank right after such a stall")
+            if not other_bank and stalls == 0:
+                failed.append(f"SRAM {sram} bank {bank} has no stall in the cycle after a read")
     for line in failed:
-        print(f"stall_cover: FAIL {line}")
+        print(f"{prefix}: FAIL {line}")
     if failed:
         return 1
-    print("stall_cover: pass, every bank of every SRAM stalled after a read and switched after the stall")
+    if other_bank:
+        print(f"{prefix}: pass, every bank of every SRAM switched to the other bank after a stall that followed its read")
+    else:
+        print(f"{prefix}: pass, every bank of every SRAM stalled after a read")
     return 0
 
 
 def main():
     parser = argparse.ArgumentParser(description="Judge a bank monitor's report in a bench log.")
-    parser.add_argument("kind", choices=["gates", "stalls"])
+    parser.add_argument("kind", choices=["gates", "stalls", "other-bank"])
     parser.add_argument("log")
     args = parser.parse_args()
-    prefix = "bank_gates" if args.kind == "gates" else "stall_cover"
+    prefix = {"gates": "bank_gates", "stalls": "stall_cover", "other-bank": "stall_other_bank"}[args.kind]
     try:
-        return check_gates(args.log) if args.kind == "gates" else check_stalls(args.log)
+        if args.kind == "gates":
+            return check_gates(args.log)
+        return check_stalls(args.log, args.kind == "other-bank")
     except Failure as error:
         print(f"{prefix}: FAIL {error}")
         return 1
