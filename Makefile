@@ -415,7 +415,7 @@ lp-ci: lp-proof lp-proof-fault check-clock-activity check-clock-activity-fault
 SRAM8_CI_ARGS := ECO= GRADE= COMPACT= FIX= LP= SRAM8=1 SRAM8_TRIAL=ci CORE_PERIOD_PS=941 \
                  PIN_SOURCE_DEF= PIN_SOURCE_LEF=views/$(DESIGN)_eco.lef
 SRAM8_CI_CHECKS := sram8-wrapper-bench sram8-wrapper-bench-fault check-bank-gates check-bank-gates-fault \
-                   sram8-stall-cover
+                   sram8-stall-cover sram8-tbuf-stall-bench sram8-tbuf-stall-bench-fault
 sram8-ci:
 	$(MAKE) --no-print-directory $(SRAM8_CI_ARGS) check-floorplan early eq-ci
 	$(MAKE) --no-print-directory SRAM8=1 $(SRAM8_CI_CHECKS)
