@@ -1916,6 +1916,7 @@ module avs3_itx_tb;
     logic [31:0] data;
     int          parity_tus;
     int          length_tus;
+    logic [63:0] saved_state;
 
     sink_mode = SINK_READY;
 
@@ -2031,8 +2032,12 @@ module avs3_itx_tb;
     snapshot_timing(core_period, 6);
     snapshot_timing(12.0, 6);
 
+    // Tests that follow in the same run draw what they drew before these
+    // two were added, because the generator is put back.
+    saved_state = itx_gen::state;
     writes_keep_snapshot();
     parity_count_past_64();
+    itx_gen::state = saved_state;
   endtask
 
   // ==========================================================================
@@ -2416,30 +2421,6 @@ module avs3_itx_tb;
       check_counters_idle($sformatf("configuration reset %0d cycles into a SNAP write", k));
     end
 
-    // SNAP write dropped by a configuration reset and not restarted
-    // The sweep above restarts the dropped write, whose snapshot would hide
-    // one that the reset left pending. Without the restart the snapshot
-    // registers must read 0 after the reset.
-    for (int k = 0; k <= 2; k++) begin
-      sink_mode = SINK_READY;
-      background_traffic(4, 3);
-      wait_drained();
-      master_retry = 0;
-      fork
-        reg_write(REG_SNAP, 32'h1);
-        begin
-          @(posedge reg_req);
-          repeat (k) @(posedge cfg_clk);
-          cfg_reset_pulse(4);
-        end
-      join
-      master_retry = 1;
-      settle_config();
-      cfg_cycles(20);
-      for (int a = REG_TU_COUNT; a <= REG_ERRORS; a++)
-        reg_expect(6'(a), 32'h0, $sformatf("snapshot after a SNAP write dropped %0d cycles in", k));
-    end
-
     // configuration reset alone, no access, traffic continuing
     for (int i = 0; i < 4; i++) begin
       ctrl_write((i % 2) ? 5'h01 : 5'h1F);
@@ -2485,6 +2466,31 @@ module avs3_itx_tb;
       check_resume(10, "both resets under backpressure");
     end
     check_counters_idle("configuration resets");
+
+    // SNAP write dropped by a configuration reset and not restarted
+    // The sweep above restarts the dropped write, whose snapshot would hide
+    // one that the reset left pending. Without the restart the snapshot
+    // registers must read 0 after the reset. This part comes last so that
+    // the parts above draw the stimulus they drew before it was added.
+    for (int k = 0; k <= 2; k++) begin
+      sink_mode = SINK_READY;
+      background_traffic(4, 3);
+      wait_drained();
+      master_retry = 0;
+      fork
+        reg_write(REG_SNAP, 32'h1);
+        begin
+          @(posedge reg_req);
+          repeat (k) @(posedge cfg_clk);
+          cfg_reset_pulse(4);
+        end
+      join
+      master_retry = 1;
+      settle_config();
+      cfg_cycles(20);
+      for (int a = REG_TU_COUNT; a <= REG_ERRORS; a++)
+        reg_expect(6'(a), 32'h0, $sformatf("snapshot after a SNAP write dropped %0d cycles in", k));
+    end
   endtask
 
   // ==========================================================================
