@@ -2349,6 +2349,20 @@ module avs3_itx_tb;
 
     case_c();
     check_counters_idle("core resets");
+
+    // Resets from the pins in scan mode
+    // With scan_mode at 1 the bypass passes each reset pin to its domain in
+    // place of the synchronizer, and the block must leave reset and run as
+    // usual. This part comes last so that the parts above keep their
+    // stimulus.
+    scan_mode = 1'b1;
+    both_reset_pulse();
+    first_cycle_access(0, 0);
+    reg_expect(REG_CTRL, 32'h1E, "CTRL after both resets in scan mode");
+    settle_config();
+    check_resume(12, "both resets in scan mode");
+    check_counters_idle("resets in scan mode");
+    scan_mode = 1'b0;
   endtask
 
   // ==========================================================================
