@@ -362,7 +362,7 @@ ci-place: $(RESULTS_DIR)/scan_stitch.odb
 
 # The derivative's slot starts at 64.7% utilization (the specification's
 # compact derivative), with the keep-out of release 1.1's size.
-FLOORPLAN_ENV := $(if $(COMPACT),CHECK_UTILIZATION=64.7 CHECK_KEEPOUT_UM="34.614 34.830")$(if $(SRAM8),CHECK_MACROS=8 CHECK_SRAM_CHANNEL_UM=$(SRAM8_CHANNEL_UM))
+FLOORPLAN_ENV := $(if $(COMPACT),CHECK_UTILIZATION=64.7 CHECK_KEEPOUT_UM="34.614 34.830")$(if $(SRAM8),CHECK_MACROS=8 CHECK_SRAM_CHANNEL_UM=$(SRAM8_CHANNEL_UM) CHECK_SRAM_CENTRE=$(SRAM8_CENTRE))
 
 check-floorplan: ci-place
 	env $(FLOORPLAN_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(RESULTS_DIR)/scan_swap.def $(PNR_RUN) scripts/check_floorplan.tcl

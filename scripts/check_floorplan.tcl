@@ -88,6 +88,9 @@ if {[info exists ::env(CHECK_SRAM_CHANNEL_UM)] && $::env(CHECK_SRAM_CHANNEL_UM) 
   set spec_sram_channel $::env(CHECK_SRAM_CHANNEL_UM)
 }
 set spec_cluster_centre 0.465
+if {[info exists ::env(CHECK_SRAM_CENTRE)] && $::env(CHECK_SRAM_CENTRE) ne ""} {
+  set spec_cluster_centre $::env(CHECK_SRAM_CENTRE)
+}
 if {[catch {load_lefs; load_libraries; read_def $check_def} message]} {
   give_up "reading $check_def: $message"
 }
@@ -411,8 +414,9 @@ foreach inst $macros {
 }
 
 # With a channel width given, the two columns stand that far apart about the
-# cluster's planned centre, and the cluster with its halos stays inside the
-# window that the width gives.
+# cluster's planned centre (release 1.1's, or CHECK_SRAM_CENTRE of the die
+# width), and the cluster with its halos stays inside the window that the
+# width gives.
 if {$spec_sram_channel ne "" && [llength $macros] > 0} {
   set die_box [$block getDieArea]
   set halo_dbu [expr {round($sram_halo * $dbu)}]

@@ -16,7 +16,7 @@ import re
 import sys
 
 # The macro of a transpose SRAM, or of one of its depth banks
-SRAM = re.compile(r"u_sram\.(g_bank\[\d\]\.)?u_mem")
+SRAM = re.compile(r"u_sram\.(g_bank\\?\[\d\\?\]\.)?u_mem")
 
 
 def rail(path, net, volts):

@@ -9,9 +9,11 @@ SRAM8_DIR     := build/avs3_itx_sram8
 SRAM8_SRC     := $(SRAM8_DIR)/src
 SRAM8_PATCHES := sram8/rtl.patch
 SRAM8_MACRO   := fakeram7_128x64
-# The channel between the two columns, as sram8/settings.tcl sets it; the
-# floorplan check holds the layout to it.
+# The channel between the two columns and the cluster's centre as a share
+# of the die width, as sram8/settings.tcl sets them; the floorplan check
+# holds the layout to them.
 SRAM8_CHANNEL_UM := 20.0
+SRAM8_CENTRE     := 0.4445
 
 .PHONY: sram8-sources
 sram8-sources: $(SRAM8_SRC)/patched
