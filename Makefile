@@ -708,3 +708,8 @@ congestion-map:
 	@env CONGESTION_ODB=$(CONGESTION_ODB) CONGESTION_WORK=$(RESULTS_DIR)/congestion $(PNR_RUN) scripts/congestion_map.tcl \
 	  > $(RESULTS_DIR)/congestion/map.log 2>&1 || { tail -20 $(RESULTS_DIR)/congestion/map.log; exit 1; }
 	@grep '^congestion:' $(RESULTS_DIR)/congestion/map.log
+
+# Release 1.6's final layout for its run record.
+runs/sram8_layout.png: build/$(DESIGN)_sram8/final.odb flow/picture.tcl
+	$(MAKE) --no-print-directory SRAM8=1 picture-final
+	convert build/$(DESIGN)_sram8/pictures/final.png -resize 480x -colors 48 -strip $@
