@@ -345,3 +345,42 @@ the run or test of the level that covers it.
      - Sign-off averages the whole workload run, whose ramp and drain flatter gating of idle units, so the whole-run figure is lower than sustained operation.
      - The goal is judged on a steady-state window of four whole TUs with sign-off's power window; release 1.1 is measured over the same window and the whole-run figure is given beside it.
      - sign-off power with the window on release 1.1 (``signoff/avs3_itx_eco_window.toml``) and on the level (``signoff/avs3_itx_lp.toml``), runs/013 section 1
+
+8 Review of the Derivative with 128x64 Banks
+============================================
+
+The plan for release 1.6, release 1.1's function with each transpose SRAM
+built from two ``fakeram7_128x64`` depth banks (architecture plan, section
+16), was reviewed against the new macro's LEF and Liberty, the kit's clock
+gate cells and release 1.1's clock and SRAM path reports. Each finding
+names the run or test of the level that covers it.
+
+.. list-table:: Findings of the derivative review
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - The bank gate replaces release 1.1's ``BUFx4`` and drives the macro's 25 fF clock pin; the wrapper's ICGx1 gives about 190 ps of slew at TT into it, over the 60 ps clock slew bar and the macro's 227 ps, and about twice the buffer's delay, which makes the SRAM pins, already the latest sinks, late enough to break the skew bar and the hold of SRAM 2's write data.
+     - The clock gate wrapper takes a drive strength parameter and the banks' gates are ICGx4 (``sram8/rtl.patch``); each gate stands beside its macro's clock pin and joins the net above a core_clk leaf buffer whose arrival with the gate's delay comes nearest the registers' mean (``flow/cts.tcl``, ``sram8/settings.tcl``). The SRAM pins count in the skew check, and hold at the macro inputs is met at their pins.
+     - sign-off ``electrical`` (clock slew) and ``slack`` on ``signoff/avs3_itx_sram8.toml``; ``make SRAM8=1 check-skew`` with the SRAM clock arrivals it prints; ``make SRAM8=1 risk-report`` (SRAM inputs at FF); runs/014 section 5
+   * - S2
+     - serious
+     - The bank enable is checked at the gate's clock pin, one buffer ahead of where release 1.1 checked ``ce_in``; release 1.1's worst ``ce_in`` path (from ``drain_step_q[1]``) met the macro only after seven hold buffers, so at the gate it would miss by about 57 ps.
+     - The gate's enable is the bank's ``ce_in`` taken in the wrapper ahead of any hold delay; the hold buffers that the macro's own ``ce_in`` pin needs sit on the macro's branch after the tap, where the router puts them only for the pins that need them. The enable's budget at SS is stated and the enable paths are recorded before and after.
+     - sign-off ``slack`` (clock-gating checks at SS and FF); the ``gate_en`` column of ``make SRAM8=1 risk-report`` against release 1.1's ``enables`` column; runs/014 section 6
+   * - S3
+     - minor
+     - With each bank clocked only on access, a read followed by a stall leaves the bank unclocked, so release 1.1's read-data hold registers in the transpose buffer capture a word that the macro still drives, and a mutant that never selects them would pass every bench run.
+     - The level's patch removes the hold registers, their select and the read-back flag; the new macro's model keeps the 256x64 model's rule for a clocked cycle without ``ce_in``.
+     - the top bench's stall test with a stall after a read of each bank (``make SRAM8=1 sram8-stall-cover``), the transpose buffer bench that reads the other bank right after stalls of one to five cycles (``make SRAM8=1 sram8-tbuf-stall-bench`` and its faults), the wrapper bench (``make SRAM8=1 sram8-wrapper-bench`` and its fault), sign-off ``bench`` and ``mutants`` on the patched RTL
+   * - S4
+     - minor
+     - The plan took the macro's Liberty area (344 um2) for its size; the LEF gives 16.72 x 21.6 um (361.2 um2), so the free area for cells is 17,707 um2 rather than 17,947 um2, and a 20 um channel makes the cluster 55.4 um wide, wider than release 1.1's window of 53.6 um.
+     - Areas come from the LEF; the cluster's window and the regions beside it are derived from the channel width and the cluster's centre in ``sram8/settings.tcl``, and the floorplan check holds the layout to the same channel and centre (``CHECK_SRAM_CHANNEL_UM``, ``CHECK_SRAM_CENTRE``).
+     - ``make SRAM8=1 check-floorplan`` in ``make ci`` (seen to fail on a 15 um channel and four planned macros) and on the final layout among the project checks; runs/014 sections 1 and 3
