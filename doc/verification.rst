@@ -43,12 +43,15 @@ ones.
                            ``stall_cycles``
    ``test=reset_core``     core reset alone and with the configuration reset, at the
                            minimum length, in traffic and under backpressure, swept over
-                           the cycles of a register transfer
-   ``test=reset_cfg``      configuration reset alone, swept likewise
+                           the cycles of a register transfer, and both resets from the
+                           pins in scan mode
+   ``test=reset_cfg``      configuration reset alone, swept likewise, and a ``SNAP``
+                           write that the reset drops without a restart
    ``test=config``         ``CTRL`` written in mid-stream, and written during a core reset
    ``test=yuv``            Y 32x32, U 16x16, V 16x16 repeated, chroma kernels
    ``test=regs``           register map, counters, snapshot, parity and length errors,
-                           ``STATUS`` read during a configuration transfer
+                           ``STATUS`` read during a configuration transfer, writes to
+                           other registers against a snapshot, 70 parity errors
    ``test=random +seed=1`` random sizes, types, configuration, backpressure, resets and
                            source pauses inside TUs
    ``test=vectors``        every file of ``tests/cases``
@@ -177,8 +180,8 @@ at the request and the count two ``cfg_clk`` periods before ``reg_ack`` rises,
 at core clocks of 0.941 and 12 ns (three mutants of the snapshot crossing).
 At 12 ns the design meets the upper bound of that check with one count to
 spare. The other five behave as the design at every port in all twelve runs,
-for the reasons below. These rest on reading the RTL and on identical port
-traces, not on a proof.
+for the reasons below, which section 9.1 gives mutant by mutant. These
+rest on reading the RTL and on identical port traces, not on a proof.
 
 .. table:: Mutant draws on the final testbench (all, control)
 
@@ -524,9 +527,376 @@ nine seeds no draw had landed on the state bit or on the identifier, whose
 only change is the constant ``ID_VALUE`` read at one address, so both rest
 on the faults above, and the aim of hitting each with a draw was not met.
 Seed 3 caught 25 of its 30 mutants over all modules, one below the bar.
-The nine seeds left 42 survivors, none on the fix's lines; three invert one
-lane's flag of ``beat_parity`` in the input stage and have a trace to an
-output, a gap of the bench that predates release 1.4 and stays open.
+The nine seeds left 42 survivors, none on the fix's lines. Each is judged
+in section 9.1, where the three that invert a lane's flag of
+``beat_parity`` in the input stage are proved to change no output.
+
+9.1 Triage of the Seed Draws
+----------------------------
+
+Every survivor of seeds 1 to 9 on release 1.4 and of seeds 11 and 23 on
+release 1.0 was run again with its draw's own mutated netlist and a monitor
+bound into the block that writes every output port at every ``core_clk``
+and ``cfg_clk`` edge (``scripts/mutant_trace.py``). Its trace was compared,
+run by run, with the trace of the same build with no mutant, in all twelve
+runs of the present bench, each started as the mutant check starts it
+(every variable at 1). A survivor is given one of the verdicts below. Only
+the first two say that a test or a proof settles it.
+
+* Caught: a test added to the bench fails on it.
+* Proved: a formal proof shows that no output changes.
+* Equivalent: the argument in the row shows that every value reaching the
+  change is fixed by the design, and the port traces are identical. The
+  argument is read from the RTL and is not a formal proof.
+* Identical traces: the port traces are identical in all twelve runs, and
+  no simpler reason was found. These rest on simulation, not on a proof.
+* Idle data: only ``res_data`` differs, in cycles with ``res_valid`` low,
+  which the interface leaves undefined.
+* Timing: the results are identical and only the cycles of ``coef_ready``,
+  ``res_valid`` or a ``STATUS`` bit move, within the bounds of the block
+  specification (section 4) and the lags of the interface. A test could
+  catch these only by fixing cycles that the documents leave free. The four
+  bench figures are unchanged but where the row says otherwise.
+
+The proof of the three ``beat_parity`` mutants runs on the input stage of
+release 1.4. After ``make FIX=1 fix-sources`` it is run from the project
+root as ``sby -f -d build/proof/beat_parity_proof tb/proof/beat_parity.sby
+proof``, and the task ``fault`` likewise. A monitor rebuilds the parity register and event of a copy
+whose ``beat_parity`` is inverted in every beat, which is what each of the
+three does, and k-induction proves its event equal to the design's in every
+cycle. The invariant is that the two parity registers differ by the parity
+of the beats taken in the TU but not yet folded in, which ``row_q[0]``
+holds because a strip has 4 to 32 rows, so every TU has an even number of
+beats. The ``fault`` task, which inverts the flag only in beats with
+``coef_last`` high, fails with a trace at step 6.
+
+The survivors and their verdicts are listed below. Mutant numbers are those
+of ``runs/fix_mutants.tsv`` and ``runs/fix_mutants_after.tsv``.
+
+.. list-table:: Survivors of the seed draws on release 1.4
+   :header-rows: 1
+   :widths: 8 16 30 46
+
+   * - Seed (mutant)
+     - Place
+     - Mutation
+     - Verdict
+   * - 1 (0)
+     - ``itx_reset_sync.sv:39``
+     - ``scan_mode`` inverted at A1 of the core reset bypass
+     - Caught by ``test=reset_core``: with ``scan_mode`` at 1 the bypass
+       must pass the reset pins (block specification, section 8), and this
+       mutant holds the core domain in reset there. In functional mode it
+       only releases the core two cycles early.
+   * - 1 (3)
+     - ``itx_tbuf.sv:102``
+     - a bit of ``other_state`` inverted
+     - Timing: only ``coef_ready`` and ``res_valid`` move.
+   * - 1 (11)
+     - ``itx_out.sv:105``
+     - bit 0 of ``slot_beats_q - 1`` stuck at 1
+     - Equivalent: a group has 2, 4 or 6 beats, so the bit is always 1.
+   * - 1 (26)
+     - ``itx_kgen.sv:271``
+     - bit 2 of ``n`` of row kernel entry 13 stuck at 1
+     - Equivalent: lanes start at multiples of 8, so ``n`` ends in 101 at
+       every width of 8 or more, and rows 4 wide use entries 0 to 7 only.
+   * - 1 (97), 7 (94)
+     - ``itx_tbuf.sv:141``
+     - ``col_state == FREE`` stuck at 1
+     - Timing: ``tu64_cycles`` reads 5473 against 5472 and the limit of
+       6,600; every other figure is unchanged.
+   * - 1 (101)
+     - ``itx_sec.sv:186``
+     - ``v_active_q`` stuck at 1 as the load condition of the vertical sums
+     - Equivalent: the strip buffer takes them only with ``col_we``, the
+       cycle after an active one, when they hold the value of that cycle.
+   * - 1 (103)
+     - ``itx_out.sv:162``
+     - ``skid_valid_q`` without reset
+     - Idle data, during core resets.
+   * - 1 (104)
+     - ``itx_strip_buf.sv:72``
+     - ``~rst_n`` stuck at 0 in the gate enable of buffer 1, row 22
+     - Identical traces: as the strip-buffer gate enables of section 4, the
+       rows loaded in reset are written again before the column engine
+       reads them.
+   * - 2 (22)
+     - ``itx_row_eng.sv:117``
+     - bit 1 of ``offset`` stuck at 0
+     - Equivalent: ``p0`` advances by 8, 16 or 24, so bits 2 to 0 of the
+       offset are 0.
+   * - 2 (25)
+     - ``itx_col_eng.sv:123``
+     - bit 0 of ``lwc - 2`` stuck at 1 in ``tu_words``
+     - Identical traces: TUs 4 and 16 wide take twice their words in the
+       transpose buffer and are read back from their own base.
+   * - 2 (91)
+     - ``itx_regs.sv:169``
+     - ``reg_addr == ADDR_SNAP`` stuck at 1, so any write takes a snapshot
+     - Caught by ``test=regs``: writes to ``CTRL`` and to read-only and
+       unused addresses after a snapshot, with the counters moved on, must
+       leave registers 0x04 to 0x09 as the snapshot loaded them.
+   * - 2 (105)
+     - ``itx_regs.sv:89``
+     - bit 6 of ``parity_errors_q`` stuck at 0 in cycles without an event
+     - Caught by ``test=regs``: 70 4x4 TUs with a parity mismatch, checked
+       through a snapshot.
+   * - 2 (110)
+     - ``itx_in.sv:279``
+     - ``data_q[63:48] != 0`` inverted in ``beat_parity``
+     - Proved, as described above.
+   * - 3 (3)
+     - ``itx_strip_buf.sv:90``
+     - ``~stall_q`` stuck at 1 in the column write enable of buffer 1,
+       column 2
+     - Equivalent: in a stall the secondary transform holds ``col_we``,
+       ``col_index`` and ``col_data``, so the column loads its own value.
+   * - 3 (13)
+     - ``itx_reset_sync.sv:39``
+     - ``rst_n_in`` stuck at 0 at A2 of the configuration reset bypass
+     - Caught by ``test=reset_core``: with ``scan_mode`` at 1 it holds the
+       configuration domain in reset, so no access is acknowledged.
+   * - 3 (18)
+     - ``itx_row_eng.sv:179``
+     - ``rd_en[0]`` stuck at 1
+     - Idle data.
+   * - 3 (28)
+     - ``itx_row_eng.sv:117``
+     - bit 5 of ``offset`` stuck at 1
+     - Identical traces: the row engine reads the bank's second SRAM in more
+       groups, as the row engine survivor of section 4, and no lane selects
+       the extra word.
+   * - 3 (30)
+     - ``itx_out.sv:71``
+     - bit 0 of -256 inverted in the 8-bit clip
+     - Equivalent: a sum that shifts to -256 gives 0x700 on either branch.
+   * - 3 (101)
+     - ``itx_col_eng.sv:475``
+     - ``granted_q`` stuck at 0 in ``pend_bank``
+     - Identical traces: a bank is closed only with ``granted_q`` low,
+       since a close needs a new request or an idle column engine, so the
+       term never holds back a closed bank.
+   * - 4 (12)
+     - ``itx_sram.sv:15``
+     - ``ce_in`` of transpose SRAM 1 stuck at 1
+     - Identical traces: the macro reads in every cycle, and only the data
+       of requested reads is used. This breaks the stall rule of the block
+       specification, section 4.5, which no port shows.
+   * - 4 (99)
+     - ``itx_cdc.sv:302``
+     - ``capture`` inverted as the load condition of ``core_cfg``
+     - Timing: the core takes the held ``CTRL`` from the request on, before
+       the capture. Residuals change only for TUs whose first beat is taken
+       while a write or transfer is in flight, which may use either value
+       (*avs3_itx Interface*, section 3.3).
+   * - 4 (102)
+     - ``itx_in.sv:278``
+     - the XOR of the flags of lanes 0 and 1 inverted in ``beat_parity``
+     - Proved, as described above.
+   * - 5 (28)
+     - ``itx_in.sv:279``
+     - ``data_q[47:32] != 0`` inverted in ``beat_parity``
+     - Proved, as described above.
+   * - 5 (29)
+     - ``itx_kgen.sv:281``
+     - ``first`` stuck at 1 as the load condition of the row kernel steps
+     - Identical traces: the step is loaded again from the group's own
+       base, size and kernel, which hold over the group.
+   * - 5 (107)
+     - ``itx_row_eng.sv:215``
+     - ``dl_valid_q`` without reset
+     - Identical traces, core resets in traffic included.
+   * - 6 (2)
+     - ``itx_kgen.sv:133``
+     - bit 5 of row kernel entry 0's index stuck at 0
+     - Idle data, during core resets.
+   * - 6 (4)
+     - ``itx_tbuf.sv:105``
+     - bit 1 of ``fill_q`` stuck at 1 in ``fits``
+     - Timing: a bank is closed while up to 2 words short of full.
+   * - 6 (18)
+     - ``itx_strip_buf.sv:156``
+     - bit 5 of ``beat_row + 1`` stuck at 0 in ``rows_ready``
+     - Timing: the column engine does not see row 31 in the cycle of its
+       write.
+   * - 6 (27)
+     - ``itx_strip_buf.sv:156``
+     - bit 5 of ``beat_row + 1`` stuck at 1 in ``rows_ready``
+     - Identical traces: the view marks every row ready in a cycle of a
+       write, and in all runs the column engine, which moves one row a
+       cycle, never passed the writes.
+   * - 7 (11)
+     - ``itx_clock_gate.sv:13``
+     - the clock of the gate of buffer 0, row 10 inverted
+     - Identical traces: in simulation the row loads at the falling edge the
+       word it would take at the next rising edge, and no reader samples it
+       in between.
+   * - 7 (17)
+     - ``itx_tbuf.sv`` (no line)
+     - bit 1 of a mask of ``state_d`` stuck at 0
+     - Identical traces.
+   * - 7 (21)
+     - ``itx_row_eng.sv:215``
+     - bit 1 of the reset value of ``dl_valid_q`` at 1
+     - Idle data, during core resets. The mutant check starts every
+       variable at 1; from a start of zeros the same mutant sends a residual
+       beat with no TU after the power-on reset in every run. The bench
+       cannot choose the start of registers without reset.
+   * - 7 (25)
+     - ``itx_col_eng.sv:197``
+     - bit 2 of ``iss_n0_q`` stuck at 1 in cycles without an issue
+     - Identical traces: the register is read only with ``iss_valid_q``,
+       the cycle after an issue, when it holds the issued value.
+   * - 7 (91)
+     - ``itx_cdc.sv:169``
+     - ``cfg_ready`` stuck at 1 in ``xfer_start``
+     - Timing: the first transfer after a configuration reset starts before
+       the synchronizers have settled, so ``coef_ready`` rises earlier. The
+       simulation has no metastability, and the crossings check holds the
+       structure.
+   * - 7 (103)
+     - ``itx_cdc.sv:224``
+     - ``snap_pending_q`` without the configuration reset
+     - Timing: from the check's start of all ones the flag is set at power
+       on, and the first ``SNAP`` write is acknowledged sooner, with the
+       zeros of the fresh counters either way. After that the flag is high
+       only while the access is in its ``SNAP`` state, and the first edge
+       of a reset, with the alive level low, drops the access and clears
+       the flag as the reset would. The new check of ``reset_cfg`` fails on
+       a copy whose flag is held through the reset and on this draw's
+       mutant 97, not on this one.
+   * - 8 (108)
+     - ``itx_strip_buf.sv:68``
+     - ``~stall_q`` stuck at 0 in the enable of buffer 0, row 27
+     - Equivalent: in a stall the beat register holds ``beat_valid``,
+       ``beat_row`` and ``beat_data``, so the row loads the same word.
+   * - 9 (1)
+     - ``itx_col_eng.sv:114``
+     - bit 0 of ``ROWS`` inverted in ``group_last``
+     - Equivalent: ``n0_q`` is a multiple of 6 and the height a power of 2
+       from 4 to 64, so ``n0 + 6`` and ``n0 + 7`` reach it in the same
+       group.
+   * - 9 (23)
+     - ``itx_tbuf.sv:168``
+     - bit 3 of the reset value of ``fill_q`` at 1
+     - Timing: the first bank after a reset is filled from word 8.
+   * - 9 (98)
+     - ``itx_cdc.sv:270``
+     - bit 1 of the reset value of ``core_settle_q`` at 1
+     - Timing: the core's alive level rises a cycle early after a core
+       reset, as the survivor of section 5.1. One ``STATUS`` read of the
+       regs run already shows bit 1 clear.
+   * - 9 (104)
+     - ``itx_col_eng.sv:128``
+     - ``tu_gnt`` stuck at 0 in ``col_idle``
+     - Identical traces, as the column engine idle survivor of section 4.
+   * - 9 (108)
+     - ``itx_strip_buf.sv:72``
+     - ``~rst_n`` stuck at 0 in the gate enable of buffer 1, row 13
+     - Identical traces, as seed 1's mutant 104.
+
+The draws of seeds 11 and 23 on release 1.0 are given below, numbered as
+in their rerun on the present bench. The three mutants of the snapshot
+crossing that release 1.1's bench caught in seed 23 were not numbered in
+the earlier record.
+
+.. list-table:: Survivors of seeds 11 and 23 on release 1.0
+   :header-rows: 1
+   :widths: 8 16 30 46
+
+   * - Seed (mutant)
+     - Place
+     - Mutation
+     - Verdict
+   * - 11 (16)
+     - ``itx_regs.sv:173``
+     - the access term of ``snap_drop`` inverted
+     - Caught by ``test=regs`` (snapshot registers kept through a core
+       reset), since release 1.1's bench.
+   * - 11 (27)
+     - ``itx_row_eng.sv:118``
+     - bit 7 of ``offset + lanes_used`` inverted in ``need_next``
+     - Identical traces: the offset is below 64 and at most 24 lanes are
+       used, so the sum stays below 128, and the inverted bit makes the row
+       engine read the bank's second SRAM in more groups of rows 32 and 64
+       wide. No lane selects the extra word, and the read changes no stored
+       word.
+   * - 11 (94)
+     - ``itx_col_eng.sv:474``
+     - ``wb_bank_q == b`` inverted in ``pend_bank``
+     - Caught by ``test=latency`` (equal latency of 4x4 TUs from idle and in
+       a burst), since release 1.1's bench.
+   * - 11 (104)
+     - ``itx_strip_buf.sv:94``
+     - ``~rst_n`` stuck at 0 in the gate enable of buffer 0, column 0
+     - Identical traces: the column loads coefficients in reset into
+       registers without reset, and the column engine reads only rows
+       written since the strip's status was cleared, so each such value is
+       overwritten before use.
+   * - 11 (109)
+     - ``itx_col_eng.sv:128``
+     - ``~tu_gnt`` stuck at 1 in ``col_idle``
+     - Identical traces: the open bank is closed one cycle early, in the
+       cycle of a grant. The design closes the same bank at the next request
+       or when the engine goes idle, and ``pend_bank`` holds the row engine
+       back either way.
+   * - 23 (10)
+     - ``itx_kgen.sv:133``
+     - bit 5 of row kernel entry 16's index stuck at 1
+     - Identical traces: the entry serves only rows 8 wide, whose lanes 0
+       to 15 fill beats 0 to 3. Lane 16 belongs to beat 4, which the
+       serializer never sends for such a group.
+   * - 23 (22)
+     - ``itx_strip_buf.sv:72``
+     - ``~rst_n`` stuck at 0 in the gate enable of buffer 1, row 4
+     - Identical traces, as seed 11's mutant 104 for a row.
+   * - 23 (three)
+     - ``itx_cdc.sv``, ``itx_regs.sv``
+     - three changes of the snapshot crossing
+     - Caught by ``test=regs`` (each snapshot of ``STALL_CYCLES`` between
+       its bounds at core clocks of 0.941 and 12 ns), since release 1.1's
+       bench.
+
+After the tests above were added, the nine seeds were run again on release
+1.4 in the same way (``runs/fix_mutants_after.tsv``, written by
+``scripts/mutant_record.py`` from each run's ``mutants/mutants.csv`` and
+``report.json``). The draws are the same mutant for mutant. Four survivors
+are now caught and 38 remain, and every draw meets both bars; seed 3 meets
+the bar over all modules with the scan-mode test. The before figures are
+those of ``runs/fix_mutants.tsv``.
+
+.. table:: Seed draws on release 1.4 before and after the added tests (all, control)
+
+   ==== ============= ============= =====================================
+   Seed Before        After         Survivors after
+   ==== ============= ============= =====================================
+   1    86.7%, 80.0%  90.0%, 80.0%  3, 11, 26, 97, 101, 103, 104
+   2    93.3%, 85.0%  93.3%, 95.0%  22, 25, 110
+   3    83.3%, 95.0%  86.7%, 95.0%  3, 18, 28, 30, 101
+   4    96.7%, 90.0%  96.7%, 90.0%  12, 99, 102
+   5    93.3%, 95.0%  93.3%, 95.0%  28, 29, 107
+   6    86.7%, 100%   86.7%, 100%   2, 4, 18, 27
+   7    86.7%, 85.0%  86.7%, 85.0%  11, 17, 21, 25, 91, 94, 103
+   8    100%, 95.0%   100%, 95.0%   108
+   9    93.3%, 85.0%  93.3%, 85.0%  1, 23, 98, 104, 108
+   ==== ============= ============= =====================================
+
+On release 1.0 the default draw catches 29 of 30 and 19 of 20 (the two
+survivors of section 4), seed 11 29 of 30 and 18 of 20, and seed 23 28 of
+30 and 20 of 20, as before the additions. The default draw on release 1.4 catches 29 of 30 and 19 of 20, its
+survivors being those of section 5. Seed 23's
+control mutant 90 (``col_state == FREE`` inverted in ``fill_d``), which
+the reset_cfg run catches, survived one trial run in which the dropped
+``SNAP`` check stood in the middle of that run and moved the stimulus of
+the parts after it. The check was then moved to the end of the run, and
+the additions to the regs run put the generator back, so that every part
+that stood before keeps its stimulus.
+
+With the additions the twelve runs take 11.5 s of simulation on release
+1.4 and 11.4 s on release 1.0 (40 s allowed), and the four bench figures of
+every level are unchanged. The workload run's log is the same line for line as in the
+sign-off runs of releases 1.0, 1.1, 1.4 and 1.5.
 
 10 Release 1.5: Power Recovery
 ==============================
