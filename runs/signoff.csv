@@ -101,3 +101,20 @@ avs3_itx_lp,setup_slack_ns,0.013958
 avs3_itx_lp,synth_cells,51660
 avs3_itx_lp,timed_endpoints,45742
 avs3_itx_lp,wire_length_um,296042
+avs3_itx_sram8,bench_sec_latency_cycles,27
+avs3_itx_sram8,bench_stall_cycles,1
+avs3_itx_sram8,bench_tu4_cycles,14
+avs3_itx_sram8,bench_tu64_cycles,5472
+avs3_itx_sram8,cell_area_um2,9120.66
+avs3_itx_sram8,core_area_um2,22373.6
+avs3_itx_sram8,die_area_um2,23030.2
+avs3_itx_sram8,excepted_endpoints,2548
+avs3_itx_sram8,exceptions,17
+avs3_itx_sram8,hold_slack_ns,0.009304
+avs3_itx_sram8,max_delays_ns,9.941
+avs3_itx_sram8,period_ns,0.941
+avs3_itx_sram8,power_mw,35.7956
+avs3_itx_sram8,setup_slack_ns,0.019602
+avs3_itx_sram8,synth_cells,50684
+avs3_itx_sram8,timed_endpoints,45288
+avs3_itx_sram8,wire_length_um,315625
