@@ -100,7 +100,9 @@ SHIFT_SDC   := constraints/shift.sdc
 # A grade's or the derivative's layout settings, over the release's
 GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)$(if $(FIX),compact_eco/settings.tcl,$(if $(COMPACT),flow/compact.tcl))$(if $(LP),$(LP_SETTINGS))$(if $(SRAM8),$(SRAM8_SETTINGS))
 SETTINGS    := flow/settings.tcl $(if $(FIX),flow/compact.tcl) $(GRADE_SETTINGS) $(if $(LP),$(filter-out $(LP_SETTINGS),lp/settings.tcl) $(wildcard tools/hooks/*.tcl))$(if $(SRAM8),$(filter-out $(SRAM8_SETTINGS),sram8/settings.tcl))
-SIGNOFF_CFG := signoff/$(DESIGN)$(VARIANT).toml
+# A trial (LP_TRIAL, SRAM8_TRIAL) is signed off with its level's configuration.
+LEVEL_VARIANT := $(if $(ECO),_eco)$(if $(GRADE),_$(GRADE))$(if $(COMPACT),_compact)$(if $(FIX),_eco)$(if $(LP),_lp)$(if $(SRAM8),_sram8)
+SIGNOFF_CFG := signoff/$(DESIGN)$(LEVEL_VARIANT).toml
 
 export NUM_CORES RESULTS_DIR SDC_FILE SYNTH_NETLIST GRADE_SETTINGS
 export SHIFT_SDC_FILE := $(SHIFT_SDC)

@@ -439,7 +439,56 @@ clock 21.7 ps later at SS and 7.2 ps later at FF. Power and drop rest on
 the typical-only SRAM model and are estimates. The level is not signed
 off: its power over the window misses the goal of 38.0 mW (run 013).
 
-11 What Was Not Judged
+11 Release 1.6: Derivative with 128x64 Banks
+============================================
+
+Release 1.6 (``avs3_itx_sram8``) takes the slot of release 1.1: its LEF
+equals release 1.1's below the title line (``make SRAM8=1
+check-sram8-lef``), so outline, keep-out, pins, pin order and the M9 straps
+of section 3 are the same, and the function, ports, registers, cycle
+behaviour and port budgets are release 1.1's. Inside, each transpose SRAM
+is two ``fakeram7_128x64`` depth banks, each clocked through its own gate
+only when accessed. Its views are ``views/avs3_itx_sram8.lef``,
+``views/avs3_itx_sram8_slow.lib`` and ``views/avs3_itx_sram8_fast.lib``,
+which ``make SRAM8=1 handoff`` rebuilds with the rest of the hand-off
+folder (``build/avs3_itx_sram8/handoff``, its MANIFEST naming the level).
+The clock tree is built anew, so the mean clock arrivals move a little;
+every port budget of section 4.2 counts from the level's own mean arrival,
+which its resolved SDC files state.
+
+.. table:: What changes for release 1.6, run 014
+
+   ============================ ==================================== =====================================
+   Item                         Release 1.1                          Release 1.6
+   ============================ ==================================== =====================================
+   SRAM macros                  4 ``fakeram_256x64``                 8 ``fakeram7_128x64``
+   Mean ``core_clk`` arrival    237.5 ps SS, 140.1 ps FF             240.4 ps SS, 141.5 ps FF
+   Mean ``cfg_clk`` arrival     90.4 ps SS, 52.4 ps FF               84.6 ps SS, 49.4 ps FF
+   SRAM clock pins              265 to 269 ps SS                     262.0 to 285.9 ps SS,
+                                                                     149.8 to 168.0 ps FF
+   ``core_clk`` skew (SS, FF)   38.3 ps, 22.8 ps                     53.9 ps, 32.9 ps
+   Clock buffers and gates      1,118 buffers                        1,013 buffers, 8 bank gates
+   Power over the whole run     40.16 mW (SRAMs 17.97 mW)            35.80 mW (SRAMs 14.11 mW)
+   Power over the window        41.17 mW (SRAMs 17.97 mW)            36.90 mW (SRAMs 14.21 mW)
+   Static drop, worse rail      11.36 mV (1.62%), VSS                6.52 mV (0.93%), VDD
+   Worst hold slack             7.1 ps FF, 17.3 ps SS                9.3 ps FF, 28.7 ps SS
+   Views                        ``views/avs3_itx_eco*``,             ``views/avs3_itx_sram8*``,
+                                ``make ECO=1 handoff``               ``make SRAM8=1 handoff``
+   ============================ ==================================== =====================================
+
+The window is release 1.5's steady-state window of the workload run
+(section 10). The SRAM clock arrivals per bank, from the project's skew
+check (nominal, func mode), are in run 014, section 5; the SRAM pins are the latest sinks,
+as in release 1.1. A top balanced to release 1.1's arrivals takes release
+1.6 with its core clock 2.9 ps later at SS and 1.4 ps later at FF. Power
+and drop rest on the macros' typical-only views and the limits' 1.5 mW a
+macro, so they are estimates; the SRAM figure falls against release 1.1
+because the model charges every clock edge and the banks are clocked only
+when accessed, and a real macro with ``ce_in`` low draws little, so no
+saving is claimed on it. The standard cells' power is given apart from the
+SRAMs' in run 014, section 7.
+
+12 What Was Not Judged
 ======================
 
 

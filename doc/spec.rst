@@ -1281,3 +1281,111 @@ the typical-only SRAM model and are estimates.
 
 The goal of 38.0 mW is not met: the level recovers 0.96 mW of the 3.17 mW
 that it asks for, and stands open on it (runs/013).
+
+15 Release 1.6: Derivative with 128x64 Banks
+============================================
+
+Release 1.6, level ``avs3_itx_sram8``, is release 1.1's function at 941 ps
+in release 1.1's slot, built with the kit's second memory set, which has no
+256x64 macro. Ports, programmer-visible registers, cycle behaviour,
+constraints, clocks, modes, bench and bench figures are release 1.1's, and
+so are the outline, keep-out, pins, pin order and M8/M9 straps; its
+abstract equals release 1.1's below the title line, so the SoC can take
+either level in the same slot. ``make SRAM8=1`` builds it in
+``build/avs3_itx_sram8``.
+
+15.1 Memories
+-------------
+
+Each 256-word, 64-bit transpose SRAM is two ``fakeram7_128x64`` macros
+split by depth, eight macros in all. The macro is 16.72 x 21.6 um in its
+LEF (361.2 um2), single port, with its 138 signal pins and its M4 supply
+pins on one 21.6 um edge. Its Liberty is typical only, with the 256x64's
+timing (read data 218 ps after the clock, 50 ps setup, 25 fF on the clock
+pin) and one energy for every clock edge; each macro is taken at 1.5 mW at
+full access, the specification's figure for an SRAM. SRAM timing, power
+and drop figures are estimates. The depth split keeps the 64-bit word and
+enables one bank an access, so the bank that is not addressed does no
+access; a width split would enable and clock both macros on every access.
+
+15.2 Wrapper and Transpose Buffer
+---------------------------------
+
+``itx_sram`` keeps its 256x64 interface, with ``scan_en`` as a test enable
+besides. Address bit 7 picks the bank. Each bank's ``ce_in`` is the
+wrapper's with its bank's address bit, and ``we_in``, the low seven address
+bits and the write data go to both banks. A bank select register, loaded
+from address bit 7 in every cycle in which ``ce_in`` is high, picks the
+read data of the bank read last; ``ce_in`` is low under stall, so the
+select holds with the data it picks.
+
+Each bank's clock passes a gate of its own, the clock gate wrapper with its
+drive strength parameter at 4 (an ICGx4), enabled by the bank's ``ce_in``,
+with ``scan_en`` as its test enable. The gate drives the macro's clock pin
+alone. Its enable is the bank's ``ce_in`` inside the wrapper, ahead of any
+hold delay that the macro's own ``ce_in`` pin takes in layout.
+
+A bank is clocked only when it is accessed, so its read data hold until its
+next access, stall or no stall. The transpose buffer's read-data hold
+registers (256 flops), their select and the read-back flag are removed; no
+other register of ``itx_tbuf`` changes. The change is ``sram8/rtl.patch``,
+applied after release 1.1's patch to a copy of the sources.
+
+15.3 Floorplan and Grid
+-----------------------
+
+The cluster stands between the engines, as in release 1.1: transpose bank
+0 (SRAMs 0 and 1) in the west column and bank 1 (SRAMs 2 and 3) in the
+east, pins facing the channel. Each column holds four macros stacked
+2.016 um apart, and the two banks of one SRAM are mirrored about their
+common edge, so that their read pins meet. The channel is 20 um wide, set
+at global route (run 014, section 3), and the cluster is centred at 0.4445
+of the die width, so that the channel's rails reach two straps of each
+net; with 1 um halos the cluster spans 0.2842 to 0.6046 of the width, and
+the unit regions beside it follow. The floorplan starts at 53.8%
+utilization. The M8 and M9 straps are release 1.1's; each macro's M4
+supply pins are joined from M8 with a V5 cut every 0.512 um, and the rows
+below the keep-out east of x 133.38 um take no cells.
+
+15.4 Clocks
+-----------
+
+Each bank gate stands in the channel beside its macro's clock pin, and its
+clock comes from the net above a core_clk leaf buffer within 100 um of the
+pin, the one whose arrival plus the gate's delay comes nearest the
+registers' mean. The SRAM clock pins count in the skew check and are the
+latest sinks; their arrivals are published in the integration document.
+The hold that the macro's inputs need is met at the macro pins, not by
+clocking the gates earlier, since the enable's setup at the gate bounds how
+early a gate can be clocked.
+
+15.5 Targets and Results
+------------------------
+
+The level holds its locked limits and the project's margins: setup at
+941 ps at SS with 5% OCV, hold of at least 6 ps at FF and SS in both modes,
+skew within 80 ps with the SRAM clock pins counted, static drop of at most
+1.62% on the worse rail, SLVT at most 32%, release 1.1's bench figures and
+power of at most 46 mW on the bench workload, the slot's budget since
+release 1.2. The results are those of run 014, the level's record
+sign-off; power and drop are estimates.
+
+.. table:: Release 1.6 against release 1.1 (sign-off, typical power)
+
+   ===============================  ===================  ===================
+   Figure                           Release 1.1          Release 1.6
+   ===============================  ===================  ===================
+   SRAM macros                      4 x 256x64           8 x 128x64
+   Cells after synthesis            51,406               50,684
+   Setup slack, SS                  +29.0 ps             +19.6 ps
+   Hold slack, FF / SS              +7.1 ps / +17.3 ps   +9.3 ps / +28.7 ps
+   Skew core_clk, SS / FF           38.3 ps / 22.8 ps    53.9 ps / 32.9 ps
+   Power, whole workload run        40.16 mW             35.80 mW
+   Standard cells, whole run        22.19 mW             21.69 mW
+   SRAMs (model), whole run         17.97 mW             14.11 mW
+   Static drop, worse rail          1.62%                0.93%
+   ===============================  ===================  ===================
+
+The SRAM power falls because the macro's model charges every clock edge
+and the banks are clocked only on access; a real macro with ``ce_in`` low
+draws little, so no saving is claimed on it (run 014).
