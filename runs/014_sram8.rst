@@ -343,7 +343,10 @@ The level's checks (``sram8/checks.mk``, ``doc/verification.rst`` section
   read of the other bank in the first cycle after it; it fails on every seed
   with release 1.1's single macro or with a bank select loaded in stalls.
 * Equivalence of the synthesized netlist with the level's RTL
-  (``make eq-synth-sram8``) and of the placed netlist in ``make ci``.
+  (``make SRAM8=1 eq-synth-sram8``): EQUIVALENT in 25.8 s, the eight macros
+  compared at their pins, with ``scan_en`` at 0; the placed netlist's proof
+  runs in ``make ci``. Sign-off's ``equiv`` and ``rtl`` checks passed in
+  the record.
 
 10. Release Run
 ===============
@@ -353,7 +356,32 @@ RELEASE_TEXT
 11. Not Judged or Left Open
 ===========================
 
-OPEN_TEXT
+* The top bench's stall test never reads the other bank of an SRAM as its
+  next access after a stall that followed a read (``make SRAM8=1
+  sram8-stall-other-bank`` fails; a listed miss, not among the level's own
+  checks). The transpose buffer bench covers the case at the buffer's
+  ports with its own stimulus, not the row engine's. The stall monitor
+  counts the next access after the stall, not strictly the first cycle.
+* The channel widths of 16, 20 and 24 um were compared about release 1.1's
+  centre; after the cluster moved to 0.4445 only 20 um was laid out.
+* The routing demand map counts guides against each layer's whole track
+  grid; it is a picture of where the routes crowd, not a capacity check.
+  The router's own final overflow (none) is the measure held to release
+  1.1's.
+* Each bank gate is fed from a tree net chosen by the timer's arrivals on
+  the placed trees before the gates join them; the gate of the latest
+  SRAM pin takes 84.9 ps at SS with its derate against release 1.1's
+  buffer's 73 ps (the other gates' delays were not read one by one), and
+  the SRAM pins are the latest sinks (285.9 ps at SS, skew 53.9 ps).
+* The bank select register has no reset: until the first read after reset
+  it picks either bank, whose data no stage uses before that read returns.
+* SRAM timing, power and drop rest on the macro's typical-only views and
+  the limits' 1.5 mW a macro. The drop analysis is static.
+* DRC is sampled by the sign-off command on windows of the die; the kit has
+  no LVS deck, and the macros have no layout in the GDS.
+* The sources stamp of release 1.1's copy covers every file under ``tb/``,
+  untracked ones included, so a change there rebuilds the copy and would
+  wipe a fault planted in a built copy; release 1.5's faults share this.
 
 .. image:: sram8_layout.png
    :alt: Release 1.6's routed layout: eight banks in two columns about the channel
