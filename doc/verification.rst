@@ -1188,4 +1188,23 @@ that netlist with the enable of ``u_tbuf.g_sram[1].u_sram.g_bank[0].u_cg``
 on an undriven net fails with that gate named, and without the macro model
 the simulation fails. The final netlist of the level's present layout,
 which is not yet the signed-off one, passes with the same counts. The
-script's file list for release 1.5 is unchanged.
+script's file list for release 1.5 is unchanged. In the record of run 014
+the check passed again on the synthesized netlist and on the signed-off
+final netlist (DEF ``4fbd1c55``), among the level's own checks.
+
+11.5 Equivalence, Mutants and Scan
+----------------------------------
+
+``make SRAM8=1 eq-synth-sram8`` proves the level's synthesized netlist
+equal to its patched RTL: EQUIVALENT in 25.8 s, with the eight macros
+compared at their pins and ``scan_en`` at 0. In the record sign-off of run
+014, ``equiv`` (final netlist against the synthesized one) and ``rtl``
+(final netlist against the RTL, 1,060 of 33,037 compare points on random
+runs) passed, and the default mutant draw on the patched RTL caught 29 of
+30 and 19 of 20 in control logic. Its two survivors are those of release
+1.0's default draw in section 4 (``u_core_rst_sync.meta_q`` stuck at 1, and
+bit 21 of the ``BEATS_IN`` increment), for the same reasons. The draw's
+mutants of the SRAM wrapper (address bit 7's bank enable), of the clock
+gate wrapper and of the transpose buffer (five) were all caught. The scan shift simulation shifted
+through all 16 chains of the final netlist (15 core_clk chains of 701 to
+702 flops and the cfg_clk chain) with the project's model of the macro.

@@ -40,6 +40,8 @@ sign-off run written with ``--record``.
          011's layout, 8 spares, M1 to M4
    013   release 1.5, power recovery of        sign-off, OPEN   +14.0     0        +9.4    --        0     9,101
          release 1.1 (40.21 mW against 38.0)
+   014   release 1.6, eight 128x64 banks in    sign-off, PASS   +19.6     0        +9.3    0         0     9,121
+         release 1.1's slot, 20 um channel
    ===== ===================================== ================ ========= ======== ======= ========= ===== ============
 
 .. [1] Synthesis's own estimate of wire load, ideal clocks.
