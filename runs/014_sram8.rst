@@ -351,7 +351,18 @@ The level's checks (``sram8/checks.mk``, ``doc/verification.rst`` section
 10. Release Run
 ===============
 
-RELEASE_TEXT
+From a fresh clone of commit ``99b74d5`` with an empty build folder and an
+empty ``HOME``, one uninterrupted ``make signoff SIGNOFF_FLAGS=--release``
+(186 minutes: the seven layouts in 16 minutes, two at a time on 8
+threads each, then the levels two at a time, each sign-off on 7 cores)
+gave SIGNOFF PASS for release 1.0 (30 checks), 1.1 (32), the grade (32),
+1.3 (32) and 1.4 (32), for release 1.5 SIGNOFF FAIL with 31 checks passed
+and ``goals`` failing on its listed power goal alone (the release bars take
+no open item), and for release 1.6 SIGNOFF PASS with 32 checks passed (the record 19 of 19 among them). The project's own checks passed
+on all seven layouts. The final DEFs of releases 1.0 to 1.5 are byte for
+byte those of runs 008 to 013 (``4f1b5446``, ``60cf6e43``, ``bae1ec6d``,
+``80ea93da``, ``359fe573``, ``4eaf0728``), and release 1.6's is the
+record's (``4fbd1c55``).
 
 11. Not Judged or Left Open
 ===========================
@@ -375,6 +386,14 @@ RELEASE_TEXT
   the SRAM pins are the latest sinks (285.9 ps at SS, skew 53.9 ps).
 * The bank select register has no reset: until the first read after reset
   it picks either bank, whose data no stage uses before that read returns.
+* The hand-off views' read-back (``make SRAM8=1 handoff-readback``, run
+  once on the working build after the record) fails on one item: the
+  timing view in a top netlist reads the worst ``scan_in`` setup path at FF
+  10.96 ps below flat timing (357.7 against 368.6 ps), over the 10 ps bound
+  of pessimism; at SS it reads 8.84 ps below. Every other item, and the
+  netlist, parasitics and constraints against sign-off, is within its
+  bound. The view errs on the safe side there, but the bound is missed and
+  the item stays open.
 * SRAM timing, power and drop rest on the macro's typical-only views and
   the limits' 1.5 mW a macro. The drop analysis is static.
 * DRC is sampled by the sign-off command on windows of the die; the kit has
