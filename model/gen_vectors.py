@@ -118,13 +118,13 @@ def force_parity(rng, coefs, parity):
 # ============================================================================
 
 EXPECTED_RULE = {
-    "dct2_inter": 6,
-    "dct2_intra": 6,
-    "implicit": 5,
-    "explicit": 3,
-    "pbt": 4,
-    "chroma": 1,
-    "large": 2,
+    "dct2_inter": 7,
+    "dct2_intra": 7,
+    "implicit": 6,
+    "explicit": 4,
+    "pbt": 5,
+    "chroma": 2,
+    "large": 3,
 }
 
 
@@ -178,7 +178,9 @@ def make_case(rng, log2_w, log2_h, choice, bd10, direction=0, variant=0, coefs=N
     if ctrl is None:
         ctrl = itx.Control(bd10=bd10)
 
-    expected = 2 if large and choice != "chroma" else EXPECTED_RULE[choice]
+    expected = EXPECTED_RULE["large"] if large and choice != "chroma" else EXPECTED_RULE[choice]
+    if itx.intra4_applies(desc, ctrl):
+        expected = 1
     rule, _, _ = itx.select_kernels(desc, ctrl)
     if rule != expected:
         raise RuntimeError(f"{choice} {desc} selects rule {rule}")
@@ -328,22 +330,24 @@ def fallthrough_cases(rng, log2_w, log2_h, bd10):
             coefs = force_parity(rng, coefs, parity)
         desc = replace(desc, parity=itx.nonzero_parity(coefs))
         ctrl = itx.Control(bd10=bd10, **ctrl_fields)
+        if itx.intra4_applies(desc, ctrl):
+            expected_rule = 1
         rule, _, _ = itx.select_kernels(desc, ctrl)
         if rule != expected_rule:
             raise RuntimeError(f"{desc} {ctrl} selects rule {rule}, not {expected_rule}")
         return Case(desc, ctrl, coefs)
 
     return [
-        tu(5, {"exp_en": 0}, parity=1, intra=1, exp=1, exp_h=1, exp_v=1),
-        tu(4, {"exp_en": 0}, intra=0, exp=1, exp_h=1, pbt=1, pos=1),
-        tu(3, {}, intra=0, exp=1, exp_h=1, pbt=1, pos=3),
-        tu(6, {"pbt_en": 0}, intra=0, pbt=1, pos=3),
-        tu(5, {}, parity=1, intra=1, pbt=1, pos=0),
-        tu(6, {"ist_en": 0}, parity=1, intra=1),
-        tu(6, {"ist_en": 0, "sec_en": 0}, parity=1, intra=1, sec_h=1, sec_v=1),
-        tu(6, {"sec_en": 0}, parity=0, intra=1, sec_h=1),
-        tu(1, {}, parity=1, intra=1, chroma=1, sec_h=1, sec_v=1),
-        tu(6, {}, intra=0, sec_h=1, sec_v=1),
+        tu(6, {"exp_en": 0}, parity=1, intra=1, exp=1, exp_h=1, exp_v=1),
+        tu(5, {"exp_en": 0}, intra=0, exp=1, exp_h=1, pbt=1, pos=1),
+        tu(4, {}, intra=0, exp=1, exp_h=1, pbt=1, pos=3),
+        tu(7, {"pbt_en": 0}, intra=0, pbt=1, pos=3),
+        tu(6, {}, parity=1, intra=1, pbt=1, pos=0),
+        tu(7, {"ist_en": 0}, parity=1, intra=1),
+        tu(7, {"ist_en": 0, "sec_en": 0}, parity=1, intra=1, sec_h=1, sec_v=1),
+        tu(7, {"sec_en": 0}, parity=0, intra=1, sec_h=1),
+        tu(2, {}, parity=1, intra=1, chroma=1, sec_h=1, sec_v=1),
+        tu(7, {}, intra=0, sec_h=1, sec_v=1),
     ]
 
 
@@ -488,17 +492,39 @@ def sec4x4_cases():
     cases = []
     densities = (sparse_coefficients, dense_coefficients, secondary_extremes)
     pairs = [("dct2_intra", 0), ("implicit", 0)] + [("explicit", variant) for variant in range(4)]
+
+    # 4x4 intra luma with SEC_EN: the 4x4 intra kernel whatever the flags
     for direction in (1, 2, 3):
         for choice, variant in pairs:
             for bd10 in (0, 1):
                 for density in densities:
                     cases.append(make_case(rng, 2, 2, choice, bd10, direction=direction,
                                            variant=variant, density=density))
+    for choice, variant in pairs:
+        for bd10 in (0, 1):
+            cases.append(make_case(rng, 2, 2, choice, bd10, variant=variant))
+
+    # The same flags with SEC_EN clear keep the rules of the table.
+    for direction in (0, 1, 2, 3):
+        for choice, variant in pairs:
+            bd10 = (direction + variant) & 1
+            ctrl = itx.Control(bd10=bd10, sec_en=0)
+            cases.append(make_case(rng, 2, 2, choice, bd10, direction=direction, variant=variant,
+                                   ctrl=ctrl, density=densities[direction % 2]))
+
+    # The secondary transform on the smallest TUs that take it
+    for log2_w, log2_h in ((2, 3), (3, 2), (3, 3)):
+        for direction in (1, 2, 3):
+            for choice, variant in pairs[:3]:
+                for density in densities:
+                    bd10 = (direction + log2_w) & 1
+                    cases.append(make_case(rng, log2_w, log2_h, choice, bd10, direction=direction,
+                                           variant=variant, density=density))
 
     # Both directions must run horizontal first, so the file has to tell the orders apart.
     differ = 0
     for case in cases:
-        if case.desc.sec_h and case.desc.sec_v:
+        if case.desc.sec_h and case.desc.sec_v and itx.secondary_applies(case.desc, case.ctrl):
             forward = itx.secondary_transform(case.coefs, 1, 1)
             reverse = itx.secondary_transform(itx.secondary_transform(case.coefs, 0, 1), 1, 0)
             differ += forward != reverse
@@ -520,7 +546,7 @@ def yuv_cases():
         luma = itx.Descriptor(log2_w=5, log2_h=5, intra=1, parity=1, **secondary_bits(repeat))
         coefs = force_parity(rng, realistic_coefficients(rng, luma), 1)
         cases.append(Case(luma, ctrl, coefs))
-        if itx.select_kernels(luma, ctrl)[0] != 5:
+        if itx.select_kernels(luma, ctrl)[0] != 6:
             raise RuntimeError("luma does not take implicit selection")
 
         chroma = replace(luma, log2_w=4, log2_h=4, chroma=1)
@@ -572,12 +598,14 @@ def errors_cases():
         bd10 = index & 1
         add(make_case(rng, log2_w, log2_h, "dct2_inter", bd10), 0, 0)
 
-        # Descriptor parity selects the kernels, so these change type.
+        # Descriptor parity selects the kernels, so these change type. A 4x4
+        # TU keeps the 4x4 intra kernel.
+        four = "parity error, 4x4 intra kernel whatever the parity"
         case = make_case(rng, log2_w, log2_h, "implicit", bd10)
-        case.note = "parity error, odd count with parity 0, so DCT-II"
+        case.note = four if index == 0 else "parity error, odd count with parity 0, so DCT-II"
         add(wrong_parity(case), 1, 0)
         case = make_case(rng, log2_w, log2_h, "dct2_intra", bd10, direction=1 + index % 3)
-        case.note = "parity error, even count with parity 1, so DST-VII"
+        case.note = four if index == 0 else "parity error, even count with parity 1, so DST-VII"
         add(wrong_parity(case), 1, 0)
 
         case = make_case(rng, log2_w, log2_h, "pbt", bd10, variant=index % 4)
@@ -658,8 +686,8 @@ def vector_files():
             "Full-scale coefficients that drive the secondary, column and output clips.", [],
             extremes_cases()),
         "sec4x4.hex": render(
-            "4x4 intra luma TUs with the secondary transform in each direction.", [],
-            sec4x4_cases()),
+            "4x4 intra luma TUs with and without SEC_EN, and the secondary transform on "
+            "4x8, 8x4 and 8x8.", [], sec4x4_cases()),
         "yuv.hex": render(
             "4:2:0 stream of Y 32x32, U 16x16 and V 16x16, luma with implicit selection.",
             ["CTRL is 0x1F throughout."], yuv_cases()),

@@ -42,9 +42,19 @@ SECONDARY = (
     (-3, 10, -22, 126),
 )
 
+# A[k][n], frequency k, sample n, of the 4x4 intra luma kernel, as IEEE Std
+# 1857.10 lists it
+INTRA4_MATRIX = (
+    (34, 58, 72, 81),
+    (77, 69, -7, -75),
+    (79, -33, -75, 58),
+    (55, -84, 73, -28),
+)
+
 DCT2 = "DCT-II"
 DST7 = "DST-VII"
 DCT8 = "DCT-VIII"
+INTRA4 = "4x4 intra"
 
 KERNEL_SIZES = {
     DCT2: (4, 8, 16, 32, 64),
@@ -128,6 +138,8 @@ _ENTRY = {DCT2: _dct2_entry, DST7: _dst7_entry, DCT8: _dct8_entry}
 @lru_cache(maxsize=None)
 def kernel(kind, size):
     """T[k][n] of an N-point kernel, frequency k, sample n."""
+    if kind == INTRA4 and size == 4:
+        return INTRA4_MATRIX
     if size not in KERNEL_SIZES.get(kind, ()):
         raise ValueError(f"no {size}-point {kind} kernel")
     entry = _ENTRY[kind]
@@ -277,23 +289,30 @@ class Control:
 # ============================================================================
 
 
+def intra4_applies(desc, ctrl):
+    return bool(desc.intra and not desc.chroma and ctrl.sec_en and desc.width == 4 and desc.height == 4)
+
+
 def select_kernels(desc, ctrl):
     """(rule, horizontal kernel, vertical kernel), first rule that applies."""
+    if intra4_applies(desc, ctrl):
+        return 1, INTRA4, INTRA4
     if desc.chroma:
-        return 1, DCT2, DCT2
-    if desc.width == 64 or desc.height == 64:
         return 2, DCT2, DCT2
+    if desc.width == 64 or desc.height == 64:
+        return 3, DCT2, DCT2
     if desc.exp and ctrl.exp_en:
-        return 3, (DCT8 if desc.exp_h else DST7), (DCT8 if desc.exp_v else DST7)
+        return 4, (DCT8 if desc.exp_h else DST7), (DCT8 if desc.exp_v else DST7)
     if desc.pbt and not desc.intra and ctrl.pbt_en:
-        return 4, (DST7 if desc.pos & 1 else DCT8), (DST7 if desc.pos & 2 else DCT8)
+        return 5, (DST7 if desc.pos & 1 else DCT8), (DST7 if desc.pos & 2 else DCT8)
     if desc.intra and desc.parity and ctrl.ist_en:
-        return 5, DST7, DST7
-    return 6, DCT2, DCT2
+        return 6, DST7, DST7
+    return 7, DCT2, DCT2
 
 
 def secondary_applies(desc, ctrl):
-    return bool(desc.intra and not desc.chroma and ctrl.sec_en and (desc.sec_h or desc.sec_v))
+    return bool(desc.intra and not desc.chroma and ctrl.sec_en and (desc.sec_h or desc.sec_v)
+                and (desc.width > 4 or desc.height > 4))
 
 
 # ============================================================================
@@ -361,7 +380,9 @@ def row_pass(intermediate, kind, width, bit_depth, counts=None):
     table = kernel(kind, width)
     coded = len(intermediate[0])
     basis = [[table[k][m] for k in range(coded)] for m in range(width)]
-    shift = 20 - bit_depth
+    # The 4x4 intra kernel is twice the scale of the others, and the row pass
+    # takes off the extra bit of both passes.
+    shift = (22 if kind == INTRA4 else 20) - bit_depth
     offset = 1 << (shift - 1)
     low = -(1 << bit_depth)
     high = (1 << bit_depth) - 1

@@ -119,36 +119,73 @@ class Selection(unittest.TestCase):
 
     def test_rules_in_order(self):
         every = dict(intra=1, exp=1, exp_h=1, pbt=1, pos=3, parity=1)
-        self.assertEqual(self.rule(chroma=1, **every), (1, itx.DCT2, itx.DCT2))
-        self.assertEqual(self.rule(log2_w=6, **every), (2, itx.DCT2, itx.DCT2))
-        self.assertEqual(self.rule(log2_h=6, **every), (2, itx.DCT2, itx.DCT2))
-        self.assertEqual(self.rule(**every), (3, itx.DCT8, itx.DST7))
-        self.assertEqual(self.rule(exp=1, exp_v=1), (3, itx.DST7, itx.DCT8))
-        self.assertEqual(self.rule(intra=1, parity=1), (5, itx.DST7, itx.DST7))
-        self.assertEqual(self.rule(intra=1, parity=0), (6, itx.DCT2, itx.DCT2))
-        self.assertEqual(self.rule(), (6, itx.DCT2, itx.DCT2))
+        self.assertEqual(self.rule(chroma=1, **every), (2, itx.DCT2, itx.DCT2))
+        self.assertEqual(self.rule(log2_w=6, **every), (3, itx.DCT2, itx.DCT2))
+        self.assertEqual(self.rule(log2_h=6, **every), (3, itx.DCT2, itx.DCT2))
+        self.assertEqual(self.rule(**every), (4, itx.DCT8, itx.DST7))
+        self.assertEqual(self.rule(exp=1, exp_v=1), (4, itx.DST7, itx.DCT8))
+        self.assertEqual(self.rule(intra=1, parity=1), (6, itx.DST7, itx.DST7))
+        self.assertEqual(self.rule(intra=1, parity=0), (7, itx.DCT2, itx.DCT2))
+        self.assertEqual(self.rule(), (7, itx.DCT2, itx.DCT2))
 
     def test_positions(self):
         expected = {0: (itx.DCT8, itx.DCT8), 1: (itx.DST7, itx.DCT8),
                     2: (itx.DCT8, itx.DST7), 3: (itx.DST7, itx.DST7)}
         for position, pair in expected.items():
-            self.assertEqual(self.rule(pbt=1, pos=position), (4,) + pair)
+            self.assertEqual(self.rule(pbt=1, pos=position), (5,) + pair)
 
     def test_enables(self):
-        self.assertEqual(self.rule(itx.Control(exp_en=0), intra=1, exp=1, parity=1)[0], 5)
-        self.assertEqual(self.rule(itx.Control(exp_en=0), exp=1, pbt=1)[0], 4)
-        self.assertEqual(self.rule(itx.Control(pbt_en=0), pbt=1)[0], 6)
-        self.assertEqual(self.rule(pbt=1, intra=1, parity=1)[0], 5)
-        self.assertEqual(self.rule(itx.Control(ist_en=0), intra=1, parity=1)[0], 6)
+        self.assertEqual(self.rule(itx.Control(exp_en=0), intra=1, exp=1, parity=1)[0], 6)
+        self.assertEqual(self.rule(itx.Control(exp_en=0), exp=1, pbt=1)[0], 5)
+        self.assertEqual(self.rule(itx.Control(pbt_en=0), pbt=1)[0], 7)
+        self.assertEqual(self.rule(pbt=1, intra=1, parity=1)[0], 6)
+        self.assertEqual(self.rule(itx.Control(ist_en=0), intra=1, parity=1)[0], 7)
 
     def test_secondary_conditions(self):
         ctrl = itx.Control()
-        self.assertTrue(itx.secondary_applies(itx.Descriptor(intra=1, sec_h=1), ctrl))
-        self.assertTrue(itx.secondary_applies(itx.Descriptor(intra=1, sec_v=1), ctrl))
-        self.assertFalse(itx.secondary_applies(itx.Descriptor(intra=1), ctrl))
-        self.assertFalse(itx.secondary_applies(itx.Descriptor(sec_h=1, sec_v=1), ctrl))
-        self.assertFalse(itx.secondary_applies(itx.Descriptor(intra=1, chroma=1, sec_h=1), ctrl))
-        self.assertFalse(itx.secondary_applies(itx.Descriptor(intra=1, sec_h=1), itx.Control(sec_en=0)))
+        for log2_w, log2_h in ((3, 3), (2, 3), (3, 2), (5, 2)):
+            size = dict(log2_w=log2_w, log2_h=log2_h)
+            self.assertTrue(itx.secondary_applies(itx.Descriptor(intra=1, sec_h=1, **size), ctrl))
+            self.assertTrue(itx.secondary_applies(itx.Descriptor(intra=1, sec_v=1, **size), ctrl))
+            self.assertFalse(itx.secondary_applies(itx.Descriptor(intra=1, **size), ctrl))
+            self.assertFalse(itx.secondary_applies(itx.Descriptor(sec_h=1, sec_v=1, **size), ctrl))
+            self.assertFalse(itx.secondary_applies(itx.Descriptor(intra=1, chroma=1, sec_h=1, **size), ctrl))
+            self.assertFalse(itx.secondary_applies(itx.Descriptor(intra=1, sec_h=1, **size),
+                                                   itx.Control(sec_en=0)))
+
+    def test_no_secondary_on_4x4(self):
+        for sec_h, sec_v in ((1, 0), (0, 1), (1, 1)):
+            desc = itx.Descriptor(intra=1, sec_h=sec_h, sec_v=sec_v)
+            for ctrl in (itx.Control(), itx.Control(sec_en=0)):
+                self.assertFalse(itx.secondary_applies(desc, ctrl))
+        # A descriptor size outside 2 to 6 is taken as 4 samples.
+        self.assertFalse(itx.secondary_applies(itx.Descriptor(log2_w=7, log2_h=1, intra=1, sec_h=1),
+                                               itx.Control()))
+
+    def test_intra4_ahead_of_every_rule(self):
+        ctrl = itx.Control()
+        for sec in range(4):
+            for exp in range(2):
+                for pbt in range(2):
+                    for parity in range(2):
+                        rule = self.rule(log2_w=2, log2_h=2, intra=1, sec_h=sec & 1, sec_v=sec >> 1,
+                                         exp=exp, exp_h=1, exp_v=parity, pbt=pbt, pos=3, parity=parity)
+                        self.assertEqual(rule, (1, itx.INTRA4, itx.INTRA4))
+        self.assertEqual(self.rule(itx.Control(exp_en=0, pbt_en=0, ist_en=0), log2_w=2, log2_h=2,
+                                   intra=1), (1, itx.INTRA4, itx.INTRA4))
+        self.assertEqual(self.rule(log2_w=0, log2_h=7, intra=1, exp=1)[0], 1)
+
+    def test_intra4_conditions(self):
+        four = dict(log2_w=2, log2_h=2)
+        self.assertEqual(self.rule(itx.Control(sec_en=0), intra=1, parity=1, sec_h=1, **four),
+                         (6, itx.DST7, itx.DST7))
+        self.assertEqual(self.rule(itx.Control(sec_en=0), intra=1, exp=1, exp_h=1, **four),
+                         (4, itx.DCT8, itx.DST7))
+        self.assertEqual(self.rule(intra=0, parity=1, sec_h=1, sec_v=1, **four), (7, itx.DCT2, itx.DCT2))
+        self.assertEqual(self.rule(intra=0, pbt=1, pos=1, **four), (5, itx.DST7, itx.DCT8))
+        self.assertEqual(self.rule(intra=1, chroma=1, sec_h=1, **four), (2, itx.DCT2, itx.DCT2))
+        self.assertEqual(self.rule(log2_w=2, log2_h=3, intra=1, parity=1, sec_v=1), (6, itx.DST7, itx.DST7))
+        self.assertEqual(self.rule(log2_w=3, log2_h=2, intra=1, parity=0), (7, itx.DCT2, itx.DCT2))
 
     def test_field_layout(self):
         desc = itx.Descriptor(log2_w=6, log2_h=2, intra=1, chroma=0, sec_h=1, sec_v=0, exp=1,
@@ -270,6 +307,43 @@ class Arithmetic(unittest.TestCase):
         counts = itx.ClipCounts()
         self.assertEqual(itx.row_pass([[32704, 0, 0, 0]], itx.DCT2, 4, 8, counts)[0], [255] * 4)
         self.assertEqual(counts.output_high, 4)
+
+    def test_intra4_example(self):
+        # Residual beats of the example TU of the kernel's definition, with
+        # and without the secondary flags.
+        coefs = [[1000, -200, 0, 0], [300, 0, 0, 0], [0] * 4, [0] * 4]
+        expected = [[3, 5, 8, 10], [3, 7, 11, 14], [2, 6, 10, 13], [1, 4, 8, 11]]
+        ctrl = itx.Control.decode(0x1E)
+        for value in (0x10252, 0x10052):
+            desc = itx.Descriptor.decode(value)
+            self.assertEqual(itx.inverse_transform(desc, ctrl, coefs), expected)
+        beats = itx.transform_beats(0x10252, 0x1E, itx.coefficient_beats(coefs))
+        self.assertEqual(beats, [itx.pack_samples(row) for row in expected])
+
+    def test_intra4_arithmetic(self):
+        matrix = itx.INTRA4_MATRIX
+        self.assertEqual(itx.kernel(itx.INTRA4, 4), matrix)
+        with self.assertRaises(ValueError):
+            itx.kernel(itx.INTRA4, 8)
+        coefs = [[-3000, 700, 0, 25], [0, 1200, -90, 0], [511, 0, 0, -2048], [0, 64, 0, 9]]
+        desc = itx.Descriptor(intra=1, sec_h=1, sec_v=1)
+        for bd10 in (0, 1):
+            bit_depth = 10 if bd10 else 8
+            column = [[max(-32768, min(32767, (sum(matrix[k][y] * coefs[k][n] for k in range(4)) + 16) >> 5))
+                       for n in range(4)] for y in range(4)]
+            shift = 22 - bit_depth
+            expected = [[max(-(1 << bit_depth), min((1 << bit_depth) - 1,
+                                                    (sum(matrix[k][x] * column[y][k] for k in range(4))
+                                                     + (1 << (shift - 1))) >> shift))
+                         for x in range(4)] for y in range(4)]
+            self.assertEqual(itx.inverse_transform(desc, itx.Control(bd10=bd10), coefs), expected)
+
+    def test_intra4_clips(self):
+        counts = itx.ClipCounts()
+        coefs = [[32767, -32768, 32767, -32768]] * 4
+        result = itx.inverse_transform(itx.Descriptor(intra=1), itx.Control(), coefs, counts)
+        self.assertGreater(counts.column_high + counts.column_low, 0)
+        self.assertTrue(all(-256 <= value <= 255 for row in result for value in row))
 
     def test_secondary_single_coefficient(self):
         block = [[128, 0, 0, 0]] + [[0] * 4 for _ in range(3)]

@@ -680,10 +680,12 @@ module avs3_itx_tb;
   longint    last_handshake = 0;
 
   // completed TUs, in output order
-  longint done_cycle   [$];
-  int     done_tag     [$];
-  int     done_samples [$];
-  longint done_latency [$];
+  longint done_cycle    [$];
+  int     done_tag      [$];
+  int     done_samples  [$];
+  longint done_latency  [$];
+  longint done_first_in [$];
+  longint done_last_in  [$];
 
   function automatic void finish_input(itx_record rec);
     logic [63:0] beats [$];
@@ -938,6 +940,8 @@ module avs3_itx_tb;
           done_tag.push_back(rec.tag);
           done_samples.push_back(4 * rec.total_out);
           done_latency.push_back(rec.first_valid - rec.last_in);
+          done_first_in.push_back(rec.first_in);
+          done_last_in.push_back(rec.last_in);
           void'(exp_q.pop_front());
           in_block--;
         end
@@ -2663,6 +2667,557 @@ module avs3_itx_tb;
   endtask
 
   // ==========================================================================
+  // Test: 4x4 intra luma kernel
+  // ==========================================================================
+
+  localparam int INTRA4_TAG = 60;
+
+  // three low coefficients, with the residuals given in full
+  function automatic itx_tu intra4_example(logic [16:0] desc);
+    itx_tu tu;
+    tu = new();
+    tu.tag    = INTRA4_TAG;
+    tu.desc   = desc;
+    tu.origin = "4x4 intra kernel example";
+    tu.clear();
+    tu.coef[0][0] = 1000;
+    tu.coef[0][1] = -200;
+    tu.coef[1][0] = 300;
+    for (int b = 0; b < 4; b++)
+      tu.beats.push_back({b == 3, itx_model::coef_beat(tu.coef, desc, b)});
+    tu.fixed = '{64'h000a_0008_0005_0003, 64'h000e_000b_0007_0003,
+                 64'h000d_000a_0006_0002, 64'h000b_0008_0004_0001};
+    return tu;
+  endfunction
+
+  task automatic test_intra4();
+    logic [4:0]  settings [8] = '{5'h1E, 5'h1F, 5'h02, 5'h03, 5'h1C, 5'h1D, 5'h00, 5'h01};
+    int          styles [4] = '{STYLE_DENSE, STYLE_SPARSE, STYLE_EXTREME, STYLE_SMALL};
+    logic [10:0] flags;
+    int          own;
+
+    sink_mode = SINK_READY;
+    push(intra4_example(17'h10252));
+    push(intra4_example(17'h10052));
+    wait_drained();
+
+    // every combination of the secondary, explicit and position flags
+    own = 0;
+    foreach (settings[s]) begin
+      ctrl_write(settings[s]);
+      sink_mode = (s % 2) ? SINK_RANDOM : SINK_READY;
+      sink_pct  = 70;
+      for (int combo = 0; combo < 16; combo++) begin
+        flags = flags_of(1, 0, combo[0], combo[1], combo[2], rnd(2), rnd(2), combo[3], rnd(4), rnd(2));
+        push(new_tu(make_desc(2, 2, flags), styles[(combo + s) % 4], INTRA4_TAG));
+        own += settings[s][CTRL_SEC_EN];
+      end
+
+      // chroma and inter 4x4 TUs, and the smallest intra TUs with the
+      // secondary transform
+      push(new_tu(make_desc(2, 2, flags_of(1, 1, 1, 1, rnd(2), rnd(2), rnd(2), 0, 0, rnd(2))),
+                  STYLE_DENSE, INTRA4_TAG));
+      push(new_tu(make_desc(2, 2, flags_of(0, 0, 1, 1, 0, 0, 0, rnd(2), rnd(4), rnd(2))),
+                  STYLE_DENSE, INTRA4_TAG));
+      push(new_tu(make_desc(2, 3, flags_of(1, 0, 1, rnd(2), 0, 0, 0, 0, 0, rnd(2))), STYLE_DENSE, INTRA4_TAG));
+      push(new_tu(make_desc(3, 2, flags_of(1, 0, rnd(2), 1, 0, 0, 0, 0, 0, rnd(2))), STYLE_DENSE, INTRA4_TAG));
+      wait_drained();
+    end
+    $display("INTRA4 %0d TUs with the 4x4 intra kernel, %0d in all", own + 2, done_cycle.size());
+    ctrl_write(CTRL_RESET);
+    check_counters_idle("intra4");
+  endtask
+
+  // ==========================================================================
+  // Test: residuals withheld behind a paused TU
+  // ==========================================================================
+
+  localparam int WITHHELD_TAG = 70;
+
+  // Column and row engine cycles of a TU at 24 lanes, as the block
+  // specification counts them for its rate table
+  function automatic int engine_cycles(logic [16:0] desc);
+    int width;
+    int height;
+    int lanes;
+    width  = 1 << log2_width(desc);
+    height = 1 << log2_height(desc);
+    lanes  = (width == 4) ? 8 : ((width == 8) ? 16 : 24);
+    return (coded_width(desc) / 4) * ((height + 5) / 6) * coded_height(desc) +
+           ((width * height + lanes - 1) / lanes) * coded_width(desc);
+  endfunction
+
+  // The TUs of ahead are sent back to back, then the first beats of held,
+  // whose source then pauses for the given cycles. Every TU ahead must leave
+  // during the pause. The last one must leave within 2,000 cycles of its
+  // last coefficient beat, or within the engine cycles of all TUs ahead
+  // plus 500 where that is longer.
+  task automatic withheld_round(string where, logic [16:0] ahead [$], logic [16:0] held_desc,
+                                int first_beats, int pause);
+    itx_tu  held;
+    int     base;
+    int     found;
+    longint resumed;
+    longint bound;
+    longint took;
+    int     work;
+
+    sink_mode = SINK_READY;
+    wait_drained();
+    base = done_tag.size();
+    work = 500;
+    foreach (ahead[i]) begin
+      push(new_tu(ahead[i], random_style(), WITHHELD_TAG + i));
+      work += engine_cycles(ahead[i]);
+    end
+    held = paused(new_tu(held_desc, random_style(), WITHHELD_TAG + ahead.size()), 0, 1);
+    held.pause[first_beats] = pause;
+    push(held);
+
+    // the pause starts once the first beats are taken
+    do
+      @(negedge core_clk);
+    while (!(drv_cur == held && drv_beat == first_beats));
+    do
+      @(negedge core_clk);
+    while (!(drv_cur == held && coef_valid === 1'b1));
+    resumed = core_cycle;
+    wait_drained();
+
+    bound = (work > 2000) ? work : 2000;
+    found = 0;
+    for (int i = base; i < done_tag.size(); i++) begin
+      if (done_tag[i] < WITHHELD_TAG || done_tag[i] >= WITHHELD_TAG + ahead.size())
+        continue;
+      found++;
+      if (done_cycle[i] >= resumed)
+        fail($sformatf("withheld %s: TU %0d of %0d left at cycle %0d, after the paused TU resumed at %0d",
+                       where, done_tag[i] - WITHHELD_TAG + 1, ahead.size(), done_cycle[i], resumed));
+      if (done_tag[i] == WITHHELD_TAG + ahead.size() - 1) begin
+        took = done_cycle[i] - done_last_in[i];
+        $display("WITHHELD %s: last TU ahead left %0d cycles after its last coefficient beat (bound %0d), the paused TU resumed %0d cycles after it",
+                 where, took, bound, resumed - done_last_in[i]);
+        if (took > bound)
+          fail($sformatf("withheld %s: the TU ahead of the paused one left %0d cycles after its last coefficient beat, above %0d",
+                         where, took, bound));
+      end
+    end
+    if (found != ahead.size())
+      fail($sformatf("withheld %s: %0d of the %0d TUs ahead completed", where, found, ahead.size()));
+  endtask
+
+  task automatic test_withheld();
+    logic [16:0] ahead [$];
+    logic [16:0] held;
+    int          beats;
+    int          kinds [6] = '{0, 6, 7, 8, 9, 10};
+
+    ahead = '{make_desc(4, 4, variant_flags(0)), make_desc(5, 2, variant_flags(0))};
+    withheld_round("16x16, 32x4, 20 beats of 16x64", ahead, make_desc(4, 6, variant_flags(0)), 20, 20000);
+    ahead = '{make_desc(4, 4, variant_flags(0)), make_desc(3, 2, variant_flags(0))};
+    withheld_round("16x16, 8x4, 13 beats of 16x16", ahead, make_desc(4, 4, variant_flags(0)), 13, 20000);
+    ahead = '{make_desc(6, 6, variant_flags(0)), make_desc(3, 3, variant_flags(0))};
+    withheld_round("64x64, 8x8, 40 beats of 32x32", ahead, make_desc(5, 5, variant_flags(0)), 40, 20000);
+
+    // Random sizes with the inter and chroma kernel cases, the pause at a
+    // random beat of the third TU. Its 9,000 cycles exceed the engine cycles
+    // of two 32x32 TUs.
+    for (int round = 0; round < 20; round++) begin
+      ahead = '{make_desc(rnd_range(2, 5), rnd_range(2, 5), variant_flags(kinds[rnd(6)])),
+                make_desc(rnd_range(2, 5), rnd_range(2, 5), variant_flags(kinds[rnd(6)]))};
+      held  = make_desc(rnd_range(2, 6), rnd_range(2, 6), variant_flags(kinds[rnd(6)]));
+      beats = coef_beat_count(held);
+      withheld_round($sformatf("random round %0d", round), ahead, held, rnd_range(1, beats - 1), 9000);
+    end
+    check_counters_idle("withheld");
+  endtask
+
+  // ==========================================================================
+  // Test: 4:2:0 rate of every luma size
+  // ==========================================================================
+
+  localparam int RATE420_TAG = 200;
+
+  // Groups of one luma TU (DCT-II) and two chroma TUs of half its width and
+  // height, back to back. The rate is taken from the end of the first group
+  // to the end of the last.
+  task automatic rate420_size(int log2w, int log2h, int tag, output real per_sample);
+    int     groups;
+    int     samples;
+    int     count;
+    longint ends [$];
+    longint widest;
+    real    per_group;
+    longint limit;
+
+    groups  = 8;
+    samples = 3 * (1 << (log2w + log2h)) / 2;
+    for (int g = 0; g < groups; g++) begin
+      push(new_tu(make_desc(log2w, log2h, flags_of(0, 0, rnd(2), rnd(2), 0, 0, 0, 0, 0, rnd(2))),
+                  (g % 3 == 0) ? STYLE_DENSE : STYLE_SPARSE, tag));
+      for (int c = 0; c < 2; c++)
+        push(new_tu(make_desc(log2w - 1, log2h - 1,
+                              flags_of(rnd(2), 1, rnd(2), rnd(2), rnd(2), rnd(2), rnd(2), rnd(2), rnd(4), rnd(2))),
+                    (c == 0) ? STYLE_DENSE : STYLE_SPARSE, tag));
+    end
+    wait_drained();
+
+    count = 0;
+    foreach (done_tag[i])
+      if (done_tag[i] == tag) begin
+        count++;
+        if (count % 3 == 0)
+          ends.push_back(done_cycle[i]);
+      end
+    per_sample = -1.0;
+    if (ends.size() != groups) begin
+      fail($sformatf("rate420 %0dx%0d: %0d of %0d groups completed", 1 << log2w, 1 << log2h, ends.size(), groups));
+      return;
+    end
+    widest = 0;
+    for (int g = 1; g < groups; g++)
+      if (ends[g] - ends[g - 1] > widest)
+        widest = ends[g] - ends[g - 1];
+    per_group  = real'(ends[groups - 1] - ends[0]) / (groups - 1);
+    per_sample = per_group / samples;
+    limit      = longint'($ceil(RATE_LIMIT * samples));
+    $display("RATE 4:2:0 luma %0dx%0d, chroma %0dx%0d: %0.1f cycles per group of %0d samples (limit %0d), %0.3f cycles per sample, widest group %0d",
+             1 << log2w, 1 << log2h, 1 << (log2w - 1), 1 << (log2h - 1), per_group, samples, limit, per_sample, widest);
+    if (per_group > limit)
+      fail($sformatf("4:2:0 luma %0dx%0d: %0.1f cycles per group of %0d samples, above %0d (%0.3f cycles per sample)",
+                     1 << log2w, 1 << log2h, per_group, samples, limit, per_sample));
+  endtask
+
+  task automatic test_rate420();
+    real rate;
+    real worst;
+    int  tag;
+    sink_mode = SINK_READY;
+    worst = 0.0;
+    tag   = RATE420_TAG;
+
+    // 32x64 first, then every other luma size
+    rate420_size(5, 6, tag, rate);
+    worst = (rate > worst) ? rate : worst;
+    for (int lw = 3; lw <= 6; lw++)
+      for (int lh = 3; lh <= 6; lh++)
+        if (lw != 5 || lh != 6) begin
+          tag++;
+          rate420_size(lw, lh, tag, rate);
+          worst = (rate > worst) ? rate : worst;
+        end
+    $display("RATE 4:2:0 worst %0.3f cycles per sample over 16 luma sizes", worst);
+    check_counters_idle("rate420");
+  endtask
+
+  // ==========================================================================
+  // Test: counters with a beat taken as the output stalls
+  // ==========================================================================
+
+  localparam int STALL_TAG = 90;
+
+  // beats first to first + count - 1 of a TU, for the source to send apart
+  function automatic itx_tu tu_part(itx_tu whole, int first, int count);
+    itx_tu part;
+    part = new();
+    part.tag    = whole.tag;
+    part.desc   = whole.desc;
+    part.origin = whole.origin;
+    part.clear();
+    for (int b = first; b < first + count; b++)
+      part.beats.push_back(whole.beats[b]);
+    return part;
+  endfunction
+
+  // The first beat of carrier is taken in a cycle N in which the last
+  // residual beat of ahead waits with res_ready low, so stall_q is set from
+  // N + 1. head, if given, is sent right behind ahead. The sink takes the
+  // residuals of ahead until its last two beats wait, stalls, and takes one
+  // beat once carrier is offered, so that coef_ready is high in cycle N
+  // alone. res_ready is set at the falling edges, once the handshake state
+  // of the cycle is known, and the sink holds it low from N on.
+  task automatic stall_accept(itx_tu ahead, itx_tu head, itx_tu carrier, string where, output longint cycle);
+    sink_mode = SINK_READY;
+    push(ahead);
+    if (head != null)
+      push(head);
+    forever begin
+      @(negedge core_clk);
+      if (res_valid === 1'b1 && exp_q.size() != 0 && exp_q[0].tag == ahead.tag &&
+          exp_q[0].beats_out == exp_q[0].total_out - 2)
+        break;
+    end
+    sink_mode = SINK_HOLD_LOW;
+    res_ready = 1'b0;
+    push(carrier);
+    do
+      @(negedge core_clk);
+    while (!(drv_cur == carrier && coef_valid === 1'b1));
+    repeat (3) @(negedge core_clk);
+    res_ready = 1'b1;
+    @(negedge core_clk);
+    cycle = core_cycle;
+    if (!(res_valid === 1'b1 && res_last === 1'b1 && res_ready === 1'b0 && coef_valid === 1'b1 &&
+          coef_ready === 1'b1 && drv_cur == carrier && drv_beat == 0 && exp_q.size() != 0 &&
+          exp_q[0].tag == ahead.tag))
+      fail($sformatf("%s: the beat was not taken with the last residual beat ahead waiting (res_valid %b res_last %b res_ready %b coef_valid %b coef_ready %b)",
+                     where, res_valid, res_last, res_ready, coef_valid, coef_ready));
+  endtask
+
+  // cycles with a TU in the block, from the second cycle after its first
+  // beat is taken to the cycle that takes its last residual beat, over the
+  // TUs completed from index first
+  function automatic longint busy_span(int first);
+    longint total;
+    longint reach;
+    longint from;
+    total = 0;
+    reach = -1;
+    for (int i = first; i < done_cycle.size(); i++) begin
+      from = done_first_in[i] + 2;
+      if (from > reach)
+        total += done_cycle[i] - from + 1;
+      else if (done_cycle[i] > reach)
+        total += done_cycle[i] - reach;
+      if (done_cycle[i] > reach)
+        reach = done_cycle[i];
+    end
+    return total;
+  endfunction
+
+  // With the output held for 200 cycles after N, a snapshot must hold every
+  // beat, TU and error taken up to N. Once the block is empty again,
+  // BUSY_CYCLES must have counted exactly the cycles of the TUs' spans.
+  task automatic stall_counts_case(string where, itx_tu ahead, itx_tu head, itx_tu carrier);
+    logic [31:0] opening [4:9];
+    logic [31:0] held    [4:9];
+    logic [31:0] closing [4:9];
+    longint      cycle;
+    int          first;
+    longint      span;
+
+    wait_drained();
+    read_counters(opening);
+    first = done_cycle.size();
+    stall_accept(ahead, head, carrier, where, cycle);
+    repeat (200) @(posedge core_clk);
+    read_counters(held);
+    $display("STALL %s: beat taken in cycle %0d, snapshot 200 cycles on: TU %0d in %0d out %0d errors 0x%08h",
+             where, cycle, held[REG_TU_COUNT], held[REG_BEATS_IN], held[REG_BEATS_OUT], held[REG_ERRORS]);
+    if (held[REG_TU_COUNT] !== 32'(model_tu_first))
+      fail($sformatf("%s: TU_COUNT %0d in the stall, %0d TUs had their first beat taken", where,
+                     held[REG_TU_COUNT], model_tu_first));
+    if (held[REG_BEATS_IN] !== 32'(model_beats_in))
+      fail($sformatf("%s: BEATS_IN %0d in the stall, %0d beats were taken", where, held[REG_BEATS_IN],
+                     model_beats_in));
+    if (held[REG_BEATS_OUT] !== 32'(model_beats_out))
+      fail($sformatf("%s: BEATS_OUT %0d in the stall, %0d residual beats were taken", where,
+                     held[REG_BEATS_OUT], model_beats_out));
+    if (held[REG_ERRORS] !== {16'(model_length), 16'(model_parity)})
+      fail($sformatf("%s: ERRORS 0x%08h in the stall, expected %0d length and %0d parity errors", where,
+                     held[REG_ERRORS], model_length, model_parity));
+
+    sink_mode = SINK_READY;
+    wait_drained();
+    read_counters(closing);
+    span = busy_span(first);
+    if (longint'(closing[REG_BUSY] - opening[REG_BUSY]) != span)
+      fail($sformatf("%s: BUSY_CYCLES grew by %0d, the TUs were in the block for %0d cycles", where,
+                     closing[REG_BUSY] - opening[REG_BUSY], span));
+    check_counters_idle(where);
+  endtask
+
+  task automatic test_stall_counts();
+    itx_tu whole;
+
+    // first beat of a TU, the last residual beat of the only TU waiting
+    stall_counts_case("first beat", new_tu(make_desc(2, 2, variant_flags(0)), STYLE_DENSE, STALL_TAG), null,
+                      new_tu(make_desc(3, 3, variant_flags(0)), STYLE_DENSE, STALL_TAG + 1));
+
+    // last beat of a TU with a length error and a parity error
+    whole = new_tu(make_desc(2, 2, variant_flags(0)), STYLE_SPARSE, STALL_TAG + 1, 0, LAST_MISSING);
+    stall_counts_case("last beat with both errors",
+                      new_tu(make_desc(2, 2, variant_flags(0)), STYLE_DENSE, STALL_TAG),
+                      tu_part(whole, 0, 3), tu_part(whole, 3, 1));
+
+    // last beat of a TU with a parity error alone
+    whole = new_tu(make_desc(3, 2, variant_flags(0)), STYLE_DENSE, STALL_TAG + 1, 0);
+    stall_counts_case("last beat with a parity error",
+                      new_tu(make_desc(2, 2, variant_flags(0)), STYLE_DENSE, STALL_TAG),
+                      tu_part(whole, 0, 7), tu_part(whole, 7, 1));
+
+    // a beat inside a TU
+    whole = new_tu(make_desc(3, 3, variant_flags(6)), STYLE_DENSE, STALL_TAG + 1);
+    stall_counts_case("inner beat", new_tu(make_desc(2, 2, variant_flags(0)), STYLE_DENSE, STALL_TAG),
+                      tu_part(whole, 0, 7), tu_part(whole, 7, 9));
+  endtask
+
+  // ==========================================================================
+  // Test: admission of a 4x4 intra TU across a CTRL write
+  // ==========================================================================
+
+  localparam int ADMIT_TAG = 95;
+
+  bit          admit_watch = 0;
+  logic [63:0] admit_beats [$];
+  realtime     admit_core_rise = 0.0;
+
+  always @(posedge core_clk) begin
+    admit_core_rise = $realtime;
+    if (admit_watch && res_valid === 1'b1 && res_ready === 1'b1)
+      admit_beats.push_back(res_data);
+  end
+
+  // An 8x16 inter TU and a 4x4 intra luma TU with sec_v right behind it are
+  // pushed at the falling edge of the shift-th core_clk cycle after a
+  // reference cfg_clk edge, with CTRL at 0x1C. With write set, CTRL = 0x1E
+  // is requested 0.5 ns after the delay-th cfg_clk edge from the reference,
+  // so its transfer meets the 4x4 TU's first beat as shift sweeps. The
+  // reference is the first cfg_clk edge whose next core_clk edge follows it
+  // by low to high ns, which fixes the cycle in which the transfer arrives.
+  // judged is 0x1C when the 4x4 TU's residuals are those of 0x1C, else
+  // 0x1E, so that the latency is judged apart from the output checker.
+  task automatic admission_point(int shift, int delay, bit write, real low, real high, output int judged,
+                                 output longint latency, output longint offset, output bit in_flight);
+    itx_tu       front;
+    itx_tu       probe;
+    logic [63:0] old_beats [$];
+    logic [63:0] new_beats [$];
+    logic [63:0] seen [$];
+    longint      pushed;
+    int          base;
+    real         lead;
+
+    sink_mode = SINK_READY;
+    wait_drained();
+    if (ctrl_model != 5'h1C)
+      ctrl_write(5'h1C);
+    settle_config();
+    front = new_tu(17'h0d123, STYLE_DENSE, ADMIT_TAG);
+    do begin
+      probe = new_tu(17'h00252, STYLE_DENSE, ADMIT_TAG + 1);
+      itx_model::residual_beats(probe.coef, probe.desc, 5'h1C, old_beats);
+      itx_model::residual_beats(probe.coef, probe.desc, 5'h1E, new_beats);
+    end while (old_beats == new_beats);
+    base = done_tag.size();
+    admit_beats.delete();
+    admit_watch = 1;
+
+    do begin
+      @(posedge cfg_clk);
+      #(0.01);
+      lead = admit_core_rise + core_period - $realtime + 0.01;
+    end while (lead < low || lead >= high);
+    fork
+      begin
+        repeat (shift) @(posedge core_clk);
+        @(negedge core_clk);
+        pushed = core_cycle;
+        push(front);
+        push(probe);
+      end
+      if (write) begin
+        repeat (delay) @(posedge cfg_clk);
+        #(0.49);
+        master_immediate = !master_busy;
+        ctrl_write(5'h1E);
+      end
+    join
+    wait_drained();
+    admit_watch = 0;
+
+    judged    = -1;
+    latency   = -1;
+    offset    = -1;
+    in_flight = 0;
+    for (int i = base; i < done_tag.size(); i++)
+      if (done_tag[i] == ADMIT_TAG + 1) begin
+        latency   = done_latency[i];
+        offset    = done_first_in[i] - pushed;
+        in_flight = write && access_req_core_cycle <= done_first_in[i] && done_first_in[i] <= access_ack_core_cycle;
+      end
+    if (admit_beats.size() == res_beat_count(front.desc) + 4) begin
+      for (int b = res_beat_count(front.desc); b < admit_beats.size(); b++)
+        seen.push_back(admit_beats[b]);
+      judged = (seen == old_beats) ? 5'h1C : 5'h1E;
+    end
+  endtask
+
+  // The write's start is swept over a window of core cycles around the 4x4
+  // TU's first beat, in steps of one core cycle, and again for each part of
+  // the core cycle in which the reference cfg_clk edge can lie. A TU judged
+  // with SEC_EN set must keep the latency bound of 32 cycles.
+  task automatic admission_sweep(real period);
+    real    usual;
+    int     judged;
+    longint latency;
+    longint offset;
+    bit     in_flight;
+    int     core_span;
+    int     cfg_span;
+    int     cfg_least;
+    int     accept;
+    int     parts;
+    int     delay;
+    int     first;
+    int     last;
+    int     counts [2];
+    int     flights;
+    int     late;
+    longint worst [2];
+
+    usual       = core_period;
+    core_period = period;
+    core_cycles(4);
+
+    // where the 4x4 TU's first beat is taken, and how long a CTRL write takes
+    admission_point(1, 0, 0, 0.0, period + 1.0, judged, latency, offset, in_flight);
+    accept = int'(offset);
+    measure_access(REG_CTRL, core_span, cfg_span, cfg_least);
+    parts = (period > cfg_period) ? int'($ceil(period / cfg_period)) : 4;
+    delay = int'($ceil((accept + 8) * period / cfg_period));
+    first = int'($floor(delay * cfg_period / period)) - accept - 6;
+    last  = first + core_span + 12;
+    if (first < 1)
+      first = 1;
+
+    counts  = '{0, 0};
+    worst   = '{-1, -1};
+    flights = 0;
+    late    = 0;
+    for (int part = 0; part < parts; part++)
+      for (int shift = first; shift <= last; shift++) begin
+        admission_point(shift, delay, 1, part * period / parts, (part + 1) * period / parts, judged, latency,
+                        offset, in_flight);
+        flights += in_flight;
+        if (judged == 5'h1C || judged == 5'h1E) begin
+          counts[judged == 5'h1E]++;
+          if (latency > worst[judged == 5'h1E])
+            worst[judged == 5'h1E] = latency;
+        end
+        late += (judged == 5'h1E && latency > 32);
+        if (judged == 5'h1E && latency > 32)
+          fail($sformatf("admission at core_clk %0.3f ns: 4x4 TU judged with SEC_EN set (TU %0d core cycles after the reference, part %0d of %0d, first beat %0s the write) has latency %0d, above 32",
+                         period, shift, part, parts, in_flight ? "taken during" : "taken outside", latency));
+      end
+    $display("ADMISSION core_clk %0.3f ns: first beat %0d cycles after the push, CTRL write %0d core cycles, %0d points: %0d judged with 0x1C (latency up to %0d), %0d with 0x1E (latency up to %0d, %0d above 32), %0d with the write in flight",
+             period, accept, core_span, parts * (last - first + 1), counts[0], worst[0], counts[1], worst[1],
+             late, flights);
+    if (counts[0] == 0 || counts[1] == 0)
+      fail($sformatf("admission at core_clk %0.3f ns: the sweep did not cross the configuration change", period));
+    core_period = usual;
+    core_cycles(4);
+  endtask
+
+  task automatic test_admission();
+    admission_sweep(core_period);
+    admission_sweep(20.0);
+    ctrl_write(CTRL_RESET);
+    settle_config();
+    check_counters_idle("admission");
+  endtask
+
+  // ==========================================================================
   // Verdict
   // ==========================================================================
 
@@ -2695,27 +3250,38 @@ module avs3_itx_tb;
 
     case (test_name)
       "workload":   limit_us = 100;
-      "sizes":      limit_us = 1500;
+      "sizes":      limit_us = 2500;
       "vectors":    limit_us = 3000;
+      "withheld":   limit_us = 1000;
+      "rate420":    limit_us = 1500;
+      "admission":  limit_us = 1500;
+      "config":     limit_us = 2000;
       default:      limit_us = 400;
     endcase
     watchdog_ns = limit_us * 1000;
 
+    // Sign-off takes twelve runs at most, so tu4, sizes, stall and config
+    // also carry the runs named after them here.
     power_on_reset();
     case (test_name)
-      "workload":    test_workload();
-      "tu4":         test_tu4();
-      "sizes":       test_sizes();
-      "latency":     test_latency();
-      "stall":       test_stall();
-      "reset_core":  test_reset_core();
-      "reset_cfg":   test_reset_cfg();
-      "config":      test_config();
-      "yuv":         test_yuv();
-      "regs":        test_regs();
-      "random":      test_random();
-      "vectors":     test_vectors();
-      default:       fail($sformatf("unknown test '%s'", test_name));
+      "workload":     test_workload();
+      "tu4":          begin test_tu4(); test_intra4(); end
+      "sizes":        begin test_sizes(); test_withheld(); end
+      "latency":      test_latency();
+      "stall":        begin test_stall(); test_stall_counts(); end
+      "reset_core":   test_reset_core();
+      "reset_cfg":    test_reset_cfg();
+      "config":       begin test_config(); test_admission(); end
+      "yuv":          test_yuv();
+      "regs":         test_regs();
+      "random":       test_random();
+      "intra4":       test_intra4();
+      "withheld":     test_withheld();
+      "rate420":      test_rate420();
+      "stall_counts": test_stall_counts();
+      "admission":    test_admission();
+      "vectors":      test_vectors();
+      default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
     wait_drained();
     report();

@@ -13,9 +13,10 @@ package itx_ref_pkg;
   // Constants
   // ==========================================================================
 
-  localparam int KERNEL_DCT2 = 0;
-  localparam int KERNEL_DST7 = 1;
-  localparam int KERNEL_DCT8 = 2;
+  localparam int KERNEL_DCT2   = 0;
+  localparam int KERNEL_DST7   = 1;
+  localparam int KERNEL_DCT8   = 2;
+  localparam int KERNEL_INTRA4 = 3;
 
   localparam int CTRL_BD10   = 0;
   localparam int CTRL_SEC_EN = 1;
@@ -60,6 +61,13 @@ package itx_ref_pkg;
     '{  -8,   30,  123,   19},
     '{  -3,   10,  -22,  126}};
 
+  // A[k][n] of the 4x4 intra luma kernel, frequency k, sample n
+  localparam int INTRA4_MATRIX [4][4] = '{
+    '{34,  58,  72,  81},
+    '{77,  69,  -7, -75},
+    '{79, -33, -75,  58},
+    '{55, -84,  73, -28}};
+
   // ==========================================================================
   // Descriptor fields
   // ==========================================================================
@@ -100,9 +108,18 @@ package itx_ref_pkg;
   // Kernel selection
   // ==========================================================================
 
+  // A 4x4 intra luma TU with SEC_EN takes the 4x4 intra kernel whatever its flags.
+  function automatic bit intra4_applies(logic [16:0] desc, logic [4:0] ctrl);
+    return desc[DESC_INTRA] && !desc[DESC_CHROMA] && ctrl[CTRL_SEC_EN] &&
+           log2_width(desc) == 2 && log2_height(desc) == 2;
+  endfunction
+
   function automatic void select_kernels(input logic [16:0] desc, input logic [4:0] ctrl,
                                          output int horizontal, output int vertical);
-    if (desc[DESC_CHROMA]) begin
+    if (intra4_applies(desc, ctrl)) begin
+      horizontal = KERNEL_INTRA4;
+      vertical   = KERNEL_INTRA4;
+    end else if (desc[DESC_CHROMA]) begin
       horizontal = KERNEL_DCT2;
       vertical   = KERNEL_DCT2;
     end else if (log2_width(desc) == 6 || log2_height(desc) == 6) begin
@@ -125,7 +142,7 @@ package itx_ref_pkg;
 
   function automatic bit secondary_applies(logic [16:0] desc, logic [4:0] ctrl);
     return desc[DESC_INTRA] && !desc[DESC_CHROMA] && ctrl[CTRL_SEC_EN] &&
-           (desc[DESC_SEC_H] || desc[DESC_SEC_V]);
+           (desc[DESC_SEC_H] || desc[DESC_SEC_V]) && (log2_width(desc) > 2 || log2_height(desc) > 2);
   endfunction
 
   // ==========================================================================
@@ -135,7 +152,7 @@ package itx_ref_pkg;
   class itx_model;
 
     // kernel [type][log2 size][frequency][sample]
-    static int kernel_table [3][7][64][64];
+    static int kernel_table [4][7][64][64];
     static bit kernel_ready = 0;
 
     // ========================================================================
@@ -208,6 +225,9 @@ package itx_ref_pkg;
             end
           end
       end
+      for (int k = 0; k < 4; k++)
+        for (int n = 0; n < 4; n++)
+          kernel_table[KERNEL_INTRA4][2][k][n] = INTRA4_MATRIX[k][n];
       kernel_ready = 1;
     endfunction
 
@@ -302,6 +322,7 @@ package itx_ref_pkg;
       longint sum;
       longint low;
       longint high;
+      int     shift;
 
       if (!kernel_ready)
         build_kernels();
@@ -346,9 +367,11 @@ package itx_ref_pkg;
           t[n][c] = clip((sum + 16) >>> 5, -32768, 32767);
         end
 
-      // row pass
-      low  = -(longint'(1) << bit_depth);
-      high = (longint'(1) << bit_depth) - 1;
+      // row pass, with the extra bit of both passes of the 4x4 intra kernel,
+      // whose entries are twice the scale of the others
+      low   = -(longint'(1) << bit_depth);
+      high  = (longint'(1) << bit_depth) - 1;
+      shift = ((horizontal == KERNEL_INTRA4) ? 22 : 20) - bit_depth;
       for (int r = 0; r < 64; r++)
         for (int m = 0; m < 64; m++)
           res[r][m] = 0;
@@ -357,7 +380,7 @@ package itx_ref_pkg;
           sum = 0;
           for (int k = 0; k < wc; k++)
             sum += longint'(kernel_table[horizontal][log2w][k][m]) * t[n][k];
-          res[n][m] = clip((sum + (longint'(1) << (19 - bit_depth))) >>> (20 - bit_depth), low, high);
+          res[n][m] = clip((sum + (longint'(1) << (shift - 1))) >>> shift, low, high);
         end
     endfunction
 
