@@ -34,7 +34,7 @@ diff -u a/rtl/itx_cdc.sv b/rtl/itx_cdc.sv
    // --------------------------------------------------------------------------
    // Synchronizers into core_clk
    // --------------------------------------------------------------------------
-@@ -300,6 +310,21 @@
+@@ -307,6 +317,21 @@
    assign core_cfg_valid = core_valid_q & core_rst_n;
  
    // --------------------------------------------------------------------------

@@ -280,6 +280,9 @@ module avs3_itx #(
   logic [7:0]      gnt_base;
   logic            col_idle;
   logic [1:0]      pend_bank;
+  logic            col_hold;
+  logic            col_granted;
+  logic [1:0]      wr_due;
   logic [1:0]      wr_en;
   logic            wr_bank;
   logic [1:0][7:0] wr_addr;
@@ -315,6 +318,9 @@ module avs3_itx #(
     .gnt_base       (gnt_base),
     .col_idle       (col_idle),
     .pend_bank      (pend_bank),
+    .col_hold       (col_hold),
+    .col_granted    (col_granted),
+    .wr_due         (wr_due),
     .wr_en          (wr_en),
     .wr_bank        (wr_bank),
     .wr_addr        (wr_addr),
@@ -355,6 +361,10 @@ module avs3_itx #(
     .gnt_base     (gnt_base),
     .col_idle     (col_idle),
     .pend_bank    (pend_bank),
+    .col_granted  (col_granted),
+    .col_issue    (col_issue),
+    .wr_due       (wr_due),
+    .col_hold     (col_hold),
     .wr_en        (wr_en),
     .wr_bank      (wr_bank),
     .wr_addr      (wr_addr),
@@ -382,6 +392,7 @@ module avs3_itx #(
   logic [2:0]                    grp_beats;
   logic                          grp_tu_last;
   logic                          grp_bd10;
+  logic                          grp_sec4;
 
   itx_row_eng #(
     .LANES (LANES)
@@ -408,6 +419,7 @@ module avs3_itx #(
     .grp_beats    (grp_beats),
     .grp_tu_last  (grp_tu_last),
     .grp_bd10     (grp_bd10),
+    .grp_sec4     (grp_sec4),
     .row_issue    (row_issue)
   );
 
@@ -426,6 +438,7 @@ module avs3_itx #(
     .grp_beats   (grp_beats),
     .grp_tu_last (grp_tu_last),
     .grp_bd10    (grp_bd10),
+    .grp_sec4    (grp_sec4),
     .res_valid   (res_valid),
     .res_ready   (res_ready),
     .res_data    (res_data),

@@ -278,17 +278,24 @@ module itx_cdc (
   // Requests are acknowledged from alive on but captured only once armed,
   // on a rising edge. A request already high when the core arms is answered
   // without capture, and the cfg side sends again because valid is low.
+  // The acknowledge rises one cycle after the capture, because the input
+  // stage gives a TU the value of the cycle before its acceptance. A TU
+  // accepted after reg_ack then takes the new value at any ratio of the
+  // clock periods.
   logic capture;
+  logic core_xfer_seen_q;
 
-  assign capture = core_armed_q & core_xfer_req & ~core_xfer_ack_q;
+  assign capture = core_armed_q & core_xfer_req & ~core_xfer_seen_q;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      core_xfer_ack_q <= 1'b0;
-      core_valid_q    <= 1'b0;
-      core_cfg        <= CTRL_RESET;
+      core_xfer_seen_q <= 1'b0;
+      core_xfer_ack_q  <= 1'b0;
+      core_valid_q     <= 1'b0;
+      core_cfg         <= CTRL_RESET;
     end else begin
-      core_xfer_ack_q <= core_alive_q & core_xfer_req;
+      core_xfer_seen_q <= core_alive_q & core_xfer_req;
+      core_xfer_ack_q  <= core_alive_q & core_xfer_req & core_xfer_seen_q;
       if (capture) begin
         core_valid_q <= 1'b1;
         core_cfg     <= xfer_data_q;

@@ -35,6 +35,9 @@ module itx_col_eng #(
   input  logic [7:0]            gnt_base,
   output logic                  col_idle,
   output logic [1:0]            pend_bank,
+  input  logic                  col_hold,
+  output logic                  col_granted,
+  output logic [1:0]            wr_due,
 
   output logic [1:0]            wr_en,
   output logic                  wr_bank,
@@ -115,7 +118,7 @@ module itx_col_eng #(
   assign k_end       = (k_q == k_last);
 
   assign tu_wait = strip_valid[cur_q] & strip_first & ~granted_q & ~tu_gnt;
-  assign issue   = strip_valid[cur_q] & (granted_q | tu_gnt) & (6'(k_q) < rows_ready[cur_q]);
+  assign issue   = strip_valid[cur_q] & (granted_q | tu_gnt) & (6'(k_q) < rows_ready[cur_q]) & ~col_hold;
   assign bank    = tu_gnt ? gnt_bank : bank_q;
   assign base    = tu_gnt ? gnt_base : base_q;
 
@@ -127,6 +130,7 @@ module itx_col_eng #(
   assign tu_bd10     = strip_bd10[cur_q];
   assign col_idle    = ~granted_q & ~tu_wait & ~tu_gnt;
   assign col_issue   = issue;
+  assign col_granted = granted_q;
 
   always_comb begin
     release_buf        = 2'b00;
@@ -216,7 +220,7 @@ module itx_col_eng #(
   // Kernel entries
   // --------------------------------------------------------------------------
   logic [ROWS-1:0]      ent_sign;
-  logic [ROWS-1:0][5:0] ent_mag;
+  logic [ROWS-1:0][6:0] ent_mag;
 
   itx_kgen #(
     .ENTRIES  (ROWS),
@@ -246,7 +250,7 @@ module itx_col_eng #(
   logic                        a_last_q;
   logic signed [3:0][15:0]     a_x_q;
   logic [ROWS-1:0]             a_sign_q;
-  logic [ROWS-1:0][5:0]        a_mag_q;
+  logic [ROWS-1:0][6:0]        a_mag_q;
   logic [6:0]                  a_n0_q;
   logic [2:0]                  a_lw_q;
   logic [2:0]                  a_lh_q;
@@ -281,7 +285,7 @@ module itx_col_eng #(
   // --------------------------------------------------------------------------
   logic                           p_first_q;
   logic                           p_last_q;
-  logic signed [ROWS-1:0][3:0][21:0] p_prod_q;
+  logic signed [ROWS-1:0][3:0][22:0] p_prod_q;
   logic [ROWS-1:0]                p_sign_q;
   logic [6:0]                     p_n0_q;
   logic [2:0]                     p_lw_q;
@@ -310,7 +314,7 @@ module itx_col_eng #(
     p_base_q  <= a_base_q;
     for (int j = 0; j < ROWS; j++) begin
       for (int i = 0; i < 4; i++) begin
-        p_prod_q[j][i] <= 22'($signed(a_x_q[i]) * $signed({1'b0, a_mag_q[j]}));
+        p_prod_q[j][i] <= 23'($signed(a_x_q[i]) * $signed({1'b0, a_mag_q[j]}));
       end
     end
   end
@@ -459,6 +463,24 @@ module itx_col_eng #(
       end
     end
   end
+
+  // Groups issued in full and not yet written, which still write their bank
+  // while the engine is held.
+  logic [1:0][2:0] due_q;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      due_q <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        due_q[b] <= due_q[b] + {2'b00, issue & k_end & (bank == 1'(b))}
+                             - {2'b00, drain_end & (wb_bank_q == 1'(b))};
+      end
+    end
+  end
+
+  assign wr_due[0] = (due_q[0] != 3'd0);
+  assign wr_due[1] = (due_q[1] != 3'd0);
 
   // A bank is in use from the grant of a TU on. It counts as written in the
   // cycle of its last word, because the row engine reads it one cycle after

@@ -46,7 +46,7 @@ module itx_in #(
   // --------------------------------------------------------------------------
   // Admission limits
   // --------------------------------------------------------------------------
-  // A 4x4 TU with the secondary transform is accepted only while the engine
+  // A 4x4 intra luma TU with SEC_EN set is accepted only while the engine
   // cycles queued ahead of it are within this limit, which keeps its
   // latency bound behind any earlier work.
   localparam int ADM_WORK = 10;
@@ -91,8 +91,10 @@ module itx_in #(
   logic        last_q;
   logic [16:0] desc_q;
   logic        pend_first_q;
+  logic [4:0]  cfg_seen_q;
+  logic        cfg_moved_q;
 
-  assign coef_ready = ready_q & ~stall_q & rst_n;
+  assign coef_ready = ready_q & ~stall_q & ~cfg_moved_q & rst_n;
   assign accept     = coef_valid & coef_ready;
 
   always_ff @(posedge gclk) begin
@@ -228,9 +230,12 @@ module itx_in #(
     end
   end
 
+  // The TU takes the configuration that judged its admission (cfg_seen_q),
+  // not cfg of the accepting cycle. A transfer captured between the two
+  // would otherwise let a TU with SEC_EN past the admission.
   always_ff @(posedge gclk) begin
     if (accept & first_now) begin
-      tu_cfg_q <= cfg;
+      tu_cfg_q <= cfg_seen_q;
     end
   end
 
@@ -294,11 +299,28 @@ module itx_in #(
     end
   end
 
-  assign ev_tu_in      = valid_q & first_in_q & ~stall_q;
-  assign ev_beat_in    = valid_q & ~stall_q;
-  assign ev_parity_err = valid_q & tu_last_q & ~stall_q &
+  // --------------------------------------------------------------------------
+  // Counter events
+  // --------------------------------------------------------------------------
+  // A beat stays in the port register through a stall, so the events fire
+  // in the cycle after its acceptance, stalled or not. beat_new_q runs on
+  // the free clock, because the counters and the count of TUs in the block
+  // take the events in that same cycle.
+  logic beat_new_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_new_q <= 1'b0;
+    end else begin
+      beat_new_q <= accept;
+    end
+  end
+
+  assign ev_tu_in      = beat_new_q & first_in_q;
+  assign ev_beat_in    = beat_new_q;
+  assign ev_parity_err = beat_new_q & tu_last_q &
                          (nz_parity_q ^ beat_parity ^ cur_desc[16]);
-  assign ev_len_err    = valid_q & tu_last_q & ~stall_q & (len_err_q | len_mismatch);
+  assign ev_len_err    = beat_new_q & tu_last_q & (len_err_q | len_mismatch);
 
   // --------------------------------------------------------------------------
   // Engine cycles of a TU
@@ -374,7 +396,7 @@ module itx_in #(
   assign adm_ok = (17'(col_backlog_q) + 17'(row_backlog_q) <= 17'(ADM_WORK));
 
   assign pend_small_sec = (desc_q[2:0] == 3'd2) & (desc_q[5:3] == 3'd2) &
-                          desc_q[6] & ~desc_q[7] & (desc_q[8] | desc_q[9]) & cfg[1];
+                          desc_q[6] & ~desc_q[7] & cfg[1];
 
   assign room_next = (row_d != 5'd0) | ~busy_d[fill_d];
   assign adm_next  = in_tu_d | adm_ok | (~accept & pend_first_q & ~pend_small_sec);
@@ -387,6 +409,24 @@ module itx_in #(
     end else begin
       ready_q      <= ready_d;
       pend_first_q <= coef_valid & ~accept & first_now;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Configuration of the decision
+  // --------------------------------------------------------------------------
+  always_ff @(posedge gclk) begin
+    cfg_seen_q <= cfg;
+  end
+
+  // A configuration captured during a stall was not seen by the decision
+  // held in ready_q, so the port stays closed for the first cycle after the
+  // stall while ready is judged again with it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_moved_q <= 1'b0;
+    end else begin
+      cfg_moved_q <= stall_q & (cfg != cfg_seen_q);
     end
   end
 

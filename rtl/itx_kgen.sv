@@ -22,22 +22,31 @@ module itx_kgen #(
   input  logic [2:0]                ent_log2_n,
   input  logic [1:0]                ent_kernel,
   output logic [ENTRIES-1:0]        ent_sign,
-  output logic [ENTRIES-1:0][5:0]   ent_mag
+  output logic [ENTRIES-1:0][6:0]   ent_mag
 );
 
-  // Entry T[k][n] of every kernel is the sine or cosine of a multiple of one
-  // angle step. Each entry keeps that multiple as a phase, which advances by
-  // a fixed step per frequency k and folds to an index of the tables
-  // C[0:64] and S_N[0:N] of the specification, and a sign.
+  // Entry T[k][n] of the trigonometric kernels is the sine or cosine of a
+  // multiple of one angle step. Each entry keeps that multiple as a phase,
+  // which advances by a fixed step per frequency k and folds to an index of
+  // the tables C[0:64] and S_N[0:N] of the specification, and a sign. The
+  // 4x4 intra luma kernel has no such structure, so its phase is k alone.
   //
   //   DCT-II    phase k(2n+1)64/N mod 256,          C[] with quadrant fold
   //   DST-VII   phase (2k+1)(n+1) mod 4N+2,          S_N[] with half fold
   //   DCT-VIII  phase (2k+1)(2n+1)/2 + N mod 4N+2,  S_N[] with half fold
+  //   SEC4      phase k, never wraps,               A[k][e mod 4] with sign
   //
   // The column engine gives entries for output rows base+e, the row engine
-  // for output columns (base+e) mod N.
+  // for output columns (base+e) mod N. A SEC4 entry takes n = e mod 4 as a
+  // constant, which holds because a 4x4 TU is a single column group from row
+  // 0 and every row group starts at a multiple of 4 lanes.
 
   localparam logic [1:0] DCT2 = 2'd0;
+  localparam logic [1:0] SEC4 = 2'd3;
+
+  // Only the entries that a 4x4 TU uses carry the SEC4 table, so the others
+  // keep 6-bit magnitudes and their products stay narrow.
+  localparam int SEC4_ENTRIES = ROW_MODE ? 8 : 4;
 
   // --------------------------------------------------------------------------
   // Distinct magnitudes
@@ -221,6 +230,32 @@ module itx_kgen #(
   endfunction
 
   // --------------------------------------------------------------------------
+  // 4x4 intra luma kernel A[k][n], sign and magnitude
+  // --------------------------------------------------------------------------
+  function automatic logic [7:0] sec4_entry(input logic [1:0] k, input logic [1:0] n);
+    logic [7:0] a;
+    case ({k, n})
+      4'd0 : a = {1'b0, 7'd34};
+      4'd1 : a = {1'b0, 7'd58};
+      4'd2 : a = {1'b0, 7'd72};
+      4'd3 : a = {1'b0, 7'd81};
+      4'd4 : a = {1'b0, 7'd77};
+      4'd5 : a = {1'b0, 7'd69};
+      4'd6 : a = {1'b1, 7'd7};
+      4'd7 : a = {1'b1, 7'd75};
+      4'd8 : a = {1'b0, 7'd79};
+      4'd9 : a = {1'b1, 7'd33};
+      4'd10: a = {1'b1, 7'd75};
+      4'd11: a = {1'b0, 7'd58};
+      4'd12: a = {1'b0, 7'd55};
+      4'd13: a = {1'b1, 7'd84};
+      4'd14: a = {1'b0, 7'd73};
+      default: a = {1'b1, 7'd28};
+    endcase
+    return a;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Clock gate
   // --------------------------------------------------------------------------
   logic gclk;
@@ -266,6 +301,10 @@ module itx_kgen #(
         2'd1: begin
           start = 8'(n) + 8'd1;
           step  = 8'({n, 1'b0}) + 8'd2;
+        end
+        SEC4: begin
+          start = 8'd0;
+          step  = 8'd1;
         end
         default: begin
           start = 8'(n) + 8'(size_n) + 8'd1;
@@ -313,14 +352,16 @@ module itx_kgen #(
       if (ent_kernel == DCT2) begin
         if (ent_first) begin
           ent_sign[e] = 1'b0;
-          ent_mag[e]  = 6'd32;
+          ent_mag[e]  = 7'd32;
         end else begin
           ent_sign[e] = q[7] ^ q[6];
-          ent_mag[e]  = c_mag(c_index);
+          ent_mag[e]  = {1'b0, c_mag(c_index)};
         end
+      end else if ((ent_kernel == SEC4) && (e < SEC4_ENTRIES)) begin
+        {ent_sign[e], ent_mag[e]} = sec4_entry(q[1:0], 2'(e));
       end else begin
         ent_sign[e] = over;
-        ent_mag[e]  = s_mag(ent_log2_n, s_index);
+        ent_mag[e]  = {1'b0, s_mag(ent_log2_n, s_index)};
       end
     end
   end

@@ -32,17 +32,24 @@ module itx_ksel (
   localparam logic [1:0] DCT2 = 2'd0;
   localparam logic [1:0] DST7 = 2'd1;
   localparam logic [1:0] DCT8 = 2'd2;
+  localparam logic [1:0] SEC4 = 2'd3;
 
   logic size64;
+  logic size4;
   logic sec_on;
 
   assign size64 = (log2_w == 3'd6) | (log2_h == 3'd6);
+  assign size4  = (log2_w == 3'd2) & (log2_h == 3'd2);
+  assign sec_on = intra & ~chroma & sec_en;
 
   // --------------------------------------------------------------------------
   // Rules in order of priority
   // --------------------------------------------------------------------------
   always_comb begin
-    if (chroma | size64) begin
+    if (sec_on & size4) begin
+      kernel_h = SEC4;
+      kernel_v = SEC4;
+    end else if (chroma | size64) begin
       kernel_h = DCT2;
       kernel_v = DCT2;
     end else if (exp_sel & exp_en) begin
@@ -63,8 +70,9 @@ module itx_ksel (
   // --------------------------------------------------------------------------
   // Secondary transform
   // --------------------------------------------------------------------------
-  assign sec_on   = intra & ~chroma & sec_en;
-  assign sec_h_on = sec_on & sec_h;
-  assign sec_v_on = sec_on & sec_v;
+  // A 4x4 TU takes the 4x4 kernel in both directions instead, whatever its
+  // flags, so the secondary unit passes it through unchanged.
+  assign sec_h_on = sec_on & ~size4 & sec_h;
+  assign sec_v_on = sec_on & ~size4 & sec_v;
 
 endmodule

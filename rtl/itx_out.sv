@@ -16,6 +16,7 @@ module itx_out #(
   input  logic [2:0]                    grp_beats,
   input  logic                          grp_tu_last,
   input  logic                          grp_bd10,
+  input  logic                          grp_sec4,
 
   output logic                          res_valid,
   input  logic                          res_ready,
@@ -52,11 +53,15 @@ module itx_out #(
   // --------------------------------------------------------------------------
   // Second rounding and clip
   // --------------------------------------------------------------------------
+  // The 4x4 intra luma kernel shifts by two more bits at either bit depth
   function automatic logic [10:0] out_round(input logic signed [26:0] sum,
-                                            input logic               bd10);
+                                            input logic               bd10,
+                                            input logic               sec4);
+    logic [3:0]         shift;
     logic signed [16:0] shifted;
+    shift   = (bd10 ? 4'd10 : 4'd12) + (sec4 ? 4'd2 : 4'd0);
+    shifted = 17'((sum + (27'sd1 <<< (shift - 4'd1))) >>> shift);
     if (bd10) begin
-      shifted = 17'((sum + 27'sd512) >>> 10);
       if (shifted > 17'sd1023) begin
         out_round = 11'h3ff;
       end else if (shifted < -17'sd1024) begin
@@ -65,7 +70,6 @@ module itx_out #(
         out_round = shifted[10:0];
       end
     end else begin
-      shifted = 17'((sum + 27'sd2048) >>> 12);
       if (shifted > 17'sd255) begin
         out_round = 11'h0ff;
       end else if (shifted < -17'sd256) begin
@@ -95,7 +99,7 @@ module itx_out #(
 
   always_ff @(posedge slot_clk) begin
     for (int l = 0; l < LANES; l++) begin
-      slot_q[wr_sel_q][l] <= out_round(grp_acc[l], grp_bd10);
+      slot_q[wr_sel_q][l] <= out_round(grp_acc[l], grp_bd10, grp_sec4);
     end
     slot_beats_q[wr_sel_q] <= grp_beats;
     slot_last_q[wr_sel_q]  <= grp_tu_last;

@@ -31,9 +31,12 @@ module itx_row_eng #(
   output logic [2:0]                    grp_beats,
   output logic                          grp_tu_last,
   output logic                          grp_bd10,
+  output logic                          grp_sec4,
 
   output logic                          row_issue
 );
+
+  localparam logic [1:0] SEC4 = 2'd3;
 
   // --------------------------------------------------------------------------
   // Clock gates
@@ -234,7 +237,7 @@ module itx_row_eng #(
   // Kernel entries
   // --------------------------------------------------------------------------
   logic [LANES-1:0]      ent_sign;
-  logic [LANES-1:0][5:0] ent_mag;
+  logic [LANES-1:0][6:0] ent_mag;
 
   itx_kgen #(
     .ENTRIES  (LANES),
@@ -270,10 +273,11 @@ module itx_row_eng #(
   logic                         l_last_q;
   logic signed [LANES-1:0][15:0] l_x_q;
   logic [LANES-1:0]             l_sign_q;
-  logic [LANES-1:0][5:0]        l_mag_q;
+  logic [LANES-1:0][6:0]        l_mag_q;
   logic [2:0]                   l_beats_q;
   logic                         l_tu_last_q;
   logic                         l_bd10_q;
+  logic                         l_sec4_q;
 
   assign bus_even     = rd_word[0][16*dl_sample_q[3] +: 16];
   assign bus_odd      = rd_word[1][16*dl_sample_q[3] +: 16];
@@ -295,6 +299,7 @@ module itx_row_eng #(
     l_beats_q   <= dl_beats_q[3];
     l_tu_last_q <= dl_tu_last_q[3];
     l_bd10_q    <= dl_bd10_q[3];
+    l_sec4_q    <= (dl_kh_q[3] == SEC4);
     l_sign_q    <= ent_sign;
     l_mag_q     <= ent_mag;
   end
@@ -317,11 +322,12 @@ module itx_row_eng #(
   // --------------------------------------------------------------------------
   logic                              p_first_q;
   logic                              p_last_q;
-  logic signed [LANES-1:0][21:0]     p_prod_q;
+  logic signed [LANES-1:0][22:0]     p_prod_q;
   logic [LANES-1:0]                  p_sign_q;
   logic [2:0]                        p_beats_q;
   logic                              p_tu_last_q;
   logic                              p_bd10_q;
+  logic                              p_sec4_q;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -338,8 +344,9 @@ module itx_row_eng #(
     p_beats_q   <= l_beats_q;
     p_tu_last_q <= l_tu_last_q;
     p_bd10_q    <= l_bd10_q;
+    p_sec4_q    <= l_sec4_q;
     for (int l = 0; l < LANES; l++) begin
-      p_prod_q[l] <= 22'($signed(l_x_q[l]) * $signed({1'b0, l_mag_q[l]}));
+      p_prod_q[l] <= 23'($signed(l_x_q[l]) * $signed({1'b0, l_mag_q[l]}));
     end
   end
 
@@ -354,6 +361,7 @@ module itx_row_eng #(
     grp_beats   <= p_beats_q;
     grp_tu_last <= p_tu_last_q;
     grp_bd10    <= p_bd10_q;
+    grp_sec4    <= p_sec4_q;
   end
 
   always_ff @(posedge gclk) begin

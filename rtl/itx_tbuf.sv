@@ -20,6 +20,10 @@ module itx_tbuf (
   output logic [7:0]            gnt_base,
   input  logic                  col_idle,
   input  logic [1:0]            pend_bank,
+  input  logic                  col_granted,
+  input  logic                  col_issue,
+  input  logic [1:0]            wr_due,
+  output logic                  col_hold,
 
   input  logic [1:0]            wr_en,
   input  logic                  wr_bank,
@@ -105,7 +109,56 @@ module itx_tbuf (
   assign fits       = (10'(fill_q) + 10'(tu_words) <= 10'd256) & (count_q[col_bank_q] < BANK_TUS);
   assign head_ready = (row_state == READ) | ((row_state == CLOSED) & ~pend_bank[row_bank_q]);
 
-  assign row_tu_valid = (fifo_count_q != 4'd0) & (head_bank == row_bank_q) & head_ready;
+  // --------------------------------------------------------------------------
+  // Lending the open bank
+  // --------------------------------------------------------------------------
+  // When the row engine wants the open bank while the column engine is
+  // inside a TU there, the TUs before that one are complete but the bank
+  // cannot close until the TU's beats have all come in. Once the column
+  // engine has waited STARVE_CYCLES for beats, it is held, and when its
+  // last issued groups are written the row engine reads the complete TUs
+  // out of the open bank. Their residuals so never wait for a later TU's
+  // input, and at full rate the engines run as before.
+  localparam logic [4:0] STARVE_CYCLES = 5'd16;
+
+  logic       lend_q;
+  logic [2:0] lend_left_q;
+  logic [4:0] starve_q;
+  logic       lend_start;
+  logic       lend_ready;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      starve_q <= 5'd0;
+    end else if (~col_granted | col_issue | lend_q) begin
+      starve_q <= 5'd0;
+    end else if (starve_q != STARVE_CYCLES) begin
+      starve_q <= starve_q + 5'd1;
+    end
+  end
+
+  assign lend_start = ~lend_q & (col_state == OPEN) & (row_bank_q == col_bank_q) & col_granted &
+                      (count_q[col_bank_q] > 3'd1) & (starve_q == STARVE_CYCLES);
+  assign lend_ready = lend_q & (lend_left_q != 3'd0) & ~wr_due[row_bank_q];
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      lend_q      <= 1'b0;
+      lend_left_q <= 3'd0;
+    end else if (lend_start) begin
+      lend_q      <= 1'b1;
+      lend_left_q <= count_q[col_bank_q] - 3'd1;
+    end else if (lend_q) begin
+      lend_left_q <= lend_left_q - 3'(row_tu_pop & row_tu_valid);
+      if (row_tu_done & (lend_left_q == 3'd0)) begin
+        lend_q <= 1'b0;
+      end
+    end
+  end
+
+  assign col_hold = lend_q;
+
+  assign row_tu_valid = (fifo_count_q != 4'd0) & (head_bank == row_bank_q) & (head_ready | lend_ready);
 
   always_comb begin
     state_d    = state_q;

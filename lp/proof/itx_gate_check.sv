@@ -24,7 +24,8 @@ module itx_gate_check (
   input  logic [63:0] col_data,
   input  logic        tu_gnt,
   input  logic        gnt_bank,
-  input  logic [7:0]  gnt_base
+  input  logic [7:0]  gnt_base,
+  input  logic        col_hold
 );
 
   localparam int ROWS = 6;
@@ -122,6 +123,9 @@ module itx_gate_check (
     .gnt_base       (gnt_base),
     .col_idle       (col_idle),
     .pend_bank      (pend_bank),
+    .col_hold       (col_hold),
+    .col_granted    (),
+    .wr_due         (),
     .wr_en          (wr_en),
     .wr_bank        (wr_bank),
     .wr_addr        (wr_addr),
@@ -185,7 +189,7 @@ module itx_gate_check (
     logic                 last;
     logic [3:0][15:0]     x;
     logic [ROWS-1:0]      sign;
-    logic [ROWS-1:0][5:0] mag;
+    logic [ROWS-1:0][6:0] mag;
     logic [6:0]           n0;
     logic [2:0]           lw;
     logic [2:0]           lh;
@@ -208,7 +212,7 @@ module itx_gate_check (
 
   typedef struct packed {
     logic [3:0][15:0]     x;
-    logic [ROWS-1:0][5:0] mag;
+    logic [ROWS-1:0][6:0] mag;
   } operands_t;
 
   bc_group_t bc_now;

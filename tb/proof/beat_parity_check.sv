@@ -84,7 +84,7 @@ module beat_parity_check (
     end
   end
 
-  assign mutant_event = u_in.valid_q & u_in.tu_last_q & ~stall_q & ~u_in.tu_len_err &
+  assign mutant_event = u_in.beat_new_q & u_in.tu_last_q & ~u_in.tu_len_err &
                         ~u_in.after_len_err_q & (mutant_nz_q ^ mutant_parity ^ u_in.cur_desc[16]);
 
   // --------------------------------------------------------------------------
