@@ -15,11 +15,11 @@ SRAM8        ?=
 # ----------------------------------------------------------------------------
 # Core clock period
 # ----------------------------------------------------------------------------
-# FIX=1 selects release 1.4, the metal-only fix on the compact derivative's
-# layout, in folders of its own; it takes the derivative's settings.
+# FIX=1 selects release 1.4, the compact derivative with the fix's patched
+# RTL, in folders of its own; it takes the derivative's settings.
 ifneq ($(FIX),)
 ifneq ($(ECO)$(GRADE),)
-$(error release 1.4 is a fix of the compact derivative's layout: give FIX alone)
+$(error release 1.4 is a derivative of the compact layout's slot: give FIX alone)
 endif
 override COMPACT := 1
 endif
@@ -98,8 +98,8 @@ CI_DIR      := $(RESULTS_DIR)/ci
 SDC_FILE    := constraints/func.sdc
 SHIFT_SDC   := constraints/shift.sdc
 # A grade's or the derivative's layout settings, over the release's
-GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)$(if $(FIX),compact_eco/settings.tcl,$(if $(COMPACT),flow/compact.tcl))$(if $(LP),$(LP_SETTINGS))$(if $(SRAM8),$(SRAM8_SETTINGS))
-SETTINGS    := flow/settings.tcl $(if $(FIX),flow/compact.tcl) $(GRADE_SETTINGS) $(if $(LP),$(filter-out $(LP_SETTINGS),lp/settings.tcl) $(wildcard tools/hooks/*.tcl))$(if $(SRAM8),$(filter-out $(SRAM8_SETTINGS),sram8/settings.tcl))
+GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)$(if $(COMPACT),flow/compact.tcl)$(if $(LP),$(LP_SETTINGS))$(if $(SRAM8),$(SRAM8_SETTINGS))
+SETTINGS    := flow/settings.tcl $(GRADE_SETTINGS) $(if $(LP),$(filter-out $(LP_SETTINGS),lp/settings.tcl) $(wildcard tools/hooks/*.tcl))$(if $(SRAM8),$(filter-out $(SRAM8_SETTINGS),sram8/settings.tcl))
 # A trial (LP_TRIAL, SRAM8_TRIAL) is signed off with its level's configuration.
 LEVEL_VARIANT := $(if $(ECO),_eco)$(if $(GRADE),_$(GRADE))$(if $(COMPACT),_compact)$(if $(FIX),_eco)$(if $(LP),_lp)$(if $(SRAM8),_sram8)
 SIGNOFF_CFG := signoff/$(DESIGN)$(LEVEL_VARIANT).toml
@@ -128,15 +128,16 @@ $(RESULTS_DIR)/$(1).odb: $(RESULTS_DIR)/$(1).stamp
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s $(NUM_CORES) threads" >> $(LOG_DIR)/times.txt
 endef
 
-# The release 1.0 layout is built from the RTL, and the grade's from release
-# 1.1's RTL with the same stages. With ECO=1 the release 1.1 ECO patches the
-# release 1.0 layout instead (eco/eco.mk).
-# The grade takes its pins from release 1.1's final layout, which its own
-# make brings up to date first. The derivative keeps their edges and order
-# from release 1.1's committed abstract, and sign-off holds them to that
-# final layout.
+# Every level is laid out with the same stages: release 1.0 from the RTL,
+# the others from their patched RTL. Release 1.1 takes its pins from release
+# 1.0's final layout, and the grade, release 1.5 and release 1.6 from
+# release 1.1's, which their own make brings up to date first. The
+# derivative and release 1.4 keep their edges and order from release 1.1's
+# committed abstract, and sign-off holds them to the final layout they
+# follow.
+RELEASE_10_DEF := build/$(DESIGN)/final/$(DESIGN).def
 RELEASE_11_DEF := build/$(DESIGN)_eco/final/$(DESIGN).def
-PIN_SOURCE_DEF := $(if $(GRADE)$(LP)$(SRAM8),$(RELEASE_11_DEF))
+PIN_SOURCE_DEF := $(if $(ECO),$(RELEASE_10_DEF))$(if $(GRADE)$(LP)$(SRAM8),$(RELEASE_11_DEF))
 PIN_SOURCE_LEF := $(if $(COMPACT),views/$(DESIGN)_eco.lef)
 export PIN_SOURCE_DEF PIN_SOURCE_LEF
 
@@ -154,12 +155,19 @@ RELEASE_THREADS := 8
 
 ifneq ($(GRADE)$(COMPACT)$(LP)$(SRAM8),)
 $(RELEASE_11_DEF): FORCE
-	@$(MAKE) --no-print-directory GRADE= COMPACT= LP= SRAM8= ECO=1 CORE_PERIOD_PS=941 TOOL_THREADS=$(RELEASE_THREADS) final
+	@$(MAKE) --no-print-directory GRADE= COMPACT= FIX= LP= SRAM8= ECO=1 CORE_PERIOD_PS=941 TOOL_THREADS=$(RELEASE_THREADS) final
 endif
 
-# The derivative lays out release 1.1's netlist, synthesized at 941 ps. The
-# fix's synthesized netlist is that of its patched RTL, the reference of its
-# equivalence.
+ifneq ($(ECO),)
+$(RELEASE_10_DEF): FORCE
+	@$(MAKE) --no-print-directory ECO= CORE_PERIOD_PS=941 TOOL_THREADS=$(RELEASE_THREADS) final
+endif
+
+# Release 1.1 and the derivative lay out release 1.1's netlist, synthesized
+# at 941 ps, and release 1.4 that of its own patched RTL.
+ifneq ($(ECO),)
+SYNTH_NETLIST := $(ECO_SYNTH)
+endif
 ifneq ($(COMPACT),)
 SYNTH_NETLIST := $(if $(FIX),$(FIX_SYNTH),$(ECO_SYNTH))
 endif
@@ -167,7 +175,6 @@ endif
 # The derivative's global placement sets down its spare cells.
 SPARE_SCRIPT := $(if $(COMPACT),flow/spares.tcl)
 
-ifeq ($(ECO)$(FIX),)
 $(eval $(call stage,floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST) $(PIN_SOURCE_DEF) $(PIN_SOURCE_LEF),))
 $(eval $(call stage,pdn,flow/pdn.tcl,$(RESULTS_DIR)/floorplan.odb,))
 $(eval $(call stage,scan_swap,flow/scan_swap.tcl,$(RESULTS_DIR)/pdn.odb,))
@@ -180,9 +187,7 @@ $(eval $(call stage,cts,flow/cts.tcl,$(RESULTS_DIR)/scan_order.odb $(SHIFT_SDC),
 $(eval $(call stage,global_route,flow/route.tcl,$(RESULTS_DIR)/cts.odb $(SHIFT_SDC),ROUTE_STEP=global))
 $(eval $(call stage,route,flow/route.tcl,$(RESULTS_DIR)/global_route.odb,ROUTE_STEP=detail))
 $(eval $(call stage,fill,flow/final.tcl,$(RESULTS_DIR)/route.odb,FINAL_STEP=fill))
-endif
 include eco/eco.mk
-include compact_eco/layout.mk
 include lp/estimate.mk
 $(eval $(call stage,final,flow/final.tcl,$(RESULTS_DIR)/fill.odb,FINAL_STEP=outputs))
 
@@ -373,7 +378,7 @@ check-floorplan: ci-place
 early: ci-place
 	signoff run $(SIGNOFF_CFG) --early $(CI_DIR)/$(DESIGN).def --out build/signoff_early$(VARIANT)
 
-EQ_CI_REF := $(if $(COMPACT),$(ECO_EQ_REF),$(if $(SRAM8),$(SRAM8_EQ_REF),$(EQ_REF)))
+EQ_CI_REF := $(if $(FIX),$(FIX_EQ_REF),$(if $(COMPACT)$(ECO),$(ECO_EQ_REF),$(if $(SRAM8),$(SRAM8_EQ_REF),$(EQ_REF))))
 
 eq-ci: ci-place $(EQ_CI_REF)
 	$(call eq_check,$(CI_DIR)/$(DESIGN).v,ci,$(dir $(SYNTH_NETLIST))hints)
@@ -402,7 +407,17 @@ ci-parts: $(CI_PARTS)
 ci-base: regs-bench check-floorplan early eq-ci
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
+# Release 1.1's and release 1.4's flows through global placement, in
+# folders of their own (release 1.1 with pins placed by edge, release 1.4
+# with those of release 1.1's committed abstract), their
+# floorplan and chain checks, early sign-off and proof of the placed
+# netlist, and their benches on the patched copies of the sources.
+ECO_CI_ARGS := ECO=1 GRADE= COMPACT= FIX= LP= SRAM8= CORE_PERIOD_PS=941 RESULTS_DIR=build/$(DESIGN)_eco_ci \
+               PIN_SOURCE_DEF= PIN_SOURCE_LEF=
+FIX_CI_ARGS := ECO= GRADE= COMPACT= FIX=1 LP= SRAM8= CORE_PERIOD_PS=941 RESULTS_DIR=build/$(DESIGN)_compact_eco_ci
+
 eco-ci: regs-bench-eco
+	$(MAKE) --no-print-directory $(ECO_CI_ARGS) check-floorplan early eq-ci
 	signoff run signoff/$(DESIGN)_eco.toml --only design,bench,coverage --out build/signoff_ci_eco
 
 # Release 1.5's benches, gate proofs and clock-activity check run on its
@@ -423,8 +438,8 @@ sram8-ci:
 	$(MAKE) --no-print-directory SRAM8=1 $(SRAM8_CI_CHECKS)
 	signoff run signoff/$(DESIGN)_sram8.toml --only design,bench,coverage --out build/signoff_ci_sram8
 
-# Release 1.4's benches run on its patched copy of the sources.
 fix-ci: regs-bench-fix
+	$(MAKE) --no-print-directory $(FIX_CI_ARGS) check-floorplan early eq-ci
 	signoff run signoff/$(DESIGN)_compact_eco.toml --only design,bench,coverage --out build/signoff_ci_fix
 
 route: $(RESULTS_DIR)/route.odb
@@ -500,7 +515,7 @@ $(addprefix level-,$(LEVELS)): level-%: $(addprefix layout-,$(LEVELS))
 	grep -E '^(own-checks|SIGNOFF)' $(SIGNOFF_LOGS)/$*.log | sed 's/^/signoff: level $*: /'; \
 	echo "signoff: level $* done $$(date +%H:%M:%S), exit $$status"; exit $$status
 
-signoff-level: final handoff $(if $(ECO)$(FIX),,check-floorplan)
+signoff-level: final handoff check-floorplan
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
@@ -591,6 +606,12 @@ eq-ci: EQ_DIR := $(RESULTS_DIR)/eq
 eq-ci: EQ_LIBS := $(SRAM8_EQ_LIBS)
 endif
 
+# Release 1.1's placed netlist is proved against its own patched RTL.
+ifneq ($(ECO),)
+eq-ci: EQ_REF := $(ECO_EQ_REF)
+eq-ci: EQ_DIR := $(RESULTS_DIR)/eq
+endif
+
 # The grade's benches run at its own core period.
 grade-ci: check-grade-design
 	signoff run signoff/$(DESIGN)_1125.toml --only design,bench --out build/signoff_ci_grade
@@ -645,18 +666,18 @@ RISK_SIGNOFF := build/signoff/$(DESIGN)_compact
 RISK_DIR := $(RESULTS_DIR)/risk
 CLASS_SIGNOFF := build/signoff/$(DESIGN)_compact
 CLASS_DIR := $(RESULTS_DIR)/classes
-eq-ci: EQ_REF := $(ECO_EQ_REF)
+eq-ci: EQ_REF := $(if $(FIX),$(FIX_EQ_REF),$(ECO_EQ_REF))
 eq-ci: EQ_DIR := $(RESULTS_DIR)/eq
 endif
 
-# Release 1.4's layout holds every spare but its own list's to release
-# 1.3's inventory, and each of its list's exactly as listed; release 1.3's
-# fault test and the list's own run on it.
-include compact_eco/spares.mk
+# Release 1.4 is laid out as the derivative is, with its own patched RTL,
+# and takes the derivative's spare checks.
 ifneq ($(FIX),)
-OWN_CHECKS += check-spares-used-fault
-SPARE_USED := $(FIX_USED)
-MANIFEST_TITLE := release 1.4, metal-only fix on the compact derivative, core clock $(CORE_PERIOD_PS) ps
+RELEASE_13_DEF := build/$(DESIGN)_compact/final/$(DESIGN).def
+signoff-level: $(RELEASE_13_DEF)
+$(RELEASE_13_DEF): FORCE
+	@$(MAKE) --no-print-directory ECO= GRADE= FIX= LP= SRAM8= COMPACT=1 CORE_PERIOD_PS=941 TOOL_THREADS=$(RELEASE_THREADS) final
+MANIFEST_TITLE := release 1.4, the compact derivative with the fix of section 8, core clock $(CORE_PERIOD_PS) ps
 RISK_SIGNOFF := build/signoff/$(DESIGN)_compact_eco
 CLASS_SIGNOFF := build/signoff/$(DESIGN)_compact_eco
 endif

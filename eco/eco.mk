@@ -1,17 +1,12 @@
 # ============================================================================
 # eco.mk
-# Release 1.1 ECO stages on the release 1.0 layout
+# Sources and layout of release 1.1
 # ============================================================================
 
-# The patched sources and the cone patch are made in either mode. With
-# ECO=1, RESULTS_DIR is the ECO's folder, and the layout stages below patch
-# the release layout, which its own make brings up to date first.
-ECO_SRC     := $(ECO_DIR)/src
-ECO_PLAN    := $(ECO_DIR)/cones/plan.tcl
-ECO_START   := $(RELEASE_DIR)/final.odb
-ECO_CHAINS  := $(RELEASE_DIR)/scan_chains.tsv
-
-export ECO_START ECO_PLAN ECO_CHAINS
+# The patched sources are made in either mode. With ECO=1, RESULTS_DIR is
+# release 1.1's folder, and its layout is built from the synthesized
+# patched RTL with the release's stages.
+ECO_SRC := $(ECO_DIR)/src
 
 .PHONY: eco-sources
 
@@ -35,40 +30,10 @@ $(ECO_SRC)/patched: $(ECO_SRC)/patched.stamp
 	touch $@
 
 # ----------------------------------------------------------------------------
-# Cone patch
+# Layout
 # ----------------------------------------------------------------------------
-$(ECO_PLAN): $(ECO_SYNTH) $(RELEASE_DIR)/final/$(DESIGN).v scripts/eco_cones.py
-	@mkdir -p $(@D)
-	python3 scripts/eco_cones.py $(ECO_SYNTH) $(RELEASE_DIR)/final/$(DESIGN).v $(@D) > $(@D)/cones.log 2>&1 \
-	  || { tail -20 $(@D)/cones.log; exit 1; }
-	tail -1 $(@D)/cones.log
-
-# ----------------------------------------------------------------------------
-# Layout stages
-# ----------------------------------------------------------------------------
+# The stages read the synthesized patched RTL (SYNTH_NETLIST, set ahead of
+# them in the Makefile).
 ifneq ($(ECO),)
-SYNTH_NETLIST  := $(ECO_SYNTH)
-MANIFEST_TITLE := release 1.1 ECO on the release 1.0 layout
-
-$(RELEASE_DIR)/final.odb: FORCE
-	@$(MAKE) --no-print-directory ECO= final
-
-$(RELEASE_DIR)/final/$(DESIGN).v $(ECO_CHAINS): $(RELEASE_DIR)/final.odb
-
-$(eval $(call stage,eco_cells,eco/eco.tcl,$(ECO_START) $(ECO_PLAN) $(ECO_CHAINS),ECO_STEP=cells))
-$(eval $(call stage,route,eco/eco.tcl,$(RESULTS_DIR)/eco_cells.odb $(SHIFT_SDC),ECO_STEP=route))
-$(eval $(call stage,fill,eco/eco.tcl,$(RESULTS_DIR)/route.odb,ECO_STEP=fill))
-endif
-
-# ----------------------------------------------------------------------------
-# Picture of the new cells for the run record
-# ----------------------------------------------------------------------------
-ifneq ($(ECO),)
-ECO_CROP_UM := 36 4 60 20
-
-runs/eco_crop.png: $(RESULTS_DIR)/final.odb scripts/eco_crop.py
-	@mkdir -p $(RESULTS_DIR)/pictures
-	python3 scripts/eco_crop.py $(HANDOFF)/$(DESIGN).def $(RESULTS_DIR)/eco_cells.tsv $(ECO_CROP_UM) \
-	  $(RESULTS_DIR)/pictures/eco_crop.svg
-	convert $(RESULTS_DIR)/pictures/eco_crop.svg -resize 640x -colors 16 -strip $@
+MANIFEST_TITLE := release 1.1, core clock $(CORE_PERIOD_PS) ps
 endif

@@ -65,9 +65,11 @@ set keepout_fraction   0.20
 set keepout_rail_block {}
 
 # Outline frozen at RTL freeze: 173.016 x 133.110 um, sized for 54% by the
-# rule in the floorplan script. Later netlists keep it.
+# rule in the floorplan script. Later netlists keep it. The frozen cell
+# area is that netlist's standard cells with scan flops counted.
 set frozen_core_sites  3164
 set frozen_core_rows   485
+set frozen_cell_area   8663.1
 
 # SRAM cluster, fractions of the die width and height
 set sram_window_x      {0.31 0.62}
@@ -143,8 +145,9 @@ set place_seed         1
 set setup_margin       0.0
 
 # The block must leave 6 ps of hold at sign-off for timing inside the SoC's
-# own top, and sign-off reads about 1 ps less than the repair after routing.
-set hold_margin        10.0
+# own top. Sign-off read up to 3.4 ps less than the repair after routing, on
+# an input port's path at FF, so the repair keeps 12 ps.
+set hold_margin        12.0
 
 # Share of the paths with slack that are resized for power after the repair
 # on global routes; 0 resizes none.

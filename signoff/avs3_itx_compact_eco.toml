@@ -1,66 +1,32 @@
 # ============================================================================
 # avs3_itx_compact_eco.toml
-# Sign-off configuration of release 1.4, the metal-only fix on the compact
-# derivative
+# Sign-off configuration of release 1.4, the fix on the compact derivative
 # ============================================================================
 
-# Release 1.3's base layers with the fix in metal: the parity count skips a
-# TU that counted a length error and the TU after it, and ID reads
-# 0x49545832.
+# The compact derivative with the fix: the parity count skips a TU that
+# counted a length error and the TU after it, and ID reads 0x49545832.
 include = "signoff/avs3_itx_compact.limits.toml"
 design  = "compact_eco/design.json"
-
-# The layout keeps release 1.1's gates, whose secondary-transform adders the
-# fresh synthesis of the patched RTL builds differently; release 1.1's ECO
-# needed four times the time-outs for the same situation.
-patience = 4
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 # The layout is handed over as DEF, which every sign-off tool reads. The
-# synthesized netlist is that of the patched RTL, so that equivalence proves
-# the fixed netlist against it.
+# synthesized netlist is that of the patched RTL.
 [files]
 synth = "build/avs3_itx_compact_eco/synth/avs3_itx.v"
 def   = "build/avs3_itx_compact_eco/final/avs3_itx.def"
 gds   = "build/avs3_itx_compact_eco/final/avs3_itx.gds"
 
 # ----------------------------------------------------------------------------
-# Metal-only fix
+# Slot
 # ----------------------------------------------------------------------------
-# The base layers are release 1.3's: the same cells in the same places, fill
-# included, and the same clock tree; the spare cells the fix uses are
-# rewired in metal. M5 to M9 and V4 to V8 keep their wires, vias and fill,
-# so only the masks of M1 to M4 and V1 to V3 are made again.
+# Release 1.4 is laid out anew in release 1.3's slot, with its ports, pins
+# and pin order.
 [frozen]
 start  = "build/avs3_itx_compact/final/avs3_itx.def"
-keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
-reason = "a metal-only fix on release 1.3's layout, whose front-end masks and upper metal masks are taken as built"
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-# The patch changes the pins of 20 nets (compact_eco/patch.tsv: 7 new, 9
-# nets of the base that gain or lose a pin, 4 tie nets), and the router
-# takes up no other.
-[[goal]]
-figure = "nets_rerouted"
-max    = 20
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.4 replaces release 1.3 in the same slot of the SoC"
 
 # ----------------------------------------------------------------------------
 # Targets of the fix

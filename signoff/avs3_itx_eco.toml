@@ -1,67 +1,30 @@
 # ============================================================================
 # avs3_itx_eco.toml
-# Sign-off configuration of the release 1.1 ECO
+# Sign-off configuration of release 1.1
 # ============================================================================
 
 include = "signoff/avs3_itx.limits.toml"
 design  = "eco/design.json"
 
-# The ECO layout keeps release 1.0's adders of the secondary transform, which
-# the resynthesized netlist builds differently. At the default time-outs the
-# proof left 65 of their registers undecided; four times the time-outs proved
-# them (runs/009_eco_idle.rst).
-patience = 4
-
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 # The layout is handed over as DEF, which every sign-off tool reads. The
-# synthesized netlist is that of the patched RTL, so that equivalence proves
-# the ECO netlist against it.
+# synthesized netlist is that of the patched RTL.
 [files]
 synth = "build/avs3_itx_eco/synth/avs3_itx.v"
 def   = "build/avs3_itx_eco/final/avs3_itx.def"
 gds   = "build/avs3_itx_eco/final/avs3_itx.gds"
 
 # ----------------------------------------------------------------------------
-# ECO
+# Slot
 # ----------------------------------------------------------------------------
-# Everything but the patch stands as in the release 1.0 layout. The new
-# registers are the idle level and its synchronizer, so the clock tree gains
-# their three sinks. The three gates removed were the old read path of
-# STATUS bit 2, which the patch's cone replaces.
+# Release 1.1 is laid out anew in release 1.0's slot, with its ports, pins
+# and pin order.
 [frozen]
 start  = "build/avs3_itx/final/avs3_itx.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.u_cdc.core_idle_q$_SDFF_PP0_",
-          "u_regs.u_cdc.u_idle_sync.meta_q$_SDFF_PP0_",
-          "u_regs.u_cdc.u_idle_sync.sync_q$_SDFF_PP0_",
-          "_063896_", "_063898_", "_070983_"]
-reason = "the patch adds the idle level and its synchronizer as new clock sinks, and removes the three gates of the old read path of STATUS bit 2"
-
-# Bounds from the patch (runs/009_eco_idle.rst): nine gates of the new cones
-# and three flops are added, the three gates of the old read path removed,
-# no other cell moves or changes size, and the router takes up the 46 nets
-# whose pins changed and at most four neighbours.
-[[goal]]
-figure = "cells_added"
-max    = 12
-
-[[goal]]
-figure = "cells_removed"
-max    = 3
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 50
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.1 replaces release 1.0 in the same slot of the SoC"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -202,8 +165,8 @@ reason = "the only writable register, CTRL, holds bits 4:0; writes of the upper 
 # ----------------------------------------------------------------------------
 # Committed hand-off views
 # ----------------------------------------------------------------------------
-# The ECO's abstract and timing views are committed under their own names,
-# and each must equal the one that make ECO=1 handoff builds.
+# Release 1.1's abstract and timing views are committed under their own
+# names, and each must equal the one that make ECO=1 handoff builds.
 [[rebuilt]]
 committed = "views/avs3_itx_eco.lef"
 built     = "build/avs3_itx_eco/handoff/avs3_itx.lef"
