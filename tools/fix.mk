@@ -1,20 +1,19 @@
 # ============================================================================
 # fix.mk
-# Synthesis, proofs and register bench of release 1.4, the metal-only fix
-# on the compact derivative
+# Synthesis, proof and register bench of release 1.4, the fix on the
+# compact derivative
 # ============================================================================
 
 FIX_RTL_FILES := $(addprefix $(FIX_SRC)/,$(RTL_FILES))
 FIX_SYNTH  := $(FIX_DIR)/synth/avs3_itx.v
 FIX_EQ_REF := $(FIX_DIR)/eq/ref/avs3_itx.ref.v
 
-.PHONY: synth-fix eq-synth-fix eq-patch-fix regs-bench-fix
+.PHONY: synth-fix eq-synth-fix regs-bench-fix
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------------
-# Release 1.1's script and settings at 941 ps, on the patched copy. The
-# netlist is sign-off's reference for the fix's equivalence.
+# Release 1.1's script and settings at 941 ps, on the patched copy.
 synth-fix: $(FIX_SYNTH)
 
 $(FIX_SYNTH): $(FIX_SRC)/patched constraints/func.sdc tools/synth.tcl
@@ -25,7 +24,7 @@ $(FIX_SYNTH): $(FIX_SRC)/patched constraints/func.sdc tools/synth.tcl
 	cat $(@D)/vt.txt
 
 # ----------------------------------------------------------------------------
-# Proofs against the patched RTL
+# Proof against the patched RTL
 # ----------------------------------------------------------------------------
 $(FIX_EQ_REF): $(FIX_SRC)/patched
 	mkdir -p $(@D)
@@ -37,12 +36,6 @@ eq-synth-fix: EQ_DIR := $(FIX_DIR)/eq
 eq-synth-fix: EQ_REF := $(FIX_EQ_REF)
 eq-synth-fix: $(FIX_SYNTH) $(FIX_EQ_REF)
 	$(call eq_check,$(FIX_SYNTH),synth,$(dir $(FIX_SYNTH))hints)
-
-# The gate patch on release 1.3's netlist, proved before any layout.
-eq-patch-fix: EQ_DIR := $(FIX_DIR)/eq
-eq-patch-fix: EQ_REF := $(FIX_EQ_REF)
-eq-patch-fix: $(FIX_PATCHED_NETLIST) $(FIX_EQ_REF)
-	$(call eq_check,$(FIX_PATCHED_NETLIST),patch,$(dir $(ECO_SYNTH))hints)
 
 # ----------------------------------------------------------------------------
 # Register bench on the patched copy
