@@ -33,11 +33,11 @@ covers it. Bench runs are named by their plusargs, and scripts by their path.
    * - R2
      - serious
      - 32x32 at 20 lanes took 1.75 cycles per sample without groups shared between strips.
-     - ``LANES`` is 24, at which unshared groups give 1.5 cycles per sample.
+     - ``LANES`` is 24, at which unshared groups give at most 1.51 cycles per sample.
      - bench ``test=sizes`` (32x32, 16x32, 8x32 rates)
    * - R3
      - serious
-     - A 4x4 secondary TU behind a 64x64 TU waited about 7,000 cycles, and a burst grew by 4 cycles per TU.
+     - A 4x4 intra luma TU with ``SEC_EN`` behind a 64x64 TU waited about 7,000 cycles, and a burst grew by 4 cycles per TU.
      - Admission control in the input stage.
      - bench ``test=latency`` (``sec_latency_cycles``)
    * - R4
@@ -114,7 +114,7 @@ specification and covered by a test.
    * - C1
      - serious
      - Y 32x32, U 16x16, V 16x16 repeated took 2.30 cycles per sample with banks swapped per TU.
-     - A bank holds several TUs, and the column engine fills it while TUs fit (block specification, section 4.3); admission applies only to 4x4 secondary TUs.
+     - A bank holds several TUs, and the column engine fills it while TUs fit (block specification, section 4.3); admission applies only to 4x4 intra luma TUs with ``SEC_EN``.
      - bench ``test=yuv`` (1.24 cycles per sample)
    * - C2
      - serious
@@ -145,13 +145,13 @@ cases again.
    * - Case
      - Result
    * - Every size at 24 lanes without shared groups
-     - Worst 1.5 cycles per sample (4x32, 8x32, 16x32, 32x4, 32x32), against 1.708.
+     - Worst 1.51 cycles per sample (4x32), the other sizes at most 1.50, against 1.708.
    * - 64x64 back to back
      - 5,472 row-engine cycles against 6,600.
    * - A 64x64 TU in a bank
      - Fills both SRAMs of the bank (256 words each), so it never shares a bank.
    * - Column writes into a bank that the row engine reads
-     - Excluded: a bank is open for writing or handed to the row engine, never both.
+     - Excluded: the two engines never use one bank in the same cycle, and the row engine reads the open bank only while the column engine is held.
    * - Y, U, V at 32x32 and 16x16
      - Y and the following U and V share a bank, so the column engine sets the rate at 1,920 cycles for 1,536 samples (1.25).
 
@@ -247,7 +247,7 @@ check or run of the derivative that covers it.
      - sign-off ``frozen`` (ports, pin order); ``make check-floorplan``
    * - C7
      - minor
-     - A spare check that fails whenever a spare is connected would fail on the metal-only fix that the spares exist for.
+     - A spare check that fails whenever a spare is connected would fail on the metal-only fixes that the spares exist for.
      - The check reads the list of spares that a later fix uses (``compact/spares_used.tsv``).
      - ``make COMPACT=1 check-spares-fault``, which connects a spare that no list names and passes only when the check fails on it
    * - C8
@@ -256,17 +256,20 @@ check or run of the derivative that covers it.
      - The derivative is a level of its own with its own locked limits, whose outline goal is the compact slot; release 1.1's outline stays frozen. The specification lists the spares and their purpose.
      - sign-off ``lock`` and ``goals`` on ``signoff/avs3_itx_compact.toml``
 
-6 Review of the Metal-Only Fix
-==============================
+6 Review of the Fix on the Compact Derivative
+=============================================
 
-The plan for release 1.4, the metal-only fix on the compact derivative
-(architecture plan, section 14), was reviewed in one pass that worked its
-cases through the new parity rule for every kind of length error, the read
-path of the identifier, the changed nets against the held layers, the spare
-check, the sampled DRC, equivalence and the benches. The IDs of this table
-are its own. Each finding names the test or run of the fix that covers it.
+The plan for release 1.4, the compact derivative with the fix (architecture
+plan, section 14), was reviewed in one pass that worked its cases through
+the new parity rule for every kind of length error, the read path of the
+identifier, the changed nets against the held layers, the spare check, the
+sampled DRC, equivalence and the benches. The IDs of this table are its
+own. Each finding names the test or run of the fix that covers it. Release
+1.4 is laid out anew from its own synthesized RTL in release 1.3's slot, so
+the findings that concern a change made in metal alone (E2, E4, E5 and E6)
+do not apply to it.
 
-.. list-table:: Findings of the metal-only-fix review
+.. list-table:: Findings of the release 1.4 review
    :header-rows: 1
    :widths: 6 8 32 30 24
 
@@ -284,27 +287,27 @@ are its own. Each finding names the test or run of the fix that covers it.
      - serious
      - The parity count sits at the register port and the input stage's events come from further west, and in release 1.3 changed nets have M5 segments (``_030891_``, the first reset net tried); destroying and rerouting each changed net deletes those shapes, and the frozen M5 to M9 layers fail.
      - Every changed net is listed with its layers in release 1.3's DEF before the points are fixed; only new pieces are routed, existing shapes stay, a load that moves is cut free near its pin on M1 to M4, and the parity event is formed from the raw length and parity events, not the length count's enable.
-     - ``make FIX=1 check-fix-wires`` (the changed-net table with layers, runs/012 section 3) and sign-off ``frozen`` with layers M5 to M9 and V4 to V8
+     - does not apply: no wire of release 1.3 is kept, and sign-off ``frozen`` holds ports, pins, pin order and outline only
    * - E3
      - serious
      - A 4x8 TU whose ``log2_h`` reads 2 ends at beat 4 without ``coef_last``, and beats 5 to 8 form a TU of the right length whose parity covers half a TU, so under a rule that looks at the TU alone a parity error still counts about half the time.
-     - A parity mismatch counts only when neither the TU nor the TU before it counted a length error; one bit of state, loaded at each TU's last beat, held under stall and cleared by a core reset, in a spare flop of the input region that stays in its chain.
+     - A parity mismatch counts only when neither the TU nor the TU before it counted a length error; one bit of state, loaded at each TU's last beat, held under stall and cleared by a core reset, in a register of the input stage.
      - the top-level bench's framing cases (split and merged TUs, the TU after a length error and the one after that, a core reset in between, each with the last beat stalled) and the fix's faults of the two terms and the state bit
    * - E4
      - minor
      - Sign-off's DRC draws 42 of the die's 208 windows from the top name, the seed and each window's wire count, which a metal-only change barely moves, so the few windows around the patch points are most likely unchecked.
      - Further ``--seed`` draws of the DRC check until every window that a changed net crosses has been checked; seeds and windows recorded.
-     - the DRC draws of runs/012, section 7 (``scripts/drc_windows.py`` names each draw's windows)
+     - does not apply: the layout is new throughout, and sign-off's sampled DRC judges it as on every level
    * - E5
      - minor
      - A patch that uses a spare AND2 frees two inputs from its cluster's tie net, so a check that holds the tie cell to the inventory's fanout of 25 fails on every correct patch.
      - The check lowers a tie cell's fanout by the inputs that the used-spare list frees; tie nets stay don't-touch.
-     - ``make FIX=1 check-spares`` passing on the fix's layout and ``check-spares-used-fault`` failing on a used spare wired other than as listed
+     - does not apply: the layout uses no spare, and ``make FIX=1 check-spares`` holds every spare to the derivative's inventory
    * - E6
      - minor
      - Release 1.1's small change made synthesis map the secondary transform's sums differently, and 65 registers stayed undecided until the proofs had four times the time-outs; the fix sets up the same situation, since the layout keeps release 1.1's gates and the reference is a fresh synthesis.
-     - The fix's sign-off configuration gives the proofs four times the time-outs, as release 1.1's does; an undecided point still fails.
-     - sign-off ``equiv`` and ``rtl`` on ``signoff/avs3_itx_compact_eco.toml`` (``patience = 4``)
+     - Four times the time-outs for the proofs of a layout that keeps release 1.1's gates; an undecided point still fails.
+     - does not apply: the layout is built from the synthesis that sign-off ``equiv`` takes as its reference, at the default time-outs
 
 7 Review of the Power Recovery
 ==============================

@@ -21,7 +21,10 @@ from a fresh clone of commit ``9b5bb9d``), and each is marked with its run.
 
 ``make handoff`` writes every view into ``build/avs3_itx/handoff/``. The views
 are listed below. The LEF and the two timing views are also committed under
-``views/``, and sign-off holds them equal to the ones it rebuilds.
+``views/``, and sign-off holds them equal to the ones it rebuilds. Release
+1.1 (``avs3_itx_eco``) is laid out anew in release 1.0's slot with release
+1.0's outline, pins and pin order, and ``make ECO=1 handoff`` writes its
+views, committed as ``views/avs3_itx_eco*``.
 
 .. table:: Hand-off views
 
@@ -158,7 +161,7 @@ is listed below.
 
 The drop rests on the power of the typical-only SRAM model and is an
 estimate. The drop of the top's grid down to the straps must stay within the
-share left, 2.64 mV on the worse rail.
+share left, 2.64 mV on the worse rail in run 007.
 
 4 Clocks and Timing
 ===================
@@ -229,7 +232,7 @@ hold uncertainty of 10 ps of the block's constraints.
                                         the first flop of chain 12
    ====== ============== ============== ================================================
 
-Run 007 meets the goal in both modes, with 1.1 ps to spare at FF. The worst
+Run 007 meets the goal in both modes, with 1.1 ps to spare at FF. Its worst
 hold at a port is 8.1 ps at FF, from ``reg_wdata[1]`` (block specification,
 section 9.1).
 
@@ -238,10 +241,11 @@ section 9.1).
 
 The two resets, ``core_rst_n`` and ``cfg_rst_n``, are independent and need no
 order. Each is asserted asynchronously and released through a two-stage
-synchronizer of its own domain (block specification, section 2.2). Each must
-stay low for at least 4 cycles of its own clock, with the clock running, and
-its domain is out of reset 2 cycles after the release. Either domain may be
-reset alone.
+synchronizer of its own domain (block specification, section 2.2).
+``core_rst_n`` must stay low for at least 4 ``core_clk`` cycles with
+``core_clk`` running. ``cfg_rst_n`` must stay low for at least 4 ``cfg_clk``
+cycles and 4 ``core_clk`` cycles with both clocks running. Each domain is out
+of reset 2 cycles after its release. Either domain may be reset alone.
 
 The coefficient port accepts no beat until the configuration has been
 transferred to the core, which ends within about 30 ``cfg_clk`` cycles after
@@ -289,13 +293,13 @@ of section 3 are the same. It differs in timing and power only.
                                 ``make ECO=1 handoff``               ``make GRADE=1125 handoff``
    ============================ ==================================== =====================================
 
-A top balanced to release 1.1's arrivals takes the grade with its clock
-6.9 ps later at SS; every port budget of section 4.2 counts from the grade's
-own mean arrival, which its resolved SDC files state. The share of 2.64 mV
-that section 3 leaves to the top holds for both grades. The grade's
-Liberty views are written one corner a session, and carry, as release
-1.1's, no derates and no ``shift`` mode. The grade's power and drop rest on
-the typical-only SRAM model and are estimates.
+In run 010, a top balanced to release 1.1's arrivals took the grade with
+its clock 6.9 ps later at SS. Every port budget of section 4.2 counts from
+the grade's own mean arrival, which its resolved SDC files state. The share
+of 2.64 mV that section 3 leaves to the top in run 007 held for both grades
+in run 010. The grade's Liberty views are written one corner a session, and
+carry, as release 1.1's, no derates and no ``shift`` mode. The grade's power
+and drop rest on the typical-only SRAM model and are estimates.
 
 8 The Compact Derivative
 ========================
@@ -332,9 +336,10 @@ Pin positions scale with the die on the west and south edges, and the east
 pins map release 1.1's edge below its keep-out onto the derivative's, so no
 pin lies within 1.08 um of the keep-out. The port budgets of section 4.2
 hold, counted from the derivative's own mean arrivals, which its resolved
-SDC files state. The top may take 5.44 mV of static drop on either rail
-before the 2% limit is reached at the block's worst cell. Power and drop
-rest on the typical-only SRAM model and are estimates.
+SDC files state. With the drop of run 011, the top may take 5.44 mV of
+static drop on either rail before the 2% limit is reached at the block's
+worst cell. Power and drop rest on the typical-only SRAM model and are
+estimates.
 
 The derivative carries 41 clusters of spare cells for metal-only fixes
 (block specification, section 12.3). The map below names the region of the
@@ -361,19 +366,21 @@ layout. Each spare flop is a scan flop clocked behind a stall-held clock
 gate and stitched into a chain, so a fix that uses it as a register keeps
 the chain's order and length.
 
-9 Release 1.4: the Metal-Only Fix
-=================================
+9 Release 1.4: the Compact Derivative with the Fix
+==================================================
 
-Release 1.4, ``avs3_itx_compact_eco``, is the compact derivative with a
-fix in metal: the parity count skips a TU that counted a length error and
-the TU after it, and ``ID`` reads 0x49545832 (interface document, section
-3.6). Its base layers, outline, pins, clock tree and upper metal are
-release 1.3's, so the SoC keeps release 1.3's floorplan, abstract and
-supply connection; ``views/avs3_itx_compact_eco.lef`` equals
-``views/avs3_itx_compact.lef`` but for its title line. ``make FIX=1
+Release 1.4, ``avs3_itx_compact_eco``, is the compact derivative with a fix:
+the parity count skips a TU that counted a length error and the TU after
+it, and ``ID`` reads 0x49545832 (interface document, section 3.6). It is
+laid out anew in release 1.3's slot from its own synthesized RTL (release
+1.1's patches and the fix's), with the derivative's settings and spare
+cells. Outline, keep-out, ports, pins and pin order are release 1.3's, and
+sign-off holds them to release 1.3's final layout, so the SoC keeps release
+1.3's floorplan. Placement, clock tree, routing and every mask are the
+level's own. Its views are ``views/avs3_itx_compact_eco*``, and ``make FIX=1
 handoff`` writes the whole set with a MANIFEST that names release 1.4.
 
-.. table:: What changes for release 1.4, run 012
+.. table:: What changes for release 1.4
 
    ============================ ==================================== =====================================
    Item                         Release 1.3                          Release 1.4
@@ -381,25 +388,13 @@ handoff`` writes the whole set with a MANIFEST that names release 1.4.
    ``ID``                       0x49545831                           0x49545832
    Parity errors                every TU with a mismatch             not behind a length error of the TU
                                                                      or of the TU before it
-   Masks                        --                                   M1, V1, M2, V2, M3, V3, M4 re-made;
-                                                                     every other mask as release 1.3's
-   Spare cells                  615 free                             8 used (``compact_eco/spares_used.tsv``),
-                                                                     607 free
-   Worst hold slack             9.4 ps FF, 28.4 ps SS                9.4 ps FF, 28.4 ps SS
-   Power (estimate)             40.37 mW                             40.37 mW
-   Static drop, worse rail      8.56 mV (1.22%), VSS                 8.56 mV (1.22%), VSS
    ============================ ==================================== =====================================
 
-The spares used are the flop of cluster ``c0r1`` (the state bit, on the
-input stage's gated clock, still in chain 2 at its place), three AND2 gates
-(``c2r1``, ``c1r1``, ``c2r0``), and a NOR2, an OAI21, a NAND2 and an AOI21
-(``c2r1``, ``c1r1``). The scan chains, their order and length are
-unchanged; the state flop shifts with its chain as before.
-
-For the mask order: the fix changes only M1 to M4 and V1 to V3 (M1 only at
-the landings of V1 vias). Front-end layers, M5 to M9, V4 to V8, the pin and
-label layers, the fill and every cell are the same as release 1.3's, shape
-for shape (``make FIX=1 check-fix-masks``, runs/012 section 6).
+The state bit of the new rule is a register of the input stage, and no
+spare cell is used, so every spare stands as ``compact/spares.tsv`` lists
+it (``make FIX=1 check-spares``). The port budgets of section 4.2 hold,
+counted from the level's own mean clock arrivals, which its resolved SDC
+files state.
 
 Firmware that reads ``ID`` = 0x49545831 counts errors by release 1.3's
 rule; with 0x49545832, by release 1.4's.
@@ -428,15 +423,15 @@ its resolved SDC files state.
    Power over the window        41.17 mW                             40.21 mW
    Power over the whole run     40.16 mW                             39.17 mW
    Power on the sizes run       39.20 mW                             38.38 mW
-   Static drop, worse rail      11.36 mV (1.62%), VSS                               10.96 mV (1.57%), VDD
+   Static drop, worse rail      11.36 mV (1.62%), VSS                10.96 mV (1.57%), VDD
    Worst hold slack             7.1 ps FF, 17.3 ps SS                9.4 ps FF, 27.5 ps SS
    Views                        ``views/avs3_itx_eco*``,             ``views/avs3_itx_lp*``,
                                 ``make ECO=1 handoff``               ``make LP=1 handoff``
    ============================ ==================================== =====================================
 
-A top balanced to release 1.1's arrivals takes release 1.5 with its core
-clock 21.7 ps later at SS and 7.2 ps later at FF. Power and drop rest on
-the typical-only SRAM model and are estimates. The level is not signed
+In run 013, a top balanced to release 1.1's arrivals took release 1.5 with
+its core clock 21.7 ps later at SS and 7.2 ps later at FF. Power and drop
+rest on the typical-only SRAM model and are estimates. The level is not signed
 off: its power over the window misses the goal of 38.0 mW (run 013).
 
 11 Release 1.6: Derivative with 128x64 Banks
@@ -479,9 +474,9 @@ which its resolved SDC files state.
 The window is release 1.5's steady-state window of the workload run
 (section 10). The SRAM clock arrivals per bank, from the project's skew
 check (nominal, func mode), are in run 014, section 5; the SRAM pins are the latest sinks,
-as in release 1.1. A top balanced to release 1.1's arrivals takes release
-1.6 with its core clock 2.9 ps later at SS and 1.4 ps later at FF. Power
-and drop rest on the macros' typical-only views and the limits' 1.5 mW a
+as in release 1.1. In run 014, a top balanced to release 1.1's arrivals
+took release 1.6 with its core clock 2.9 ps later at SS and 1.4 ps later at
+FF. Power and drop rest on the macros' typical-only views and the limits' 1.5 mW a
 macro, so they are estimates; the SRAM figure falls against release 1.1
 because the model charges every clock edge and the banks are clocked only
 when accessed, and a real macro with ``ce_in`` low draws little, so no

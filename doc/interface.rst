@@ -59,7 +59,8 @@ after placement.
 -------------
 
 Both streams transfer a beat in each cycle in which valid and ready are both
-high. A source holds valid, data and last stable until the beat is taken.
+high. A source holds valid, data, last and, with a TU's first beat,
+``coef_desc`` stable until the beat is taken.
 The block never waits for ``res_ready`` before raising ``res_valid``, so a
 sink may hold ``res_ready`` low until it sees ``res_valid``.
 
@@ -153,18 +154,20 @@ unused address or of ``SNAP`` returns 0.
                                                 [2] ``IDLE``: no TU in the block (release
                                                 1.1, section 3.5)
    0x03    ``SNAP``         WO     --           any write takes a snapshot of the counters
-   0x04    ``TU_COUNT``     RO     0            TUs accepted
+   0x04    ``TU_COUNT``     RO     0            TUs whose first beat was accepted
    0x05    ``BEATS_IN``     RO     0            coefficient beats accepted
    0x06    ``BEATS_OUT``    RO     0            residual beats sent
    0x07    ``STALL_CYCLES`` RO     0            cycles with ``stall_q`` set
    0x08    ``BUSY_CYCLES``  RO     0            cycles with at least one TU in the block
+                                                (section 3.5)
    0x09    ``ERRORS``       RO     0            [15:0] parity errors, [31:16] length errors
    ======= ================ ====== ============ ==================================================
 
-Bits of ``CTRL`` above bit 4 read 0. The counters live in the ``core_clk``
-domain, count modulo 2^32 (the error counts saturate at 0xFFFF) and clear in a
-core reset. Registers 0x04 to 0x09 read the snapshot registers in the
-``cfg_clk`` domain, which the last ``SNAP`` write loaded.
+Bits of ``CTRL`` above bit 4 and of ``STATUS`` above bit 2 read 0. The
+counters live in the ``core_clk`` domain, count modulo 2^32 (the error counts
+saturate at 0xFFFF) and clear in a core reset. Registers 0x04 to 0x09 read
+the snapshot registers in the ``cfg_clk`` domain, which the last ``SNAP``
+write loaded.
 
 3.3 Outcomes of meeting requests
 --------------------------------
@@ -182,8 +185,10 @@ core reset. Registers 0x04 to 0x09 read the snapshot registers in the
    ``CTRL`` write while the core is in reset    Acknowledged at once. The value reaches the core
                                                 after the release, before ``coef_ready`` rises.
    ``SNAP`` write against counting              The snapshot holds all counters from one core cycle.
-   ``SNAP`` write that meets a core reset       Acknowledged. The snapshot registers hold the counts
-                                                of one core cycle before the reset, zeros, or counts
+   ``SNAP`` write that meets a core reset       Acknowledged, at once while ``STATUS`` bit 1 reads 1,
+                                                and the snapshot registers then read 0. A write
+                                                under way as the reset starts leaves the counts of
+                                                one core cycle before the reset, zeros, or counts
                                                 taken after the release (the order is free).
    Core reset during a ``CTRL`` transfer        The access completes. The core receives ``CTRL``
                                                 again after the release.
@@ -213,8 +218,10 @@ reports that it holds no valid configuration, which is the case after every
 core reset. The core marks its copy valid when a transfer arrives and holds
 ``coef_ready`` low until then. The core copies the configuration into each
 TU's context when the TU's first beat is accepted, and the TU carries the copy
-to the output stage. A write of ``CTRL`` is acknowledged once its transfer has
-arrived, or at once if the core is in reset.
+to the output stage. The core acknowledges a transfer one ``core_clk`` cycle
+after it captures it, so that a first beat accepted after ``reg_ack`` was
+judged with the new value. A write of ``CTRL`` is acknowledged once its
+transfer has arrived, or at once if the core is in reset.
 
 The counter snapshot uses a second four-phase crossing in the other
 direction. The core copies all counters into holding registers in one cycle
@@ -233,12 +240,13 @@ Definition
 
    ``IDLE`` = core out of reset AND configuration valid AND no TU in the block
 
-   at each ``core_clk`` edge. A TU is in the block from the ``core_clk`` cycle
-   after its first beat is accepted until its last residual beat is taken.
-   This is the complement of the condition that ``BUSY_CYCLES`` counts, with
-   the reset and configuration terms added. The level passes to ``cfg_clk``
-   through a two-stage synchronizer, like the other core state levels, and a
-   read returns the synchronizer's output.
+   at each ``core_clk`` edge. A TU is in the block from the second
+   ``core_clk`` cycle after its first beat is accepted through the cycle in
+   which its last residual beat is taken. This is the complement of the
+   condition that ``BUSY_CYCLES`` counts, with the reset and configuration
+   terms added. The level passes to ``cfg_clk`` through a two-stage
+   synchronizer, like the other core state levels, and a read returns the
+   synchronizer's output.
 
 Reset value
    0. A configuration reset clears the synchronizer and a core reset clears
@@ -263,6 +271,23 @@ Lag
      after it has stopped offering beats and then read ``IDLE`` as 1 with
      ``reg_ack`` rising more than 2 T\ :sub:`cfg` + 3 T\ :sub:`core` after the
      last ``coef_valid``.
+   - With ``core_clk`` stopped, a write of ``CTRL`` or ``SNAP`` holds the
+     register port until the clock runs again, unless ``STATUS`` bit 1
+     reads 1. Firmware restarts ``core_clk`` before such a write.
+
+Lag of bits 1 and 0
+   Both bits are formed from core levels that pass two-stage synchronizers
+   like ``IDLE``. Bit 1 clears only once the ``cfg_clk`` domain has seen the
+   core reset, which sets its longer lag after the release.
+
+   - Bit 1 reads 1 in every read whose ``reg_ack`` rises more than
+     2 T\ :sub:`core` + 3 T\ :sub:`cfg` after ``core_rst_n`` falls, until the
+     release, and 0 in every read whose ``reg_ack`` rises more than
+     6 T\ :sub:`core` + 6 T\ :sub:`cfg` after the release, with no other reset.
+   - Bit 0 reads 0 in every read whose ``reg_ack`` rises more than
+     4 T\ :sub:`core` + 3 T\ :sub:`cfg` after the ``reg_ack`` of a ``CTRL``
+     write made while the core held a valid configuration, with no later
+     write or reset.
 
 Resets
    - Core reset: the core level clears at the first ``core_clk`` edge after
@@ -286,9 +311,9 @@ Resets
 3.6 Changes of release 1.4
 --------------------------
 
-Release 1.4 (level ``avs3_itx_compact_eco``, a metal-only fix on the compact
-derivative's layout) changes two things that the firmware reads, and
-nothing else of the ports, clocks or timing.
+Release 1.4 (level ``avs3_itx_compact_eco``, the compact derivative with
+the fix) changes two things that the firmware reads, and nothing else of
+the ports, clocks or timing.
 
 Parity errors around a length error
    One framing fault used to show as two or three errors. A TU whose length

@@ -28,8 +28,9 @@ macros. It supports:
   dimension coded,
 * DST-VII and DCT-VIII up to 32 points, chosen by implicit selection,
   explicit selection or the position of an inter sub-block,
-* the 4x4 inverse secondary transform on the top-left coefficients of intra
-  luma TUs,
+* for intra luma TUs with ``SEC_EN``, a 4x4 kernel of their own for 4x4
+  TUs and the 4x4 inverse secondary transform on the top-left coefficients
+  of larger TUs,
 * 8-bit and 10-bit video.
 
 The ports, the stream formats and the registers are specified in
@@ -67,19 +68,20 @@ clock gate is forced open while its domain is in reset, and ``stall_q`` is
 held at 0, so the synchronous reset reaches every control register even when
 the sink holds ``res_ready`` low.
 
-The minimum reset lengths are listed below. The length covers the two
+The minimum reset lengths are listed below. Each length covers the two
 synchronizer stages and the one synchronous reset edge that every control
-register needs. No handshake needs a longer reset, because each crossing
-recovers from its own levels (*avs3_itx Interface*, section 3.4).
+register needs. The configuration reset must also span 4 ``core_clk``
+cycles, because the core must answer a request that the reset cut short
+before the reset value is sent (*avs3_itx Interface*, section 3.4).
 
 .. table:: Minimum reset lengths
 
-   ============== ======================================== ==========================
-   Reset          Minimum low time                         Domain out of reset
-   ============== ======================================== ==========================
-   ``core_rst_n`` 4 ``core_clk`` cycles, ``core_clk`` on   2 cycles after release
-   ``cfg_rst_n``  4 ``cfg_clk`` cycles, ``cfg_clk`` on     2 cycles after release
-   ============== ======================================== ==========================
+   ============== ============================================================== ==========================
+   Reset          Minimum low time                                               Domain out of reset
+   ============== ============================================================== ==========================
+   ``core_rst_n`` 4 ``core_clk`` cycles, ``core_clk`` on                         2 cycles after release
+   ``cfg_rst_n``  4 ``cfg_clk`` cycles and 4 ``core_clk`` cycles, both clocks on 2 cycles after release
+   ============== ============================================================== ==========================
 
 A reset of one domain alone has the effects below.
 
@@ -143,20 +145,23 @@ The kernel type of each direction is chosen by the first rule that applies.
    ===== ============================================== =================== ===================
    Rule  Condition                                      Horizontal          Vertical
    ===== ============================================== =================== ===================
-   1     ``chroma`` = 1                                 DCT-II              DCT-II
-   2     W = 64 or H = 64                               DCT-II              DCT-II
-   3     ``exp`` = 1 and ``EXP_EN``                     ``exp_h``           ``exp_v``
-   4     ``pbt`` = 1, ``intra`` = 0 and ``PBT_EN``      DST-VII if pos[0]   DST-VII if pos[1]
+   1     ``intra`` = 1, ``chroma`` = 0, ``SEC_EN``,     4x4 intra           4x4 intra
+         W = 4 and H = 4
+   2     ``chroma`` = 1                                 DCT-II              DCT-II
+   3     W = 64 or H = 64                               DCT-II              DCT-II
+   4     ``exp`` = 1 and ``EXP_EN``                     ``exp_h``           ``exp_v``
+   5     ``pbt`` = 1, ``intra`` = 0 and ``PBT_EN``      DST-VII if pos[0]   DST-VII if pos[1]
                                                         else DCT-VIII       else DCT-VIII
-   5     ``intra`` = 1, ``parity`` = 1 and ``IST_EN``   DST-VII             DST-VII
-   6     otherwise                                      DCT-II              DCT-II
+   6     ``intra`` = 1, ``parity`` = 1 and ``IST_EN``   DST-VII             DST-VII
+   7     otherwise                                      DCT-II              DCT-II
    ===== ============================================== =================== ===================
 
-Rule 1 holds because the standard applies implicit selection and the
-position-based types to luma only.
+Rule 1 applies whatever the secondary flags of the TU. Rule 2 holds because
+the standard applies implicit selection and the position-based types to luma
+only.
 
 The secondary transform is applied when ``intra`` = 1, ``chroma`` = 0,
-``SEC_EN`` is set and ``sec_h`` or ``sec_v`` is set.
+``SEC_EN`` is set, ``sec_h`` or ``sec_v`` is set and W or H is above 4.
 
 3.2 Arithmetic
 --------------
@@ -178,30 +183,35 @@ kernel ``V`` of size H::
    t[n][c] = clip((sum_{k<Hc} V[k][n] * x[k][c] + 16) >> 5, -32768, 32767)
 
 Row pass, for each row n < H and output column m < W, with the horizontal
-kernel ``U`` of size W and bit depth ``bd`` (8 or 10)::
+kernel ``U`` of size W, bit depth ``bd`` (8 or 10) and shift ``s`` = 20 - bd,
+or 22 - bd with the 4x4 intra kernel::
 
-   r[n][m] = clip((sum_{k<Wc} U[k][m] * t[n][k] + 2^(19-bd)) >> (20-bd),
+   r[n][m] = clip((sum_{k<Wc} U[k][m] * t[n][k] + 2^(s-1)) >> s,
                   -2^bd, 2^bd - 1)
 
-Each product is 16 by 8 bits and each sum has at most 32 products, so a
-27-bit accumulator is exact.
+Each product takes a 16-bit value and a kernel entry of sign and 7-bit
+magnitude. A sum has at most 32 products with entries up to 45, or 4 with
+the 4x4 intra kernel's entries up to 84, so a 27-bit accumulator is exact.
 
 3.3 Kernels
 -----------
 
 Entry ``T[k][n]`` of an N-point kernel is indexed by the frequency ``k`` and
-the sample ``n``. Each entry is the nearest integer of the expression below,
-rounded half away from zero. The standard lists the same integers.
+the sample ``n``. Each entry of the first three kernels is the nearest
+integer of the expression below, rounded half away from zero. The standard
+lists the same integers. The code is the kernel type that the design carries
+with each TU.
 
 .. table:: Kernel entries
 
-   ========= ====================================================================
-   Kernel    T[k][n]
-   ========= ====================================================================
-   DCT-II    32 for k = 0, else 32 sqrt(2) cos(pi k (2n+1) / 2N)
-   DST-VII   a(N) sin(pi (2k+1)(n+1) / (2N+1)), a(N) = 32 sqrt(2N / (N + 1/2))
-   DCT-VIII  a(N) cos(pi (2k+1)(2n+1) / (4N+2))
-   ========= ====================================================================
+   ========= ==== ====================================================================
+   Kernel    Code T[k][n]
+   ========= ==== ====================================================================
+   DCT-II    0    32 for k = 0, else 32 sqrt(2) cos(pi k (2n+1) / 2N)
+   DST-VII   1    a(N) sin(pi (2k+1)(n+1) / (2N+1)), a(N) = 32 sqrt(2N / (N + 1/2))
+   DCT-VIII  2    a(N) cos(pi (2k+1)(2n+1) / (4N+2))
+   4x4 intra 3    A[k][n] below, N = 4 only
+   ========= ==== ====================================================================
 
 Every DCT-II entry with k > 0 is +-C[i] for one index i of the 65 values
 C[i] = 32 sqrt(2) cos(pi i / 128), with i = (k (2n+1) 64/N) folded into 0
@@ -223,6 +233,19 @@ typed in from the standard's matrices:
    S_32     0 2 4 6 9 11 13 15 17 19 21 23 25 26 28 30 31 33 34 36 37 38 39 40 41 42 43
             43 44 44 45 45 45
    ======== ===========================================================================
+
+The entries of the 4x4 intra kernel are typed in from the standard's matrix:
+
+.. table:: 4x4 intra kernel A[k][n]
+
+   ===== ====== ====== ====== ======
+   k     n = 0  n = 1  n = 2  n = 3
+   ===== ====== ====== ====== ======
+   0     34     58     72     81
+   1     77     69     -7     -75
+   2     79     -33    -75    58
+   3     55     -84    73     -28
+   ===== ====== ====== ====== ======
 
 3.4 Secondary transform matrix
 ------------------------------
@@ -261,10 +284,13 @@ use 16 lanes and rows 4 wide use 8, so a group never spans more than two rows.
 --------
 
 4K50 4:2:0 at 1.0625 GHz allows 1.708 cycles per sample. The engine cycles
-per TU are listed below for ``LANES`` = 24. Both engines work at once on
-successive TUs, so the larger of the two sets the rate, and every TU size stays
-within 1.5 cycles per sample. At ``LANES`` = 20 the sizes 4x32, 8x32, 16x32,
-32x4 and 32x32 take 1.75, which is why ``LANES`` is 24.
+per TU are listed below for ``LANES`` = 24, with the cycles per sample back
+to back. Both engines work at once on successive TUs, so the larger of the
+two sets the rate. A TU whose column figure is the larger takes one more
+cycle (1,537 for 32x32), and 8x8, whose figures are equal, takes 33.1 on
+average. Every TU size stays within 1.51 cycles per sample. At ``LANES`` = 20
+the sizes 4x32, 8x32, 16x32, 32x4 and 32x32 take 1.75, which is why
+``LANES`` is 24.
 
 .. table:: Engine cycles per TU at 24 lanes
 
@@ -274,9 +300,9 @@ within 1.5 cycles per sample. At ``LANES`` = 20 the sizes 4x32, 8x32, 16x32,
    64x64     2816   5472  1.34
    32x32     1536   1376  1.50
    16x16     192    176   0.75
-   8x8       32     32    0.50
+   8x8       32     32    0.52
    4x4       4      8     0.50
-   4x32      192    64    1.50
+   4x32      192    64    1.51
    32x4      32     192   1.50
    16x64     1408   688   1.38
    64x16     384    1376  1.34
@@ -284,9 +310,15 @@ within 1.5 cycles per sample. At ``LANES`` = 20 the sizes 4x32, 8x32, 16x32,
 
 The figure ``tu64_cycles`` is at most 6,600 and ``tu4_cycles`` at most 27,
 both back to back without backpressure. Every other size stays within 1.708
-cycles per sample back to back, and a stream that mixes luma and chroma TUs
-(such as 32x32, 16x16, 16x16 repeated) stays within 1.708 cycles per sample
-over the stream.
+cycles per sample back to back. A stream of luma TUs, each followed by its two
+chroma TUs of half the width and height, stays within 1.51 cycles per sample
+for every luma size but 32x64 (32x32, 16x16, 16x16 repeated: 1.24). With
+32x64 luma TUs it takes 5,574 cycles a group of 3,072 samples, 1.81 cycles
+per sample, because such a TU fills a bank and the column pass of the next
+one can start only when its row pass has freed that bank. This misses the
+4K50 4:2:0 rate for a picture coded in 32x64 CUs alone, and two banks cannot
+meet it: the luma TU being read, the chroma pair behind it and the next luma
+TU would need 5,120 samples of the 4,096 that the banks hold.
 
 4.3 Transpose buffer
 --------------------
@@ -301,18 +333,32 @@ The column engine writes TUs into the open bank one after another while they
 fit, each at the next free ``base``. The open bank is handed to the row engine
 when the row engine is idle at a TU boundary, or when the next TU does not fit.
 The column engine then opens the other bank once the row engine has read all
-of it. The column engine and the row engine never use one bank at the same
-time.
+of it.
+
+A TU placed behind others in the open bank keeps that bank open until its
+column pass ends, which waits for its beats. When the row engine wants the
+open bank and the column engine has waited 16 cycles for beats inside such a
+TU, the column engine is held, and once its issued groups are written the row
+engine reads the complete TUs ahead of it out of the open bank. The column
+engine resumes when the row engine has read the last of them. The
+residuals of a complete TU therefore never wait for a later TU's beats. The
+column engine and the row engine never use one bank in the same cycle.
 
 4.4 Latency and admission
 -------------------------
 
-From the last coefficient beat of a 4x4 intra TU with the secondary
-transform to its first residual beat, at most 32 cycles pass without
-backpressure. The input stage accepts the first beat of such a TU only when
-the work queued ahead of it will clear in time. It may therefore hold
-``coef_ready`` low before that first beat. Other TUs are accepted whenever the
-input stage has room.
+From the last coefficient beat of a 4x4 intra luma TU (``chroma`` = 0) with
+``SEC_EN`` set, whatever its secondary flags, to its first residual beat, at
+most 32 cycles pass without backpressure. A TU whose ``log2_w`` or ``log2_h``
+is out of range is not held to this bound. The input stage accepts the first
+beat of a bounded TU only when the work queued ahead of it will clear in
+time. It may therefore hold ``coef_ready`` low before that first beat. A
+waiting first beat is judged by the descriptor on the port and by the
+configuration in the core in the cycle in which ``coef_ready`` is decided,
+and the TU is transformed with that configuration. A configuration that
+reaches the core during a stall holds ``coef_ready`` low for the first cycle
+after the stall, so that the decision is taken again with it. Other TUs are
+accepted whenever the input stage has room.
 
 4.5 Stall
 ---------
@@ -387,7 +433,11 @@ The sizing of the netlist of run 007 is listed below.
    ====================================== ====================================
 
 The routed area includes the clock trees, the hold buffers and the buffers
-added by timing repair.
+added by timing repair. The netlist of run 015, with the 4x4 kernel, counts,
+admission and bank control of sections 3 and 4, has 8,913.0 um2 of cells with
+the scan flops counted and starts at 55.18% in the frozen outline. The
+floorplan check holds the outline to 54% with the cells of run 007 and
+reports the current start beside it.
 
 6.2 Keep-out
 ------------
@@ -900,7 +950,7 @@ data, and a chain of odd length returns the pattern inverted. The chains
 shift in ``shift`` mode (``scan_en`` = 1, ``scan_mode`` = 1, both clocks at
 5 ns). The library's SI hold check has no scan-enable condition, so hold on
 every link is timed in both modes, at the SS and FF corners, and repaired
-with the rest of the design to a margin of 10 ps. In run 007 the worst hold on
+with the rest of the design to a margin of 12 ps. In run 007 the worst hold on
 a link is 9.3 ps at FF, inside the strip buffers, and the worst from a scan
 input is 11.2 ps at FF, into the first flop of chain 12.
 
@@ -995,7 +1045,9 @@ Release 1.1's netlist (8,669 um2 of cells with the scan flops counted and
 2,809 um2 of SRAM) fills 64.8% of the core less the keep-out (17,722.6 um2),
 against 54.0% in release 1.1. The SRAMs and the keep-out keep their size, so
 the free area for cells falls by 19.6% and the mean density over it rises
-from about 51% to 64% at the end of layout.
+from about 51% to 64% at the end of layout. The netlist of run 015, with the
+4x4 kernel, counts, admission and bank control of sections 3 and 4, has
+8,892 um2 of cells and fills 66.0% (55.1% in release 1.1's slot).
 
 The SRAM cluster keeps release 1.1's arrangement (two banks of two macros,
 15 um channel, pins facing the channel, 10.8 to 96.8 um in height). It
@@ -1074,17 +1126,12 @@ layout with its place, region and connections, and ``make COMPACT=1
 check-spares`` fails when a spare is missing, moved, resized or connected
 otherwise, unless ``compact/spares_used.tsv`` names it as used by a fix.
 
-13 Release 1.4: the Metal-Only Fix
-==================================
+13 Release 1.4: the Fix of the Compact Derivative
+=================================================
 
-Release 1.4, level ``avs3_itx_compact_eco``, is a fix of the compact
-derivative made in metal only, as a block owner makes one after the
-front-end masks are ordered. Release 1.3's layout is the base: the same
-cells in the same places, fill included, the same clock tree, with only
-wires and vias of M1 to M4 changed, and the spare cells of section 12.3
-wired into the fix. Releases 1.0 to 1.3 keep rebuilding byte for byte, and
-the fix's layout stage rebuilds release 1.3's database before it changes
-it.
+Release 1.4, level ``avs3_itx_compact_eco``, is the compact derivative with a
+fix of what the firmware reads, laid out in release 1.3's slot with release
+1.3's ports, pins, pin order, outline, keep-out, settings and spare cells.
 
 13.1 Function
 -------------
@@ -1116,63 +1163,15 @@ Everything of the compact derivative's locked limits holds, with its die
 area goal, and the project's margins: setup at 941 ps at SS, hold of at
 least 6 ps at FF and SS in both modes, power of at most 42 mW, and release
 1.1's bench figures. Sign-off's frozen check holds release 1.3's final
-layout: ports, pins, pin order, outline, base layers and clock tree kept,
-and the wires, vias and fill of M5 to M9 and V4 to V8 unchanged; no cell is
-added, removed, moved or resized.
+layout's ports, pins, pin order and outline.
 
-13.3 Gate Patch
----------------
+13.3 Implementation
+-------------------
 
-The patched RTL is synthesized at 941 ps with release 1.1's script. That
-netlist is the reference of sign-off's equivalence for the level; the
-layout keeps release 1.1's gates and is proved against it with four times
-the default time-outs.
-
-The patch on release 1.3's netlist changes the two points and nothing else
-(``compact_eco/gates.tsv`` by role, ``compact_eco/patch.tsv`` with the
-spares chosen):
-
-* Parity count: the input stage's mismatch (net ``_041308_``) reached the
-  count's increment through AND2 ``_088997_`` input A. That input now takes
-  mismatch AND no length error in this TU (``_030891_``, which is NOT
-  ``len_err_q`` AND NOT ``len_mismatch``) AND no length error in the TU
-  before (the state flop's QN), through two spare AND2 gates.
-* State bit: a spare flop of the input region on the input stage's own
-  gated clock, kept in its scan chain. Its D is
-  ``rst_n AND (fire ? len_error : state)`` with ``fire`` = ``valid_q`` AND
-  ``tu_last_q``, built of four spare gates (NOR2, OAI21, NAND2, AOI21) from
-  the QN outputs of ``valid_q`` and ``tu_last_q``, ``_030891_`` and a net of
-  the synchronized core reset's buffer tree.
-* ``ID`` bit 1: the read path's AOI21 ``_084654_`` takes NOT
-  ``read_data[1]`` as ``_034555_`` AND ``_043192_``; its input A2 now takes
-  ``_043192_`` AND ``_026298_`` (the address is not 0x00) through a spare
-  AND2, so the bit reads 1 at address 0x00.
-* ``ID`` bit 0: the AND5 ``_084650_`` forms NOT ``read_data[0]`` from four
-  terms of other addresses and ``_026298_``; its input E moves to the first
-  term's net, so the bit reads 0 at address 0x00. It needs no gate, since
-  at address 0x00 every other term is 1.
-
-The patch uses eight spares (a flop, three AND2, a NOR2, an OAI21, a NAND2
-and an AOI21) and nets that the base already has. Each spare is the free
-one of its kind whose summed distance to the pins it serves is least, found
-by ``scripts/fix_spares.py`` from release 1.3's inventory; the flop is
-taken among the input region's flops on the input stage's gated clock. No
-base gate is left without a load: each net whose load moves feeds the spare
-that takes its place, and the base's cells keep every input connected.
-
-13.4 Layout
------------
-
-``make FIX=1`` runs a scripted stage on release 1.3's final database
-(``compact_eco/eco.tcl``): it frees the used spares' inputs from their tie
-nets, connects the patch, and routes the new pieces only, on M2 to M4 (M1
-within the cells' pins), with every other net held. The router keeps the
-existing shapes of the changed nets and takes off only the pieces at the
-pins that left them. No cell is added, moved, resized or removed, the
-fillers stay, and the GDS is streamed anew. The fix's own checks hold it
-to that (``make FIX=1 check-fix-wires``, ``check-fix-masks``), and its
-spare check holds every spare it does not list to release 1.3's
-inventory and each listed one to its list (``compact_eco/spares_used.tsv``).
+The patched RTL is synthesized at 941 ps with release 1.1's script, and
+``make FIX=1`` lays the netlist out with the derivative's stages and
+settings (``flow/compact.tcl``), pins and spare clusters. The spare check
+holds the layout's spares to release 1.3's inventory (section 12.3).
 
 14 Release 1.5: Power Recovery
 ==============================

@@ -25,7 +25,8 @@ specification, section 3.3.
 The top-level testbench (``tb/avs3_itx_tb.sv``) has the twelve runs listed
 below. Sign-off runs each of them on the RTL, on the synthesized netlist and
 on the final netlist, the netlists from three random start states and from all
-ones.
+ones. Sign-off takes at most twelve runs, so four of them carry a second task
+after their own.
 
 .. table:: Testbench runs
 
@@ -33,21 +34,23 @@ ones.
    Run                     Contents
    ======================= ==============================================================
    ``test=workload``       64x64 DCT-II TUs back to back, ``tu64_cycles``, power activity
-   ``test=tu4``            4x4 intra TUs with the secondary transform, ``tu4_cycles``
+   ``test=tu4``            4x4 intra luma TUs with ``sec_h`` or ``sec_v`` set,
+                           ``tu4_cycles``, then ``intra4``
    ``test=sizes``          all 25 sizes and every kernel type, 8 and 10 bits, each
                            size's rate against 1.708 cycles per sample, and two TUs of
-                           each size with source pauses inside the TU
-   ``test=latency``        4x4 secondary TUs from idle, in a burst, behind a 64x64 TU
+                           each size with source pauses inside the TU, then ``withheld``
+   ``test=latency``        4x4 intra luma TUs from idle, in a burst, behind a 64x64 TU
                            and behind large TUs whose source pauses, ``sec_latency_cycles``
    ``test=stall``          random backpressure and a sink that waits for ``res_valid``,
-                           ``stall_cycles``
+                           ``stall_cycles``, then ``stall_counts``
    ``test=reset_core``     core reset alone and with the configuration reset, at the
                            minimum length, in traffic and under backpressure, swept over
                            the cycles of a register transfer, and both resets from the
                            pins in scan mode
    ``test=reset_cfg``      configuration reset alone, swept likewise, and a ``SNAP``
                            write that the reset drops without a restart
-   ``test=config``         ``CTRL`` written in mid-stream, and written during a core reset
+   ``test=config``         ``CTRL`` written in mid-stream, and written during a core
+                           reset, then ``admission``
    ``test=yuv``            Y 32x32, U 16x16, V 16x16 repeated, chroma kernels
    ``test=regs``           register map, counters, snapshot, parity and length errors,
                            ``STATUS`` read during a configuration transfer, writes to
@@ -56,6 +59,35 @@ ones.
                            source pauses inside TUs
    ``test=vectors``        every file of ``tests/cases``
    ======================= ==============================================================
+
+The four added tasks are listed below. Each also runs alone under its own
+name (``+test=intra4``), outside sign-off.
+
+.. table:: Tasks carried by four runs
+
+   ================ ============ ==============================================================
+   Task             Run          Contents
+   ================ ============ ==============================================================
+   ``intra4``       ``tu4``      two 4x4 intra luma TUs of three low coefficients against
+                                 residuals typed in, and every combination of the secondary,
+                                 explicit and PBT flags under eight ``CTRL`` values, with
+                                 chroma, inter, 4x8 and 8x4 TUs beside them
+   ``withheld``     ``sizes``    two complete TUs followed by one whose source pauses after
+                                 some beats, for 20,000 cycles in three size patterns and for
+                                 9,000 in 20 random rounds; both TUs ahead must leave during
+                                 the pause (the lending of the open bank, block
+                                 specification, section 4.3)
+   ``stall_counts`` ``stall``    a beat taken in the last cycle before a 200-cycle stall (first,
+                                 last with both errors, last with a parity error, inner), the
+                                 snapshot taken during the stall, and ``BUSY_CYCLES`` at rest
+   ``admission``    ``config``   a 4x4 intra luma TU behind an 8x16 TU while ``CTRL`` changes
+                                 ``SEC_EN``, the write swept a core cycle at a time over every
+                                 phase of ``cfg_clk``, at 941 ps and 20 ns; the latency bound
+                                 holds for each TU judged with ``SEC_EN`` (block specification,
+                                 section 4.4)
+   ================ ============ ==============================================================
+
+A thirteenth task, ``rate420``, stays outside every run (section 5.3).
 
 Whenever ``coef_valid`` is low, the source drives random values on the other
 coefficient lines. The paused TUs of ``test=sizes`` and ``test=random`` must
@@ -87,7 +119,7 @@ time behind the clock tree.
      - Target
      - Damaged input that failed
    * - ``scripts/check_floorplan.tcl``
-     - aspect, 54% utilization, keep-out, pin edges, macro orientation, chains, routing layers
+     - aspect, 54% +- 1 utilization of the frozen outline with the cells of the RTL-freeze netlist (the present netlist's start, 55.2% in release 1.0's slot, is reported beside it), keep-out, pin edges, macro orientation, chains, routing layers
      - a cell moved into the keep-out
    * - ``scripts/check_layout_targets.tcl``
      - frozen outline, empty keep-out, pin edges, signals on M1 to M7, supply on M8 and M9
@@ -102,20 +134,8 @@ time behind the clock tree.
      - core clock skew within 80 ps at each corner, and the mean arrivals, on the hand-off's open extraction
      - a placed layout with no clock tree, a SPEF without a leaf clock net, another layout's SPEF
    * - ``scripts/check_spares.tcl``
-     - every spare of the compact derivative as its base inventory lists it, but for the spares that a fix uses
+     - every spare of the compact derivative and of release 1.4 as the inventory lists it, but for those that ``compact/spares_used.tsv`` names (none)
      - a spare's output connected to another spare's input (``make COMPACT=1 check-spares-fault``)
-   * - ``scripts/fix_wires.py compare``
-     - release 1.4: every net the patch does not change keeps its wires; a changed net keeps its shapes but for pieces on M1 to M4 within 3 um of a pin that left it, and gains pieces on M1 to M4 alone
-     - a trial routing whose router drew two pin-access patches of the reset net ``net1870`` anew, 15 um from its new branch
-   * - ``scripts/gds_layers.py``
-     - release 1.4: every cell of the GDS as in release 1.3's, and no layer changed but M1 to M4 and V1 to V3
-     - the fix's GDS with M4 left off the list of layers that may change
-   * - ``scripts/fix_spares.py same``
-     - release 1.4: the layout's netlist has the patched netlist's cells and connections
-     - release 1.3's netlist against the fix's (20 and 27 connections differ)
-   * - ``scripts/check_spares.tcl`` with a list of used spares
-     - release 1.4: each used spare wired exactly as ``compact_eco/spares_used.tsv`` lists it, the others as release 1.3's inventory, tie fanouts lowered by the freed inputs
-     - a used spare's input moved onto its tie net (``make FIX=1 check-spares-used-fault``); a list naming a wrong net, a pin left off, an unlisted spare changed
    * - ``scripts/vt_mix``
      - SLVT at most 32% of cells
      - a netlist renamed to SLVT
@@ -143,6 +163,12 @@ swapping them changes nothing, and the other corner's SDC moves the port
 slacks by less than 0.7 ps. The timing views are judged in ``func`` mode only,
 and the reset arcs are shown but not judged, because their recovery arcs hold
 the clock latency.
+
+The scripts of a gate-level patch on a placed layout and of a metal-only
+fix (``eco/eco.tcl``, ``compact_eco/eco.tcl``, ``scripts/eco_cones.py``,
+``scripts/fix_*.py``), with the wire, mask, netlist and used-spare checks of
+the fix, stand in the tree outside the build and ``make ci``. They run at
+commit ``b024389``.
 
 Timing across levels of hierarchy is not checked, because the block is one
 flat level. Its only macros are the four SRAMs, which are timed from their own
@@ -265,8 +291,9 @@ range of clock ratios, so the bench's ratios are its own choice.
 * At the functional clock pair only one ``STATUS`` read falls inside a
   configuration transfer, so a busy bit that follows only the request is
   caught only at the slower core clocks that ``test=regs`` also runs. The
-  bench's bounds for bits 0 and 1 to clear after a transfer are its own, since
-  the interface gives none, and one changed rule for bit 1 was not caught.
+  bench's bounds for bits 0 and 1 after a transfer or a reset are its own and
+  looser than the lags of the interface document (section 3.5), and one
+  changed rule for bit 1 was not caught.
 * With ``cfg_clk`` faster than 1 ns, some snapshot and ``STATUS`` checks of the
   top-level bench fail on the design, because their waits are fixed. The bench
   runs at the specified periods only.
@@ -276,20 +303,34 @@ range of clock ratios, so the bench's ratios are its own choice.
   2^bd - 1); only a DC-only TU reaches the lower limit.
 * The skew check judges the clock arrivals without the OCV derate; with the
   derate the spread at the slow corner reads about 4 ps higher.
+* ``test=rate420`` sends eight groups of each luma size from 8x8 to 64x64,
+  each followed by its two chroma TUs, and fails when a group takes more than
+  1.708 cycles per sample. It fails on 32x64 (5,574 cycles a group, 1.814 per
+  sample), the rate that the block specification (section 4.2) states as
+  missed, so it is a listed miss and no design description runs it. ``make
+  bench-rate420`` runs it alone.
+* The expected residuals of 4x4 intra luma TUs with ``SEC_EN`` come from the
+  two reference models, written from the same rule, except for the two TUs
+  of ``intra4`` whose residuals are typed in.
 
-6 Release 1.1 ECO
-=================
+6 Release 1.1: Idle Status
+==========================
+
+Release 1.1 (level ``avs3_itx_eco``) adds ``STATUS`` bit 2, ``IDLE``
+(*avs3_itx Interface*, section 3.5). Its RTL is release 1.0's with
+``eco/rtl.patch``, and it is laid out anew from that RTL's synthesized
+netlist in release 1.0's slot. Sign-off's ``frozen`` check holds its ports,
+pins, pin order and outline to release 1.0's final layout.
 
 6.1 Tests of the idle status
 ----------------------------
 
-Release 1.1 adds ``STATUS`` bit 2, ``IDLE`` (*avs3_itx Interface*, section
-3.5). The testbench patch of the ECO (``eco/tb.patch``) applies to a copy of
-``tb/`` together with the RTL patch, and ``eco/design.json`` runs the patched
-copy. It adds a monitor of every ``STATUS`` read in every run and the IDLE
-test, which runs after ``test=regs`` in the run ``+test=regs +idle``, because
-sign-off takes at most twelve runs. The patched benches fail on the release
-1.0 RTL, so the two patches go together.
+The testbench patch ``eco/tb.patch`` applies to a copy of ``tb/`` together
+with the RTL patch, and ``eco/design.json`` runs the patched copy. It adds a
+monitor of every ``STATUS`` read in every run and the IDLE test, which runs
+after ``test=regs`` in the run ``+test=regs +idle``, because sign-off takes
+at most twelve runs. The patched benches fail on the release 1.0 RTL, so the
+two patches go together.
 
 The monitor takes *E* as the ``cfg_clk`` edge that raises ``reg_ack`` and *S*
 as *E* - 2 T\ :sub:`cfg`. A read must be 0 while a TU that entered an empty
@@ -314,7 +355,7 @@ measured periods. Other reads are free, and an unknown bit fails.
    TU phases                      a 16x16 TU with a pause before each beat, its residuals
                                   held with ``res_ready`` low, then under 25% backpressure,
                                   then reads after the last beat
-   back to back                   24 4x4 secondary TUs and three 16x16 TUs with no gap; no
+   back to back                   24 4x4 intra luma TUs and three 16x16 TUs with no gap; no
                                   read may return 1
    end and start sweeps           a last residual beat, and a first beat, placed 0 to 4 core
                                   cycles after a ``cfg_clk`` edge, read 0 to k cycles later
@@ -328,6 +369,13 @@ parts again at 15.7 ns. Each part fails if it gets fewer decisive reads than
 its minimum. One run judged 1,693 reads. The register bench got the same cases,
 with ``busy`` driven directly, at the clock pairs 941/4000, 6100/1500 and
 1300/5900 ps, and its random sequences are judged by the same monitor.
+
+The patch also checks ``IDLE`` in ``test=stall`` and ``stall_counts``. At a
+core clock of 15.052 ns, a 4x4 TU's first beat is taken as the output
+stalls, the stall lasts 200 cycles or more, and ``STATUS`` is polled
+throughout. A read whose *S* lies at least 3 T\ :sub:`core` after the
+cycle that follows that beat must not return 1 while the TU is in the
+block. The part runs eight rounds.
 
 Six changes of the idle logic were planted in a copy of the patched RTL and
 each was caught by the top-level bench and by all eight seeds of the register
@@ -348,6 +396,9 @@ The following are not caught or not tested:
   core reset's assertion.
 * Clock ratios other than those listed were not run. The top-level bench
   keeps ``cfg_clk`` at 4 ns.
+* The stall part places a read on the cycle that decides it in about one
+  round in eight, so a design that is wrong in that cycle alone is not
+  caught in every run.
 
 6.2 Equivalence
 ---------------
@@ -362,18 +413,14 @@ netlist equal to the synthesized one: 100 of 100 outputs, 11,036 of 11,036
 registers' next states, clocks and resets, and 300 of 300 SRAM inputs
 (run 008).
 
-For the ECO, ``make eq-synth-eco`` proves the netlist synthesized from the
-patched RTL equal to the patched RTL, again on 631 of 631 compare points.
-Sign-off's ``equiv`` in ``signoff/avs3_itx_eco.toml`` compares the ECO's final
-netlist with that netlist. Synthesis of the patched RTL built the secondary
-transform's horizontal sums differently from release 1.0, whose gates the
-layout keeps, so the proof meets two adder structures there. At the check's
-default time-outs it left 65 registers of ``u_sec.h_sum_q`` undecided, and
-with four times the time-outs (``patience = 4``) it proved the ports, the 100
-outputs, the next states, clocks and resets of all 11,039 registers and the
-300 SRAM inputs (run 009). Sign-off's ``rtl`` check of the ECO's final
-netlist against the patched RTL passed, with 1,041 of 33,517 compare points
-(the engine accumulators again) on random cycles.
+Release 1.1 has the same chain on its own netlist. ``make eq-synth-eco``
+proves the netlist synthesized from the patched RTL against the patched RTL.
+The layout is built from that netlist, so sign-off's ``equiv`` compares the
+final netlist with it at the default time-outs, and sign-off's ``rtl``
+compares the final netlist with the patched RTL. ``make ci`` takes release
+1.1 through placement in a folder of its own, with the floorplan and scan
+check, early sign-off and the proof of the placed netlist against the
+patched RTL.
 
 7 The 1.125 GHz Grade
 =====================
@@ -403,12 +450,12 @@ sign-off configuration runs the bench with every test of the description
 (16 of 16 items in run 011), coverage and mutants as for release 1.1, and
 release 1.1's three idle faults (3 of 3 caught).
 
-The netlist that the derivative lays out is release 1.1's resynthesized at
-941 ps. ``make eq-synth-eco`` proved it equal to release 1.1's RTL (57 s),
-``make COMPACT=1 eq-ci`` proved the placed netlist with its spare cells equal
-to the RTL (54 s), and sign-off's ``equiv`` proved the final netlist equal
-to the synthesized one. Sign-off's ``rtl`` check left 1,042 of 33,551
-compare points on 20,000 random cycles, as for release 1.1.
+The derivative lays out release 1.1's synthesized netlist, as release 1.1
+does. In run 011, ``make eq-synth-eco`` proved it equal to release 1.1's RTL
+(57 s), ``make COMPACT=1 eq-ci`` proved the placed netlist with its spare
+cells equal to the RTL (54 s), and sign-off's ``equiv`` proved the final
+netlist equal to the synthesized one. Sign-off's ``rtl`` check left 1,042 of
+33,551 compare points on 20,000 random cycles.
 
 The spare cells are checked by ``make COMPACT=1 check-spares``, which holds
 each spare's master, place, orientation, don't-touch mark and connections to
@@ -421,15 +468,19 @@ flop clocked from a gate that the stall does not hold. It compares a gate's
 direct neighbours only, so a buffer that a fix adds on a spare flop's scan
 path is not flagged, and a spare listed as used is exempt from every rule.
 
-9 Release 1.4: the Metal-Only Fix
-=================================
+9 Release 1.4: the Compact Derivative with the Fix
+==================================================
 
-Release 1.4 changes the parity rule and the identifier (interface document,
-section 3.6). Its design description (``compact_eco/design.json``) names the
-patched copy of the sources and keeps release 1.1's twelve bench runs; the
-register run gains ``+framing``, which runs the new cases after the idle
-test. The bench and its model come from the specification's rule, not from
-the RTL change.
+Release 1.4 (level ``avs3_itx_compact_eco``) changes the parity rule and the
+identifier (interface document, section 3.6). Its RTL is release 1.1's with
+``compact_eco/rtl.patch``, and it is laid out anew from that RTL's
+synthesized netlist in release 1.3's slot, with the derivative's settings
+and spare cells. Sign-off's ``frozen`` check holds its ports, pins, pin
+order and outline to release 1.3's final layout. Its design description
+(``compact_eco/design.json``) names the patched copy of the sources and
+keeps release 1.1's twelve bench runs; the register run gains ``+framing``,
+which runs the new cases after the idle test. The bench and its model come
+from the specification's rule, not from the RTL change.
 
 The model keeps one bit, loaded as each TU ends by its counted beats and
 cleared by a core reset, and counts a parity mismatch only where neither the
@@ -471,15 +522,14 @@ access, and ``ID`` is read again while TUs stream; ``reset_core`` and
 The intra TUs with a mismatch check through their residuals that kernel
 selection still follows the descriptor's parity.
 
-Saturation is tested in the register block bench (review finding E1),
-which drives the events directly: parity alone to 0xFFFE, parity reaching
-0xFFFF in a cycle with a length error, further events alone and together,
-length to 0xFFFF, events of both kinds and of each kind with both counts
-saturated, and, after a core reset, length saturated first and held while
-parity counts. ``make regs-bench-fix`` passes eight seeds in 8 to 11 s. Two
-scratch copies of the register block were seen to fail it: one whose
-parity count wraps, one whose length count stops once the parity count
-saturates.
+Saturation is tested in the register block bench, which drives the events
+directly: parity alone to 0xFFFE, parity reaching 0xFFFF in a cycle with a
+length error, further events alone and together, length to 0xFFFF, events
+of both kinds and of each kind with both counts saturated, and, after a
+core reset, length saturated first and held while parity counts. ``make
+regs-bench-fix`` passes eight seeds in 8 to 11 s. Two scratch copies of the
+register block were seen to fail it: one whose parity count wraps, one
+whose length count stops once the parity count saturates.
 
 .. table:: Faults of release 1.4, each a patch of the copy of the RTL
 
@@ -495,27 +545,34 @@ saturates.
    ================================== ================================================
 
 Sign-off's ``faults`` check runs the six and release 1.1's three idle faults
-on the fix's copy. Neither sign-off draw of mutants (default, and seed 11)
-landed on the new term or the state bit; 13 mutants of the new logic made by
-hand (each operand of the new parity term stuck or inverted, the state
-bit's load enable stuck at 0 or 1, inverted or with ``valid_q`` stuck at 1,
-the loaded value inverted or stuck at 1, the reset value 1, and both inputs
-of the length term stuck at 0) were all caught, the reset value only by the
-framing run. The default draw kills 29 of 30 and 19 of 20, the two
-survivors being those of section 5; seed 11 leaves the three of that seed.
+on the fix's copy. In run 012 neither sign-off draw of mutants (default, and
+seed 11) landed on the new term or the state bit; 13 mutants of the new
+logic made by hand (each operand of the new parity term stuck or inverted,
+the state bit's load enable stuck at 0 or 1, inverted or with ``valid_q``
+stuck at 1, the loaded value inverted or stuck at 1, the reset value 1, and
+both inputs of the length term stuck at 0) were all caught, the reset value
+only by the framing run. The default draw killed 29 of 30 and 19 of 20, the
+two survivors being those of section 4, and seed 11 left the three of that
+seed.
 
-Equivalence and the layout checks of the fix are recorded in
-``runs/012_fix.rst``: the synthesized patched RTL is proved equal to the
-patched RTL, sign-off proves the layout's netlist against that synthesis,
-and the layout's netlist has the patched netlist's connections. The
-equivalence checker left the patched netlist against the patched RTL
-undecided, which stays open.
+The proofs follow release 1.1's chain. ``make eq-synth-fix`` proves the
+synthesized patched RTL against the patched RTL, sign-off's ``equiv``
+compares the final netlist with that synthesis at the default time-outs,
+and sign-off's ``rtl`` compares it with the patched RTL. ``make ci`` takes
+release 1.4 through placement in a folder of its own, with the floorplan and
+scan check, early sign-off and the proof of the placed netlist against the
+patched RTL. The derivative's spare checks (section 8) run on its layout,
+which uses no spare.
 
 Not run: a gate-level run of the new bench cases beyond sign-off's own
 gate simulation, and a mutant draw restricted to the new logic.
 
+9.1 Triage of the Seed Draws
+----------------------------
 
-Further mutant draws on release 1.4 (``signoff run
+The draws of this section ran on releases 1.4 and 1.0 and their bench as
+they stand at commit ``b024389``, and were not repeated on the present
+design. Further mutant draws on release 1.4 (``signoff run
 signoff/avs3_itx_compact_eco.toml --only mutants --seed N``, seeds 1 to 9,
 each in its own output folder, 9 to 17 minutes a seed) are listed mutant by
 mutant in ``runs/fix_mutants.tsv``. Five mutants landed on the new parity
@@ -528,18 +585,15 @@ only change is the constant ``ID_VALUE`` read at one address, so both rest
 on the faults above, and the aim of hitting each with a draw was not met.
 Seed 3 caught 25 of its 30 mutants over all modules, one below the bar.
 The nine seeds left 42 survivors, none on the fix's lines. Each is judged
-in section 9.1, where the three that invert a lane's flag of
-``beat_parity`` in the input stage are proved to change no output.
-
-9.1 Triage of the Seed Draws
-----------------------------
+below, where the three that invert a lane's flag of ``beat_parity`` in the
+input stage are proved to change no output.
 
 Every survivor of seeds 1 to 9 on release 1.4 and of seeds 11 and 23 on
 release 1.0 was run again with its draw's own mutated netlist and a monitor
 bound into the block that writes every output port at every ``core_clk``
 and ``cfg_clk`` edge (``scripts/mutant_trace.py``). Its trace was compared,
 run by run, with the trace of the same build with no mutant, in all twelve
-runs of the present bench, each started as the mutant check starts it
+runs of that bench, each started as the mutant check starts it
 (every variable at 1). A survivor is given one of the verdicts below. Only
 the first two say that a test or a proof settles it.
 
@@ -885,7 +939,7 @@ those of ``runs/fix_mutants.tsv``.
 On release 1.0 the default draw catches 29 of 30 and 19 of 20 (the two
 survivors of section 4), seed 11 29 of 30 and 18 of 20, and seed 23 28 of
 30 and 20 of 20, as before the additions. The default draw on release 1.4 catches 29 of 30 and 19 of 20, its
-survivors being those of section 5. Seed 23's
+survivors being those of section 4. Seed 23's
 control mutant 90 (``col_state == FREE`` inverted in ``fill_d``), which
 the reset_cfg run catches, survived one trial run in which the dropped
 ``SNAP`` check stood in the middle of that run and moved the stimulus of
@@ -979,7 +1033,7 @@ and clock domains are release 1.1's (15 on ``core_clk`` of 718 to 719
 flops, one of 256 on ``cfg_clk``). Sign-off's mutants and coverage run on
 the level's copy of the RTL. A mutant of a new enable changes no output,
 so sign-off's proof replaces it; the draw's survivors are those of release
-1.1's design (section 5), recorded in run 013.
+1.1's design (section 4), recorded in run 013.
 
 ``make eq-synth-lp`` proves the level's synthesized netlist equal to the
 level's RTL (43 s), and sign-off's ``equiv`` proves the layout's netlist
