@@ -129,7 +129,8 @@ $(RESULTS_DIR)/$(1).odb: $(RESULTS_DIR)/$(1).stamp
 endef
 
 # Every level is laid out with the same stages: release 1.0 from the RTL,
-# the others from their patched RTL. Release 1.1 takes its pins from release
+# the others from their patched RTL. Release 1.0 keeps the pins of its
+# committed abstract, as handed off. Release 1.1 takes its pins from release
 # 1.0's final layout, and the grade, release 1.5 and release 1.6 from
 # release 1.1's, which their own make brings up to date first. The
 # derivative and release 1.4 keep their edges and order from release 1.1's
@@ -139,7 +140,8 @@ RELEASE_10_DEF := build/$(DESIGN)/final/$(DESIGN).def
 RELEASE_11_DEF := build/$(DESIGN)_eco/final/$(DESIGN).def
 PIN_SOURCE_DEF := $(if $(ECO),$(RELEASE_10_DEF))$(if $(GRADE)$(LP)$(SRAM8),$(RELEASE_11_DEF))
 PIN_SOURCE_LEF := $(if $(COMPACT),views/$(DESIGN)_eco.lef)
-export PIN_SOURCE_DEF PIN_SOURCE_LEF
+PIN_COPY_LEF   := $(if $(ECO)$(GRADE)$(COMPACT)$(LP)$(SRAM8),,views/$(DESIGN).lef)
+export PIN_SOURCE_DEF PIN_SOURCE_LEF PIN_COPY_LEF
 
 # The SRAM macro and its simulation model, for the scripts that read them
 ifneq ($(SRAM8),)
@@ -175,7 +177,7 @@ endif
 # The derivative's global placement sets down its spare cells.
 SPARE_SCRIPT := $(if $(COMPACT),flow/spares.tcl)
 
-$(eval $(call stage,floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST) $(PIN_SOURCE_DEF) $(PIN_SOURCE_LEF),))
+$(eval $(call stage,floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST) $(PIN_SOURCE_DEF) $(PIN_SOURCE_LEF) $(PIN_COPY_LEF),))
 $(eval $(call stage,pdn,flow/pdn.tcl,$(RESULTS_DIR)/floorplan.odb,))
 $(eval $(call stage,scan_swap,flow/scan_swap.tcl,$(RESULTS_DIR)/pdn.odb,))
 $(eval $(call stage,global_place,flow/place.tcl,$(RESULTS_DIR)/scan_swap.odb $(SPARE_SCRIPT),PLACE_STEP=global))
@@ -408,12 +410,11 @@ ci-base: regs-bench check-floorplan early eq-ci
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 # Release 1.1's and release 1.4's flows through global placement, in
-# folders of their own (release 1.1 with pins placed by edge, release 1.4
-# with those of release 1.1's committed abstract), their
-# floorplan and chain checks, early sign-off and proof of the placed
+# folders of their own with the pins of release 1.1's committed abstract,
+# their floorplan and chain checks, early sign-off and proof of the placed
 # netlist, and their benches on the patched copies of the sources.
 ECO_CI_ARGS := ECO=1 GRADE= COMPACT= FIX= LP= SRAM8= CORE_PERIOD_PS=941 RESULTS_DIR=build/$(DESIGN)_eco_ci \
-               PIN_SOURCE_DEF= PIN_SOURCE_LEF=
+               PIN_SOURCE_DEF= PIN_COPY_LEF=views/$(DESIGN)_eco.lef
 FIX_CI_ARGS := ECO= GRADE= COMPACT= FIX=1 LP= SRAM8= CORE_PERIOD_PS=941 RESULTS_DIR=build/$(DESIGN)_compact_eco_ci
 
 eco-ci: regs-bench-eco

@@ -282,6 +282,52 @@ proc copy_pins_from_def {def_file} {
   puts "floorplan: $copied pins copied from $def_file"
 }
 
+# A layout of a slot already handed off (PIN_COPY_LEF, that slot's abstract)
+# takes every signal pin's layer and shape from the abstract, so that the
+# SoC's top fits every later build of it.
+proc copy_pins_from_lef {lef_file} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set dbu   [$block getDefUnits]
+  set handle [open $lef_file r]
+  set text [read $handle]
+  close $handle
+  if {![regexp {\n\s*SIZE ([0-9.]+) BY ([0-9.]+) ;} $text -> width height]} {
+    error "copy_pins_from_lef: no SIZE in $lef_file"
+  }
+  set die [$block getDieArea]
+  if {round($width * $dbu) != [$die dx] || round($height * $dbu) != [$die dy]} {
+    error "copy_pins_from_lef: $lef_file is $width x $height um, not the die"
+  }
+  set copied 0
+  foreach {whole name body} [regexp -all -inline {\n  PIN (\S+)\n(.*?)\n  END \1} $text] {
+    if {[regexp {USE (POWER|GROUND) ;} $body]} {
+      continue
+    }
+    if {![regexp {LAYER (\S+) ;\s*RECT\s+([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ;} $body -> layer x1 y1 x2 y2]} {
+      error "copy_pins_from_lef: pin $name has no shape in $lef_file"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "copy_pins_from_lef: $lef_file has pin $name, which the netlist lacks"
+    }
+    foreach old [$bterm getBPins] {
+      odb::dbBPin_destroy $old
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    $bpin setPlacementStatus PLACED
+    incr copied
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+      error "copy_pins_from_lef: pin [$bterm getName] has no place in $lef_file"
+    }
+  }
+  puts "floorplan: $copied pins copied from $lef_file"
+}
+
 # A layout for another slot (PIN_SOURCE_LEF, the abstract of an earlier
 # release) keeps that release's ports, edges and order along each edge.
 # West and south positions scale with the die; east positions map the
@@ -411,7 +457,9 @@ proc scale_pins_from_lef {lef_file} {
   puts "floorplan: $placed pins placed from $lef_file"
 }
 
-if {[info exists ::env(PIN_SOURCE_LEF)] && $::env(PIN_SOURCE_LEF) ne ""} {
+if {[info exists ::env(PIN_COPY_LEF)] && $::env(PIN_COPY_LEF) ne ""} {
+  copy_pins_from_lef $::env(PIN_COPY_LEF)
+} elseif {[info exists ::env(PIN_SOURCE_LEF)] && $::env(PIN_SOURCE_LEF) ne ""} {
   scale_pins_from_lef $::env(PIN_SOURCE_LEF)
 } elseif {[info exists ::env(PIN_SOURCE_DEF)] && $::env(PIN_SOURCE_DEF) ne ""} {
   copy_pins_from_def $::env(PIN_SOURCE_DEF)
