@@ -626,7 +626,7 @@ SPARE_INVENTORY ?= compact/spares.tsv
 SPARE_USED      ?= compact/spares_used.tsv
 SPARE_ODB       ?= $(RESULTS_DIR)/final.odb
 SPARE_CHAINS    ?= $(SCAN_CHAINS)
-SPARE_RUN        = env RESULTS_DIR=$(CHECK_DIR)/spares SPARE_USED=$(SPARE_USED) SPARE_CHAINS=$(SPARE_CHAINS) \
+SPARE_RUN        = env RESULTS_DIR=$(CHECK_DIR)/spares SPARE_USED=$(SPARE_USED) SPARE_CHAINS=$(SPARE_CHAINS) SPARE_LEVEL=$(if $(FIX),FIX=1,COMPACT=1) \
 	    $(PNR_RUN) scripts/check_spares.tcl
 
 .PHONY: check-spares check-spares-fault spare-inventory compact-ci
@@ -672,8 +672,9 @@ eq-ci: EQ_DIR := $(RESULTS_DIR)/eq
 endif
 
 # Release 1.4 is laid out as the derivative is, with its own patched RTL,
-# and takes the derivative's spare checks.
+# and takes the derivative's spare checks against its own inventory.
 ifneq ($(FIX),)
+SPARE_INVENTORY := compact_eco/spares.tsv
 RELEASE_13_DEF := build/$(DESIGN)_compact/final/$(DESIGN).def
 signoff-level: $(RELEASE_13_DEF)
 $(RELEASE_13_DEF): FORCE

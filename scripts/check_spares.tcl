@@ -429,7 +429,8 @@ foreach region $regions {
 set header {instance cluster kind master x y orientation region dont_touch pins}
 if {$step eq "inventory" && $failures == 0} {
   set handle [open $::env(SPARE_INVENTORY) w]
-  puts $handle "# Generated from the base layout by make COMPACT=1 spare-inventory (scripts/check_spares.tcl)"
+  set level [expr {[info exists ::env(SPARE_LEVEL)] ? $::env(SPARE_LEVEL) : "COMPACT=1"}]
+  puts $handle "# Generated from the base layout by make $level spare-inventory (scripts/check_spares.tcl)"
   puts $handle [join $header "\t"]
   foreach name [lsort [dict keys $spares]] {
     puts $handle [join [dict get $spares $name] "\t"]
