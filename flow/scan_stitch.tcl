@@ -291,6 +291,20 @@ proc port_net {name} {
   return $net
 }
 
+# A chain starts at its input port's buffer once the placement step has
+# given it one, so that the port never meets logic directly.
+proc chain_start_net {index} {
+  global block
+  set net [port_net "scan_in\[$index\]"]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getName] eq "scan_in_buffer_$index" && [$iterm isInputSignal]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
 proc output_net {inst} {
   global block
   set iterm [$inst findITerm QN]
@@ -400,7 +414,7 @@ puts $chain_file "chain\tclock\tposition\tinstance"
 set index 0
 foreach item $chains {
   lassign $item clock chain
-  set previous [port_net "scan_in\[$index\]"]
+  set previous [chain_start_net $index]
   set position 0
   foreach inst $chain {
     reconnect [$inst findITerm SI] $previous
@@ -464,7 +478,39 @@ proc buffer_tree {net_name cell fanout} {
     incr level
   }
 }
+# ----------------------------------------------------------------------------
+# Scan input buffers
+# ----------------------------------------------------------------------------
+# The ports were unloaded when the placement buffered the other inputs, so
+# each chain's first flop gets its port buffer here, beside the port.
+proc buffer_scan_inputs {cell} {
+  global block dbu
+  set added 0
+  for {set index 0} {[set bterm [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {incr index} {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [chain_start_net $index] ne $net} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      lappend loads [sta::db_to_sta_pin $iterm]
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set box [lindex [$bterm getBPins] 0]
+    set shape [lindex [$box getBoxes] 0]
+    set location [list [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $dbu}] \
+                       [expr {([$shape yMin] + [$shape yMax]) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+      -buffer_name scan_in_buffer_$index -net_name scan_in_buffer_$index
+    incr added
+  }
+  return $added
+}
+
 if {$step eq "place"} {
+  set input_buffers [buffer_scan_inputs $scan_input_buffer]
   set tree_levels [buffer_tree [$scan_enable getName] $scan_tree_buffer $scan_tree_fanout]
   detailed_placement
 }
@@ -484,6 +530,7 @@ puts "scan_stitch: cfg_clk chain length [llength [lindex $chains end 1]]"
 puts "scan_stitch: [dict size $first_stages] flops capture a crossing, none at a chain end"
 puts "scan_stitch: $gates clock gates on $scan_enable_port, $pruned idle cells removed"
 if {$step eq "place"} {
+  puts "scan_stitch: $input_buffers scan input buffers"
   puts "scan_stitch: $scan_enable_port tree of $tree_levels levels"
   save_stage scan_stitch
   write_verilog $results_dir/scan_stitch.v
