@@ -404,8 +404,7 @@ ci-prep: $(SYNTH_NETLIST) $(ECO_SYNTH) build/avs3_itx_eco/src/patched $(FIX_SRC)
 ci-parts: $(CI_PARTS)
 
 # Release 1.0's register bench, floorplan, early sign-off and proof of its
-# placed netlist; the release 1.1 ECO's benches run on the patched copy of
-# the sources.
+# placed netlist, and sign-off of lock, design, bench, coverage and mutants.
 ci-base: regs-bench check-floorplan early eq-ci
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
