@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.mk
-# Synthesis, proof and register bench of the release 1.1 ECO
+# Synthesis, proof and register bench of release 1.1
 # ============================================================================
 
 ECO_DIR       := build/avs3_itx_eco
