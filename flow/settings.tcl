@@ -62,7 +62,13 @@ set core_margin        1.080
 set aspect_ratio       1.3
 set target_utilization 0.54
 set keepout_fraction   0.20
-set keepout_rail_block {}
+
+# Rows 356 to 358 (y 97.2 to 98.01 um) have their top rails above the ends
+# of the short M9 straps east of x 138.4 um, so those rails are fed only from
+# the full strap at x 127.98 um. East of half a strap pitch beyond it they
+# take no cells: the mended netlist put row engine flops there and read a VDD
+# drop of 2.64% (release 1.0) and 3.65% (release 1.1) at (159 to 161, 97.5).
+set keepout_rail_block {133.380 97.200}
 
 # Outline frozen at RTL freeze: 173.016 x 133.110 um, sized for 54% by the
 # rule in the floorplan script. Later netlists keep it. The frozen cell
