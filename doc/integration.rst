@@ -13,8 +13,10 @@ four SRAMs inside, its own power grid up to M9 and a keep-out at its
 northeast corner for the process and voltage monitor of the SoC. The ports,
 streams and registers are specified in *avs3_itx Interface*, and the
 physical design is derived in the block specification, sections 6 to 10.
-The figures below are those of run 007, the closure run (``make signoff``
-from a fresh clone of commit ``9b5bb9d``), and each is marked with its run.
+The figures of every level's present layout are those of run 015
+(section 1.2). Tables further down that name an earlier run give that run's
+layout, whose pins, outline, supply straps and port budgets the present
+layouts keep; their timing, drop and power are replaced by section 1.2.
 
 1 Views
 =======
@@ -90,6 +92,32 @@ corner, and each timing view is placed in a top netlist
 (``tests/handoff/avs3_itx_top.v``) with the same port budgets and timed
 against that flat timing. The figures of the release run are recorded in
 ``runs/``.
+
+The read-back was not run on the layouts of run 015.
+
+1.2 Figures of the Present Layouts
+----------------------------------
+
+The figures below are those of the record sign-offs of run 015 at each
+level. Setup is at SS at the level's period, hold the worst of FF and SS in
+both modes. Skew and the mean ``core_clk`` arrival at SS and FF are the
+project's clock check, and the top balances its clock to the mean arrival.
+Power is over the whole workload run (release 1.5: over its window), and
+power and drop are estimates.
+
+.. table:: Present layouts, run 015
+
+   ============== ========== ================= ================= ===================== ========== ================== ==================== =======
+   Level          Setup (ps) Hold FF / SS (ps) Skew SS / FF (ps) core_clk SS / FF (ps) Power (mW) Drop VDD / VSS (%) Cells synth / placed Verdict
+   ============== ========== ================= ================= ===================== ========== ================== ==================== =======
+   Release 1.0    +24.6      +11.3 / +28.4     57.9 / 33.0       249.9 / 144.1         41.25      1.58 / 1.62        53,012 / 58,274      PASS   
+   Release 1.1    +20.1      +10.9 / +28.2     48.7 / 23.4       254.6 / 146.6         41.20      1.58 / 1.62        52,589 / 57,292      PASS   
+   Grade (888 ps) +18.4      +11.2 / +29.6     48.5 / 22.5       243.3 / 141.6         43.32      0.74 / 1.09        54,503 / 59,382      PASS   
+   Release 1.3    +27.7      +10.7 / +30.0     44.2 / 22.3       235.7 / 137.3         41.19      1.10 / 1.65        52,589 / 58,639      PASS   
+   Release 1.4    +28.8      +10.4 / +30.6     40.7 / 23.8       240.9 / 137.9         41.34      1.02 / 1.29        52,614 / 58,278      FAIL   
+   Release 1.5    +13.9      +11.4 / +31.0     44.2 / 28.1       242.0 / 139.4         41.12      1.22 / 1.18        52,753 / 57,453      OPEN   
+   Release 1.6    +21.1      +11.0 / +21.0     69.0 / 39.7       242.9 / 139.6         36.61      0.94 / 1.04        51,857 / 56,176      PASS   
+   ============== ========== ================= ================= ===================== ========== ================== ==================== =======
 
 2 Outline and Keep-out
 ======================

@@ -540,12 +540,16 @@ whose length count stops once the parity count saturates.
    ``prev_tu_term``                   framing, vectors
    ``state_reset``                    framing (a mismatch after a core reset)
    ``state_every_beat``               framing, vectors
-   ``state_ungated``                  framing, in the stalled pass only
+   ``state_ungated``                  none since the counter events fire in the
+                                      cycle after acceptance; out of sign-off
    ``id_value``                       regs, reset_core, reset_cfg
    ================================== ================================================
 
-Sign-off's ``faults`` check runs the six and release 1.1's three idle faults
-on the fix's copy. In run 012 neither sign-off draw of mutants (default, and
+Sign-off's ``faults`` check runs five of them and release 1.1's three idle
+faults on the fix's copy. ``state_ungated`` puts the state bit on the
+ungated clock; the counter events now read the state before either clock
+loads it, and through a stall the ungated clock loads the same held value
+again, so no bench run fails on it (run 015). That reading is not a proof. In run 012 neither sign-off draw of mutants (default, and
 seed 11) landed on the new term or the state bit; 13 mutants of the new
 logic made by hand (each operand of the new parity term stuck or inverted,
 the state bit's load enable stuck at 0 or 1, inverted or with ``valid_q``

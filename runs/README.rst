@@ -42,6 +42,9 @@ sign-off run written with ``--record``.
          release 1.1 (40.21 mW against 38.0)
    014   release 1.6, eight 128x64 banks in    sign-off, PASS   +19.6     0        +9.3    0         0     9,121
          release 1.1's slot, 20 um channel
+   015   mends of the shared RTL, all seven    sign-off, PASS   +24.6     0        +11.3   --        0     9,512
+         levels laid out anew (release 1.0;    (1.5 OPEN)
+         other levels in ``015_mends.rst``)
    ===== ===================================== ================ ========= ======== ======= ========= ===== ============
 
 .. [1] Synthesis's own estimate of wire load, ideal clocks.
