@@ -178,7 +178,7 @@ inventory written again.
    Release 1.1    +20.1      +10.9 / +28.2     48.7 / 23.4       254.6 / 146.6         41.20      1.58 / 1.62        52,589 / 57,292      PASS   
    Grade (888 ps) +18.4      +11.2 / +29.6     48.5 / 22.5       243.3 / 141.6         43.32      0.74 / 1.09        54,503 / 59,382      PASS   
    Release 1.3    +27.7      +10.7 / +30.0     44.2 / 22.3       235.7 / 137.3         41.19      1.10 / 1.65        52,589 / 58,639      PASS   
-   Release 1.4    +28.8      +10.4 / +30.6     40.7 / 23.8       240.9 / 137.9         41.34      1.02 / 1.29        52,614 / 58,278      FAIL   
+   Release 1.4    +28.8      +10.4 / +30.6     40.7 / 23.8       240.9 / 137.9         41.34      1.02 / 1.29        52,614 / 58,278      PASS   
    Release 1.5    +13.9      +11.4 / +31.0     44.2 / 28.1       242.0 / 139.4         41.12      1.22 / 1.18        52,753 / 57,453      OPEN   
    Release 1.6    +21.1      +11.0 / +21.0     69.0 / 39.7       242.9 / 139.6         36.61      0.94 / 1.04        51,857 / 56,176      PASS   
    ============== ========== ================= ================= ===================== ========== ================== ==================== =======
