@@ -204,3 +204,18 @@ and ``1fef9ab3`` (1.6), by the first eight digits of their SHA-256.
   that, and the next layout of those levels should take the grade's setting.
 * The mutant triage of release 1.4 (``runs/fix_mutants.tsv``) was not
   repeated on the mended RTL.
+
+7. The Rate Check Outside Sign-off
+==================================
+
+The record sign-offs above gave SIGNOFF PASS at six levels, and the README
+first called those levels signed off. They are not: the requirements sign a
+design off only when one run gives SIGNOFF PASS at every level and the
+project's own checks pass, and the 4:2:0 rate test (``rate420``) fails on
+the 32x64 stream at every level (section 3). The test was moved out of the
+bench that sign-off judges when it failed, and listed as a miss in the
+README, but no row in ``signoff/pending`` held it, so neither the sign-off
+command nor the project's own checks saw it. It now stands there as
+``rate420`` with its figure (1.814 cycles per sample against 1.708), and the
+README says that no level is signed off because of it.
+
