@@ -149,9 +149,9 @@ cases again.
    * - 64x64 back to back
      - 5,472 row-engine cycles against 6,600.
    * - A 64x64 TU in a bank
-     - Fills both SRAMs of the bank (256 words each), so it never shares a bank.
+     - Fills both SRAMs of the bank (256 words each), so it never shares a bank with a smaller TU. Another TU that fills a bank may be written into it under its row pass (section 9).
    * - Column writes into a bank that the row engine reads
-     - Excluded: the two engines never use one bank in the same cycle, and the row engine reads the open bank only while the column engine is held.
+     - Excluded for the open bank: the row engine reads it only while the column engine is held. A bank under row pass takes a TU that fills it behind words already read, and a read takes the SRAM ahead of a write in the same cycle (section 9).
    * - Y, U, V at 32x32 and 16x16
      - Y and the following U and V share a bank, so the column engine sets the rate at 1,920 cycles for 1,536 samples (1.25).
 
@@ -387,3 +387,50 @@ names the run or test of the level that covers it.
      - The plan took the macro's Liberty area (344 um2) for its size; the LEF gives 16.72 x 21.6 um (361.2 um2), so the free area for cells is 17,707 um2 rather than 17,947 um2, and a 20 um channel makes the cluster 55.4 um wide, wider than release 1.1's window of 53.6 um.
      - Areas come from the LEF; the cluster's window and the regions beside it are derived from the channel width and the cluster's centre in ``sram8/settings.tcl``, and the floorplan check holds the layout to the same channel and centre (``CHECK_SRAM_CHANNEL_UM``, ``CHECK_SRAM_CENTRE``).
      - ``make SRAM8=1 check-floorplan`` in ``make ci`` (seen to fail on a 15 um channel and four planned macros) and on the final layout among the project checks; runs/014 sections 1 and 3
+
+9 Review of the Bank Sharing
+============================
+
+The change that lets the column engine write a TU that fills a bank into a
+bank whose row pass is still running (block specification, sections 4.2 and
+4.3) was reviewed against the statement of work, the plan's sections on the
+engines, the transpose buffer and release 1.6, and the specification's
+sections 3 to 5. The cases were worked by hand and with a cycle model of the
+two engines at 24 lanes outside the project. Sound in that review: the address
+rotation for all 256 words at all eight rotations, the issue condition against
+the row engine's reads for rows 32 and 64 wide, drains of at most four
+cycles, the rates (32x64 4:2:0 at 1.418 cycles per sample, 64x64 4:2:0 at
+1.339, 64x64 luma alone at 5,472 cycles a TU), stalls in release 1.1 and
+release 1.6, the lending rule, TU order, queue depth, core reset and 200
+random mixes of sizes.
+
+.. list-table:: Findings of the bank-sharing review
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - serious
+     - The change alters the cycle behaviour of the RTL that every level carries (the 32x64 4:2:0 stream from 5,574 to 4,356 cycles a group), while the plan and the release 1.6 section still hold releases 1.0 to 1.5 to their signed-off databases and release 1.6 to release 1.1's cycle behaviour.
+     - Every level takes the change in the shared RTL and in its patch, and every level is laid out and signed off again. Release 1.6 keeps release 1.1's cycle behaviour, which now includes the sharing.
+     - ``make signoff`` at every level (run 016); the bench's ``rate420`` task in the ``yuv`` run on every level
+   * - T2
+     - minor
+     - A bank whose row pass ends under the new TU was to pass closed when the column engine had moved on, but the last three groups of strip 7 need the whole row pass to be over, so the column engine is always inside the new TU at the handover and the closed path could never be reached.
+     - The bank always passes open to the new TU; no closed path is built.
+     - sign-off ``coverage`` and ``mutants``
+   * - T3
+     - minor
+     - The issue condition is keyed to the group's strip and last row pair, which is exact only because a group never spans two strips (section 4.1). A group holding strip 0 rows 60 to 63 and strip 1 rows 0 and 1 would be checked against row pairs 0 to 3 and write over row pair 4 of the TU before.
+     - None needed: the column engine's groups never span two strips (block specification, section 4.1), and the condition rests on that.
+     - bench ``test=workload`` (64x64 TUs back to back, bit-exact)
+   * - T4
+     - minor
+     - The 32x64 4:2:0 stream never exercises the hazard: the column engine stays at least 44 groups behind the row engine, so a design without the issue condition passes it. With 64x64 TUs back to back the same design reads 3,277 wrong words.
+     - The bench runs 64x64 TUs back to back, the 4:2:0 streams of 32x64 and 64x64 luma TUs and a mix of the two, with output stalls and input gaps, all compared bit-exact with the reference model.
+     - bench ``test=workload``, ``test=sizes`` and ``test=yuv``; sign-off ``mutants``
+

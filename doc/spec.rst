@@ -311,14 +311,12 @@ the sizes 4x32, 8x32, 16x32, 32x4 and 32x32 take 1.75, which is why
 The figure ``tu64_cycles`` is at most 6,600 and ``tu4_cycles`` at most 27,
 both back to back without backpressure. Every other size stays within 1.708
 cycles per sample back to back. A stream of luma TUs, each followed by its two
-chroma TUs of half the width and height, stays within 1.51 cycles per sample
-for every luma size but 32x64 (32x32, 16x16, 16x16 repeated: 1.24). With
-32x64 luma TUs it takes 5,574 cycles a group of 3,072 samples, 1.81 cycles
-per sample, because such a TU fills a bank and the column pass of the next
-one can start only when its row pass has freed that bank. This misses the
-4K50 4:2:0 rate for a picture coded in 32x64 CUs alone, and two banks cannot
-meet it: the luma TU being read, the chroma pair behind it and the next luma
-TU would need 5,120 samples of the 4,096 that the banks hold.
+chroma TUs of half the width and height, stays within 1.421 cycles per sample
+for every luma size (32x32, 16x16, 16x16 repeated: 1.23). With 32x64 luma TUs
+the column engine sets the rate: the luma TU and its chroma pair take 2,816 +
+2 x 768 column cycles, and the stream takes 4,356 cycles a group of 3,072
+samples (1.418 cycles per sample), because the next luma TU is written into
+its bank while the row pass of the one before still reads it (section 4.3).
 
 4.3 Transpose buffer
 --------------------
@@ -327,13 +325,29 @@ The transpose buffer is two banks, each of two 256-word SRAMs. A word holds
 four 16-bit intermediates of one row, columns 4g to 4g+3. Even rows go to the
 first SRAM of a bank and odd rows to the second, at word address
 ``base + (row / 2) x (Wc / 4) + g``. A TU needs (H/2) x (Wc/4) words in each
-SRAM, and a 64x64 TU fills a bank.
+SRAM, and a 32x64 or 64x64 TU fills a bank.
 
 The column engine writes TUs into the open bank one after another while they
 fit, each at the next free ``base``. The open bank is handed to the row engine
 when the row engine is idle at a TU boundary, or when the next TU does not fit.
 The column engine then opens the other bank once the row engine has read all
 of it.
+
+A TU that fills a bank may also follow a TU that fills it alone while the row
+engine still reads that one. Such a TU keeps its words at the natural address
+``{row / 2, g}`` rotated right by a rotation of its own, 0 in a bank that was
+free, and the next TU written into the same bank under row pass takes the
+rotation plus 3 (modulo 8). The column engine writes strip by strip and the
+row engine reads row by row, and with this rotation the i-th word that the
+column engine writes goes where the row engine reads its i-th word of the TU
+before. A group of the column engine's strip g that reaches row pair p issues
+only when the row engine has left row pairs 0 to 4g + p / 8 of the TU before.
+A read takes an SRAM ahead of a write in the same cycle, and the column engine
+repeats that step of its drain in the next cycle. Row reads come at most once
+in four cycles, so a drain of three steps takes four cycles at most. The last
+groups of strip 7 need the whole row pass of the TU before, so when that row
+pass ends the column engine is still inside the new TU, and the bank passes to
+it as the open bank.
 
 A TU placed behind others in the open bank keeps that bank open until its
 column pass ends, which waits for its beats. When the row engine wants the
@@ -342,7 +356,7 @@ TU, the column engine is held, and once its issued groups are written the row
 engine reads the complete TUs ahead of it out of the open bank. The column
 engine resumes when the row engine has read the last of them. The
 residuals of a complete TU therefore never wait for a later TU's beats. The
-column engine and the row engine never use one bank in the same cycle.
+column engine and the row engine never use one SRAM in the same cycle.
 
 4.4 Latency and admission
 -------------------------

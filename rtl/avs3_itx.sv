@@ -278,6 +278,10 @@ module avs3_itx #(
   logic            tu_gnt;
   logic            gnt_bank;
   logic [7:0]      gnt_base;
+  logic [2:0]      gnt_rot;
+  logic            gnt_ovl;
+  logic            ovl_open;
+  logic [5:0]      ovl_pairs;
   logic            col_idle;
   logic [1:0]      pend_bank;
   logic            col_hold;
@@ -287,6 +291,8 @@ module avs3_itx #(
   logic            wr_bank;
   logic [1:0][7:0] wr_addr;
   logic [1:0][63:0] wr_data;
+  logic [1:0]      rd_en;
+  logic            rd_bank;
 
   itx_col_eng #(
     .LANES (LANES)
@@ -316,6 +322,10 @@ module avs3_itx #(
     .tu_gnt         (tu_gnt),
     .gnt_bank       (gnt_bank),
     .gnt_base       (gnt_base),
+    .gnt_rot        (gnt_rot),
+    .gnt_ovl        (gnt_ovl),
+    .ovl_open       (ovl_open),
+    .ovl_pairs      (ovl_pairs),
     .col_idle       (col_idle),
     .pend_bank      (pend_bank),
     .col_hold       (col_hold),
@@ -325,6 +335,8 @@ module avs3_itx #(
     .wr_bank        (wr_bank),
     .wr_addr        (wr_addr),
     .wr_data        (wr_data),
+    .row_rd_en      (rd_en),
+    .row_rd_bank    (rd_bank),
     .col_issue      (col_issue)
   );
 
@@ -338,10 +350,10 @@ module avs3_itx #(
   logic             row_bd10;
   logic [7:0]       row_base;
   logic             row_bank;
+  logic [2:0]       row_rot;
+  logic [5:0]       row_pair;
   logic             row_tu_pop;
   logic             row_tu_done;
-  logic [1:0]       rd_en;
-  logic             rd_bank;
   logic [1:0][7:0]  rd_addr;
   logic [1:0][63:0] rd_word;
 
@@ -359,6 +371,10 @@ module avs3_itx #(
     .tu_gnt       (tu_gnt),
     .gnt_bank     (gnt_bank),
     .gnt_base     (gnt_base),
+    .gnt_rot      (gnt_rot),
+    .gnt_ovl      (gnt_ovl),
+    .ovl_open     (ovl_open),
+    .ovl_pairs    (ovl_pairs),
     .col_idle     (col_idle),
     .pend_bank    (pend_bank),
     .col_granted  (col_granted),
@@ -376,12 +392,14 @@ module avs3_itx #(
     .row_bd10     (row_bd10),
     .row_base     (row_base),
     .row_bank     (row_bank),
+    .row_rot      (row_rot),
     .row_tu_pop   (row_tu_pop),
     .row_tu_done  (row_tu_done),
     .rd_en        (rd_en),
     .rd_bank      (rd_bank),
     .rd_addr      (rd_addr),
-    .rd_word      (rd_word)
+    .rd_word      (rd_word),
+    .row_pair     (row_pair)
   );
 
   // --------------------------------------------------------------------------
@@ -408,12 +426,14 @@ module avs3_itx #(
     .row_bd10     (row_bd10),
     .row_base     (row_base),
     .row_bank     (row_bank),
+    .row_rot      (row_rot),
     .row_tu_pop   (row_tu_pop),
     .row_tu_done  (row_tu_done),
     .rd_en        (rd_en),
     .rd_bank      (rd_bank),
     .rd_addr      (rd_addr),
     .rd_word      (rd_word),
+    .row_pair     (row_pair),
     .grp_done     (grp_done),
     .grp_acc      (grp_acc),
     .grp_beats    (grp_beats),

@@ -33,6 +33,10 @@ module itx_col_eng #(
   input  logic                  tu_gnt,
   input  logic                  gnt_bank,
   input  logic [7:0]            gnt_base,
+  input  logic [2:0]            gnt_rot,
+  input  logic                  gnt_ovl,
+  input  logic                  ovl_open,
+  input  logic [5:0]            ovl_pairs,
   output logic                  col_idle,
   output logic [1:0]            pend_bank,
   input  logic                  col_hold,
@@ -43,6 +47,8 @@ module itx_col_eng #(
   output logic                  wr_bank,
   output logic [1:0][7:0]       wr_addr,
   output logic [1:0][63:0]      wr_data,
+  input  logic [1:0]            row_rd_en,
+  input  logic                  row_rd_bank,
 
   output logic                  col_issue
 );
@@ -89,6 +95,8 @@ module itx_col_eng #(
   logic       granted_q;
   logic       bank_q;
   logic [7:0] base_q;
+  logic [2:0] rot_q;
+  logic       ovl_tu_q;
 
   logic [2:0] lw;
   logic [2:0] lh;
@@ -104,6 +112,11 @@ module itx_col_eng #(
   logic       issue;
   logic       bank;
   logic [7:0] base;
+  logic [2:0] rot;
+  logic       ovl_tu;
+  logic [5:0] pair_last;
+  logic [5:0] pair_need;
+  logic       ovl_wait;
 
   assign lw  = strip_log2_w[cur_q];
   assign lh  = strip_log2_h[cur_q];
@@ -118,9 +131,20 @@ module itx_col_eng #(
   assign k_end       = (k_q == k_last);
 
   assign tu_wait = strip_valid[cur_q] & strip_first & ~granted_q & ~tu_gnt;
-  assign issue   = strip_valid[cur_q] & (granted_q | tu_gnt) & (6'(k_q) < rows_ready[cur_q]) & ~col_hold;
+  assign issue   = strip_valid[cur_q] & (granted_q | tu_gnt) & (6'(k_q) < rows_ready[cur_q]) & ~col_hold & ~ovl_wait;
   assign bank    = tu_gnt ? gnt_bank : bank_q;
   assign base    = tu_gnt ? gnt_base : base_q;
+  assign rot     = tu_gnt ? gnt_rot : rot_q;
+  assign ovl_tu  = tu_gnt ? gnt_ovl : ovl_tu_q;
+
+  // A TU written into a bank under row pass (256 words an SRAM, 32 row
+  // pairs of 8 strips) writes its word i where the TU under read keeps its
+  // row-major word i, that is row pair 4 * strip + (row pair >> 3) of it.
+  // A group issues once the row engine has left the last of those row
+  // pairs.
+  assign pair_last = ((n0_q + 7'(ROWS - 1)) >= 7'd63) ? 6'd31 : 6'((n0_q + 7'(ROWS - 1)) >> 1);
+  assign pair_need = {1'b0, strip_index[cur_q], 2'b00} + {4'd0, pair_last[4:3]};
+  assign ovl_wait  = ovl_tu & ovl_open & (pair_need >= ovl_pairs);
 
   assign tu_req      = tu_wait;
   assign tu_words    = 9'd1 << (4'(lh - 3'd1) + 4'(lwc - 3'd2));
@@ -168,8 +192,10 @@ module itx_col_eng #(
 
   always_ff @(posedge gclk) begin
     if (tu_gnt) begin
-      bank_q <= gnt_bank;
-      base_q <= gnt_base;
+      bank_q   <= gnt_bank;
+      base_q   <= gnt_base;
+      rot_q    <= gnt_rot;
+      ovl_tu_q <= gnt_ovl;
     end
   end
 
@@ -188,6 +214,7 @@ module itx_col_eng #(
   logic [2:0] iss_strip_q;
   logic       iss_bank_q;
   logic [7:0] iss_base_q;
+  logic [2:0] iss_rot_q;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -210,6 +237,7 @@ module itx_col_eng #(
       iss_strip_q <= strip_index[cur_q];
       iss_bank_q  <= bank;
       iss_base_q  <= base;
+      iss_rot_q   <= rot;
     end
   end
 
@@ -257,6 +285,7 @@ module itx_col_eng #(
   logic [2:0]                  a_strip_q;
   logic                        a_bank_q;
   logic [7:0]                  a_base_q;
+  logic [2:0]                  a_rot_q;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -278,6 +307,7 @@ module itx_col_eng #(
     a_strip_q <= iss_strip_q;
     a_bank_q  <= iss_bank_q;
     a_base_q  <= iss_base_q;
+    a_rot_q   <= iss_rot_q;
   end
 
   // --------------------------------------------------------------------------
@@ -293,6 +323,7 @@ module itx_col_eng #(
   logic [2:0]                     p_strip_q;
   logic                           p_bank_q;
   logic [7:0]                     p_base_q;
+  logic [2:0]                     p_rot_q;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -312,6 +343,7 @@ module itx_col_eng #(
     p_strip_q <= a_strip_q;
     p_bank_q  <= a_bank_q;
     p_base_q  <= a_base_q;
+    p_rot_q   <= a_rot_q;
     for (int j = 0; j < ROWS; j++) begin
       for (int i = 0; i < 4; i++) begin
         p_prod_q[j][i] <= 23'($signed(a_x_q[i]) * $signed({1'b0, a_mag_q[j]}));
@@ -329,6 +361,7 @@ module itx_col_eng #(
   logic [2:0]                        c_strip_q;
   logic                              c_bank_q;
   logic [7:0]                        c_base_q;
+  logic [2:0]                        c_rot_q;
 
   always_ff @(posedge acc_clk) begin
     for (int j = 0; j < ROWS; j++) begin
@@ -343,6 +376,7 @@ module itx_col_eng #(
     c_strip_q <= p_strip_q;
     c_bank_q  <= p_bank_q;
     c_base_q  <= p_base_q;
+    c_rot_q   <= p_rot_q;
   end
 
   always_ff @(posedge gclk) begin
@@ -373,6 +407,7 @@ module itx_col_eng #(
   logic [7:0]            wb_height_q;
   logic [7:0]            wb_stride_q;
   logic                  wb_bank_q;
+  logic [2:0]            wb_rot_q;
   logic [1:0][7:0]       c_addr;
   logic [2:0]            c_lwc;
   logic [7:0]            c_stride;
@@ -394,17 +429,34 @@ module itx_col_eng #(
     wb_height_q <= 8'd1 << c_lh_q;
     wb_stride_q <= c_stride;
     wb_bank_q   <= c_bank_q;
+    wb_rot_q    <= c_rot_q;
   end
 
   // --------------------------------------------------------------------------
   // Write buffer drain, one word per SRAM and cycle
   // --------------------------------------------------------------------------
+  // Where the row engine reads an SRAM that a step writes, the read takes
+  // the SRAM and the step is repeated in the next cycle, which writes the
+  // other SRAM's word again. Reads come at most once in four cycles, so a
+  // drain takes four cycles at most and ends before the next group's words
+  // arrive.
+  function automatic logic [7:0] rot_right(input logic [7:0] a, input logic [2:0] r);
+    logic [15:0] twice;
+    twice     = {a, a} >> r;
+    rot_right = twice[7:0];
+  endfunction
+
   logic            drain_q;
   logic [1:0]      drain_step_q;
   logic [1:0][7:0] drain_addr_q;
+  logic [1:0][7:0] drain_paddr_q;
+  logic [1:0]      drain_want;
+  logic            drain_wait;
   logic            drain_end;
+  logic [1:0][7:0] next_addr;
 
-  assign drain_end = drain_q & (drain_step_q == 2'(DRAINS - 1));
+  assign drain_wait = |(drain_want & row_rd_en) & (row_rd_bank == wb_bank_q);
+  assign drain_end  = drain_q & ~drain_wait & (drain_step_q == 2'(DRAINS - 1));
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -413,18 +465,26 @@ module itx_col_eng #(
     end else if (c_done_q) begin
       drain_q      <= 1'b1;
       drain_step_q <= 2'd0;
-    end else if (drain_q) begin
+    end else if (drain_q & ~drain_wait) begin
       drain_q      <= ~drain_end;
       drain_step_q <= drain_step_q + 2'd1;
     end
   end
 
+  // The natural address {row pair, strip} and the SRAM address, the natural
+  // one rotated by the TU's rotation
+  assign next_addr[0] = drain_addr_q[0] + wb_stride_q;
+  assign next_addr[1] = drain_addr_q[1] + wb_stride_q;
+
   always_ff @(posedge gclk) begin
     if (c_done_q) begin
-      drain_addr_q <= c_addr;
-    end else if (drain_q) begin
-      drain_addr_q[0] <= drain_addr_q[0] + wb_stride_q;
-      drain_addr_q[1] <= drain_addr_q[1] + wb_stride_q;
+      drain_addr_q     <= c_addr;
+      drain_paddr_q[0] <= rot_right(c_addr[0], c_rot_q);
+      drain_paddr_q[1] <= rot_right(c_addr[1], c_rot_q);
+    end else if (drain_q & ~drain_wait) begin
+      drain_addr_q     <= next_addr;
+      drain_paddr_q[0] <= rot_right(next_addr[0], wb_rot_q);
+      drain_paddr_q[1] <= rot_right(next_addr[1], wb_rot_q);
     end
   end
 
@@ -432,10 +492,11 @@ module itx_col_eng #(
     logic [3:0] word;
     logic       word_used;
 
-    assign word       = {1'b0, drain_step_q, 1'b0} + 4'(1'(p) ^ wb_n0_q[0]);
-    assign word_used  = (word < 4'(ROWS));
-    assign wr_en[p]   = drain_q & word_used & ((8'(wb_n0_q) + 8'(word)) < wb_height_q);
-    assign wr_addr[p] = drain_addr_q[p];
+    assign word          = {1'b0, drain_step_q, 1'b0} + 4'(1'(p) ^ wb_n0_q[0]);
+    assign word_used     = (word < 4'(ROWS));
+    assign drain_want[p] = drain_q & word_used & ((8'(wb_n0_q) + 8'(word)) < wb_height_q);
+    assign wr_en[p]      = drain_want[p];
+    assign wr_addr[p]    = drain_paddr_q[p];
     always_comb begin
       wr_data[p] = 64'd0;
       for (int j = 0; j < ROWS; j++) begin
@@ -489,7 +550,7 @@ module itx_col_eng #(
   logic       last_write;
 
   assign next_word  = {1'b0, drain_step_q, 1'b0} + 4'd2;
-  assign last_write = drain_q & ~((next_word < 4'(ROWS)) & ((8'(wb_n0_q) + 8'(next_word)) < wb_height_q));
+  assign last_write = drain_q & ~drain_wait & ~((next_word < 4'(ROWS)) & ((8'(wb_n0_q) + 8'(next_word)) < wb_height_q));
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin

@@ -18,6 +18,7 @@ module itx_row_eng #(
   input  logic                          row_bd10,
   input  logic [7:0]                    row_base,
   input  logic                          row_bank,
+  input  logic [2:0]                    row_rot,
   output logic                          row_tu_pop,
   output logic                          row_tu_done,
 
@@ -25,6 +26,7 @@ module itx_row_eng #(
   output logic                          rd_bank,
   output logic [1:0][7:0]               rd_addr,
   input  logic [1:0][63:0]              rd_word,
+  output logic [5:0]                    row_pair,
 
   output logic                          grp_done,
   output logic signed [LANES-1:0][26:0] grp_acc,
@@ -69,6 +71,7 @@ module itx_row_eng #(
   logic        bd10_q;
   logic [7:0]  base_q;
   logic        bank_q;
+  logic [2:0]  rot_q;
   logic [12:0] p0_q;
   logic [4:0]  k_q;
 
@@ -95,6 +98,7 @@ module itx_row_eng #(
   logic        bd10;
   logic [7:0]  base;
   logic        bank;
+  logic [2:0]  rot;
   logic [12:0] p0;
   logic [4:0]  k;
 
@@ -107,6 +111,7 @@ module itx_row_eng #(
   assign bd10       = active_q ? bd10_q : row_bd10;
   assign base       = active_q ? base_q : row_base;
   assign bank       = active_q ? bank_q : row_bank;
+  assign rot        = active_q ? rot_q : row_rot;
   assign p0         = active_q ? p0_q : 13'd0;
   assign k          = active_q ? k_q : 5'd0;
 
@@ -163,6 +168,7 @@ module itx_row_eng #(
       bd10_q <= row_bd10;
       base_q <= row_base;
       bank_q <= row_bank;
+      rot_q  <= row_rot;
     end
   end
 
@@ -171,6 +177,15 @@ module itx_row_eng #(
   // --------------------------------------------------------------------------
   // Even rows sit in the first SRAM of the bank, odd rows in the second, so
   // the two rows of a group are read in the same cycle.
+  // The SRAM address is the natural one, {row pair, strip} above the TU's
+  // base, rotated right by the TU's rotation (0 but for TUs that fill a
+  // bank). The row pairs below row_a >> 1 are read for the last time.
+  function automatic logic [7:0] rot_right(input logic [7:0] a, input logic [2:0] r);
+    logic [15:0] twice;
+    twice     = {a, a} >> r;
+    rot_right = twice[7:0];
+  endfunction
+
   logic [7:0] half_even;
   logic [7:0] half_odd;
   logic       read_now;
@@ -178,6 +193,7 @@ module itx_row_eng #(
   assign half_even = 8'((row_a + 7'd1) >> 1);
   assign half_odd  = 8'(row_a >> 1);
   assign read_now  = issue & (k[1:0] == 2'd0);
+  assign row_pair  = 6'(row_a >> 1);
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -191,8 +207,8 @@ module itx_row_eng #(
   always_ff @(posedge gclk) begin
     if (read_now) begin
       rd_bank    <= bank;
-      rd_addr[0] <= base + (half_even << (lwc - 3'd2)) + 8'(k[4:2]);
-      rd_addr[1] <= base + (half_odd << (lwc - 3'd2)) + 8'(k[4:2]);
+      rd_addr[0] <= rot_right(base + (half_even << (lwc - 3'd2)) + 8'(k[4:2]), rot);
+      rd_addr[1] <= rot_right(base + (half_odd << (lwc - 3'd2)) + 8'(k[4:2]), rot);
     end
   end
 

@@ -3,6 +3,16 @@
 // Transpose buffer of two banks with bank control
 // ============================================================================
 
+// A TU of 256 words an SRAM (32x64 and 64x64) fills a bank. Its words sit at
+// the natural address {row pair, strip} rotated right by the TU's rotation.
+// The column engine may write the next such TU into a bank whose row pass
+// is still running: the new TU takes the rotation of the one under read plus
+// three, so that the word it writes i-th (strips in order, row pairs within
+// a strip) sits where the TU under read keeps its word i in row-major order.
+// The column engine issues a group only once the row engine has left every
+// row pair whose words the group writes, and a read takes an SRAM ahead of a
+// write, whose drain step is repeated.
+
 module itx_tbuf (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -18,6 +28,10 @@ module itx_tbuf (
   output logic                  tu_gnt,
   output logic                  gnt_bank,
   output logic [7:0]            gnt_base,
+  output logic [2:0]            gnt_rot,
+  output logic                  gnt_ovl,
+  output logic                  ovl_open,
+  output logic [5:0]            ovl_pairs,
   input  logic                  col_idle,
   input  logic [1:0]            pend_bank,
   input  logic                  col_granted,
@@ -37,6 +51,8 @@ module itx_tbuf (
   output logic                  row_bd10,
   output logic [7:0]            row_base,
   output logic                  row_bank,
+  output logic [2:0]            row_rot,
+  input  logic [5:0]            row_pair,
   input  logic                  row_tu_pop,
   input  logic                  row_tu_done,
 
@@ -80,6 +96,8 @@ module itx_tbuf (
   logic            gnt_q;
   logic            gnt_bank_q;
   logic [7:0]      gnt_base_q;
+  logic [2:0]      gnt_rot_q;
+  logic            gnt_ovl_q;
 
   logic [1:0][1:0] state_d;
   logic [1:0][2:0] count_d;
@@ -88,7 +106,20 @@ module itx_tbuf (
   logic            row_bank_d;
   logic            gnt_d;
   logic [7:0]      gnt_base_d;
+  logic [2:0]      gnt_rot_d;
+  logic            gnt_ovl_d;
   logic            push;
+
+  // Rotation and fill of the last TU granted in each bank, and the TU
+  // granted into a bank under row pass
+  logic [1:0][2:0] rot_q;
+  logic [1:0]      full_q;
+  logic            ovl_q;
+  logic [1:0][2:0] rot_d;
+  logic [1:0]      full_d;
+  logic            ovl_d;
+  logic            full_tu;
+  logic            ovl_fits;
 
   logic [1:0]      col_state;
   logic [1:0]      other_state;
@@ -108,6 +139,12 @@ module itx_tbuf (
   assign row_waits   = (col_state == OPEN) & ((row_bank_q == col_bank_q) | row_leaves);
   assign fits       = (10'(fill_q) + 10'(tu_words) <= 10'd256) & (count_q[col_bank_q] < BANK_TUS);
   assign head_ready = (row_state == READ) | ((row_state == CLOSED) & ~pend_bank[row_bank_q]);
+
+  // A TU that fills a bank may follow the TU under row pass there when that
+  // one fills it too. The column engine asks for its next TU only after the
+  // row pass has ended, so one such TU at most is in a bank.
+  assign full_tu  = (tu_words == 9'd256);
+  assign ovl_fits = full_tu & full_q[col_bank_q];
 
   // --------------------------------------------------------------------------
   // Lending the open bank
@@ -168,6 +205,11 @@ module itx_tbuf (
     row_bank_d = row_bank_q;
     gnt_d      = 1'b0;
     gnt_base_d = gnt_base_q;
+    gnt_rot_d  = 3'd0;
+    gnt_ovl_d  = 1'b0;
+    rot_d      = rot_q;
+    full_d     = full_q;
+    ovl_d      = ovl_q;
     push       = 1'b0;
 
     // Column side: place the next TU, or close the open bank
@@ -189,6 +231,8 @@ module itx_tbuf (
             fill_d               = tu_words;
             count_d[~col_bank_q] = 3'd1;
             state_d[~col_bank_q] = OPEN;
+            rot_d[~col_bank_q]   = 3'd0;
+            full_d[~col_bank_q]  = full_tu;
           end
         end
       end else if (col_state == FREE) begin
@@ -198,21 +242,40 @@ module itx_tbuf (
         fill_d              = tu_words;
         count_d[col_bank_q] = 3'd1;
         state_d[col_bank_q] = OPEN;
+        rot_d[col_bank_q]   = 3'd0;
+        full_d[col_bank_q]  = full_tu;
+      end else if ((col_state == READ) & ovl_fits) begin
+        gnt_d              = 1'b1;
+        push               = 1'b1;
+        gnt_base_d         = 8'd0;
+        gnt_rot_d          = rot_q[col_bank_q] + 3'd3;
+        gnt_ovl_d          = 1'b1;
+        fill_d             = 9'd256;
+        rot_d[col_bank_q]  = rot_q[col_bank_q] + 3'd3;
+        ovl_d              = 1'b1;
       end
     end else if (col_idle & row_waits) begin
       state_d[col_bank_q] = CLOSED;
       col_bank_d          = ~col_bank_q;
     end
 
-    // Row side: take a closed bank, and free it after its last read
+    // Row side: take a closed bank, and free it after its last read. A bank
+    // whose row pass ends under a TU written into it passes open to that TU,
+    // whose last groups wait for the end of the row pass.
     if (row_tu_pop & (row_state == CLOSED)) begin
       state_d[row_bank_q] = READ;
     end
     if (row_tu_done) begin
       count_d[row_bank_q] = count_q[row_bank_q] - 3'd1;
       if (count_q[row_bank_q] == 3'd1) begin
-        state_d[row_bank_q] = FREE;
-        row_bank_d          = ~row_bank_q;
+        row_bank_d = ~row_bank_q;
+        if (ovl_q) begin
+          state_d[row_bank_q] = OPEN;
+          count_d[row_bank_q] = 3'd1;
+          ovl_d               = 1'b0;
+        end else begin
+          state_d[row_bank_q] = FREE;
+        end
       end
     end
   end
@@ -225,6 +288,9 @@ module itx_tbuf (
       col_bank_q <= 1'b0;
       row_bank_q <= 1'b0;
       gnt_q      <= 1'b0;
+      rot_q      <= '0;
+      full_q     <= 2'b00;
+      ovl_q      <= 1'b0;
     end else begin
       state_q    <= state_d;
       count_q    <= count_d;
@@ -232,6 +298,9 @@ module itx_tbuf (
       col_bank_q <= col_bank_d;
       row_bank_q <= row_bank_d;
       gnt_q      <= gnt_d;
+      rot_q      <= rot_d;
+      full_q     <= full_d;
+      ovl_q      <= ovl_d;
     end
   end
 
@@ -239,20 +308,39 @@ module itx_tbuf (
     if (gnt_d) begin
       gnt_bank_q <= col_bank_d;
       gnt_base_q <= gnt_base_d;
+      gnt_rot_q  <= gnt_rot_d;
+      gnt_ovl_q  <= gnt_ovl_d;
     end
   end
 
   assign tu_gnt   = gnt_q;
   assign gnt_bank = gnt_bank_q;
   assign gnt_base = gnt_base_q;
+  assign gnt_rot  = gnt_rot_q;
+  assign gnt_ovl  = gnt_ovl_q;
+
+  // Row pairs that the row engine has left in the TU under read, one cycle
+  // late, which only makes the column engine wait longer
+  logic [5:0] ovl_pairs_q;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      ovl_pairs_q <= 6'd0;
+    end else begin
+      ovl_pairs_q <= row_pair;
+    end
+  end
+
+  assign ovl_open  = ovl_q;
+  assign ovl_pairs = ovl_pairs_q;
 
   // --------------------------------------------------------------------------
   // Context queue from the column engine to the row engine
   // --------------------------------------------------------------------------
-  logic [7:0][17:0] fifo_q;
+  logic [7:0][20:0] fifo_q;
   logic [2:0]       wr_ptr_q;
   logic [2:0]       rd_ptr_q;
-  logic [17:0]      head;
+  logic [20:0]      head;
   logic             pop;
 
   assign pop  = row_tu_pop & row_tu_valid;
@@ -260,7 +348,7 @@ module itx_tbuf (
 
   always_ff @(posedge gclk) begin
     if (push) begin
-      fifo_q[wr_ptr_q] <= {tu_log2_w, tu_log2_h, tu_kernel_h, tu_bd10, col_bank_d, gnt_base_d};
+      fifo_q[wr_ptr_q] <= {gnt_rot_d, tu_log2_w, tu_log2_h, tu_kernel_h, tu_bd10, col_bank_d, gnt_base_d};
     end
   end
 
@@ -276,6 +364,7 @@ module itx_tbuf (
     end
   end
 
+  assign row_rot      = head[20:18];
   assign row_log2_w   = head[17:15];
   assign row_log2_h   = head[14:12];
   assign row_kernel_h = head[11:10];
@@ -287,7 +376,7 @@ module itx_tbuf (
   // --------------------------------------------------------------------------
   // SRAMs
   // --------------------------------------------------------------------------
-  // SRAM 2b+p holds rows of parity p in bank b. A bank is written by the
+  // SRAM 2b+p holds rows of parity p in bank b. An SRAM is written by the
   // column engine or read by the row engine, never both in one cycle.
   logic [3:0][63:0] rd_out;
   logic [3:0]       read_back_q;
@@ -307,8 +396,8 @@ module itx_tbuf (
     assign col_hit = wr_en[P] & (wr_bank == 1'(B));
     assign row_hit = rd_en[P] & (rd_bank == 1'(B));
     assign ce      = (col_hit | row_hit) & ~stall_q;
-    assign we      = col_hit & ~stall_q;
-    assign addr    = col_hit ? wr_addr[P] : rd_addr[P];
+    assign we      = col_hit & ~row_hit & ~stall_q;
+    assign addr    = row_hit ? rd_addr[P] : wr_addr[P];
 
     itx_sram u_sram (
       .clk     (clk),
