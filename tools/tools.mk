@@ -58,4 +58,3 @@ include tools/lp_sim.mk
 include tools/lp_estimate.mk
 include tools/sram8.mk
 include tools/sram8_sim.mk
-include tools/bench.mk
