@@ -25,7 +25,7 @@ specification, section 3.3.
 The top-level testbench (``tb/avs3_itx_tb.sv``) has the twelve runs listed
 below. Sign-off runs each of them on the RTL, on the synthesized netlist and
 on the final netlist, the netlists from three random start states and from all
-ones. Sign-off takes at most twelve runs, so four of them carry a second task
+ones. Sign-off takes at most twelve runs, so five of them carry a second task
 after their own.
 
 .. table:: Testbench runs
@@ -51,7 +51,8 @@ after their own.
                            write that the reset drops without a restart
    ``test=config``         ``CTRL`` written in mid-stream, and written during a core
                            reset, then ``admission``
-   ``test=yuv``            Y 32x32, U 16x16, V 16x16 repeated, chroma kernels
+   ``test=yuv``            Y 32x32, U 16x16, V 16x16 repeated, chroma kernels, then
+                           ``rate420``
    ``test=regs``           register map, counters, snapshot, parity and length errors,
                            ``STATUS`` read during a configuration transfer, writes to
                            other registers against a snapshot, 70 parity errors
@@ -60,10 +61,10 @@ after their own.
    ``test=vectors``        every file of ``tests/cases``
    ======================= ==============================================================
 
-The four added tasks are listed below. Each also runs alone under its own
+The five added tasks are listed below. Each also runs alone under its own
 name (``+test=intra4``), outside sign-off.
 
-.. table:: Tasks carried by four runs
+.. table:: Tasks carried by five runs
 
    ================ ============ ==============================================================
    Task             Run          Contents
@@ -85,9 +86,27 @@ name (``+test=intra4``), outside sign-off.
                                  phase of ``cfg_clk``, at 941 ps and 20 ns; the latency bound
                                  holds for each TU judged with ``SEC_EN`` (block specification,
                                  section 4.4)
+   ``rate420``      ``yuv``      4:2:0 streams of every luma size against the rate, then
+                                 streams of luma TUs that fill a bank under backpressure
    ================ ============ ==============================================================
 
-A thirteenth task, ``rate420``, stays outside every run (section 5.3).
+The task ``rate420`` sends groups of one luma TU and its two chroma TUs of
+half the width and height, back to back, with ``res_ready`` high in every
+cycle. Twelve groups of 32x64 luma TUs with DCT-II both ways and no kernel
+flags are sent at ``CTRL`` 0x1E and again at 0x1F, and eight groups of each
+other luma size from 8x8 to 64x64 at 0x1E. Each stream is timed from the end
+of its first group to the end of its last, and fails above 1.708 cycles per
+sample (block specification, section 4.2), which is 5,247 cycles a group for
+32x64. The task then sends streams of 32x64 luma TUs, of 64x64 luma TUs and of
+the two mixed, each with its chroma pairs, with ``res_ready`` low in about 30%
+and 50% of cycles and with source pauses. A luma TU in these streams can be
+written into the bank whose row pass still reads the one before while the
+output stalls. They are judged on their residuals and on draining, not on
+their rate. The task ends with three rounds of four 64x16 TUs and two 64x64
+TUs, in which the second 64x64 TU asks for the bank of the 64x16 TUs during
+their row pass, and four rounds of a 64x64, a 64x8, a 64x64 and an 8x8 or 4x4
+TU, in which the small TU comes while the second 64x64 TU fills the open bank
+and the row engine reads the 64x8 TU (block specification, section 4.3).
 
 Whenever ``coef_valid`` is low, the source drives random values on the other
 coefficient lines. The paused TUs of ``test=sizes`` and ``test=random`` must
@@ -303,15 +322,17 @@ range of clock ratios, so the bench's ratios are its own choice.
   2^bd - 1); only a DC-only TU reaches the lower limit.
 * The skew check judges the clock arrivals without the OCV derate; with the
   derate the spread at the slow corner reads about 4 ps higher.
-* ``test=rate420`` sends eight groups of each luma size from 8x8 to 64x64,
-  each followed by its two chroma TUs, and fails when a group takes more than
-  1.708 cycles per sample. It fails on 32x64 (5,574 cycles a group, 1.814 per
-  sample), the rate that the block specification (section 4.2) states as
-  missed, so it is a listed miss and no design description runs it. ``make
-  bench-rate420`` runs it alone.
 * The expected residuals of 4x4 intra luma TUs with ``SEC_EN`` come from the
   two reference models, written from the same rule, except for the two TUs
   of ``intra4`` whose residuals are typed in.
+* A design that writes a bank-filling TU into a bank under row pass that
+  holds several smaller TUs passes every run, ``bank_rules`` included. The
+  column engine's wait keys on the row pairs that the row engine has left in
+  the TU it reads, which never exceed those left in the bank, and rows 16
+  wide or narrower are read faster than the column engine writes, so no
+  word is overwritten before its last read and the residuals and their
+  timing stay the same. Only a check inside the bank control could tell it
+  apart, and the netlist runs of the bench could not take one.
 
 6 Release 1.1: Idle Status
 ==========================

@@ -11,7 +11,7 @@ diff -uNr a/tb/avs3_itx_tb.sv b/tb/avs3_itx_tb.sv
      if (data !== value)
        fail($sformatf("register 0x%02h (%s) read 0x%08h, expected 0x%08h", addr, what, data, value));
    endtask
-@@ -1862,8 +1865,8 @@
+@@ -1875,8 +1878,8 @@
        started.push_back(request_time);
        acked.push_back(access_ack_time);
        seen.push_back(data[1:0]);
@@ -22,7 +22,7 @@ diff -uNr a/tb/avs3_itx_tb.sv b/tb/avs3_itx_tb.sv
      end
      ready_rise_armed = 0;
      if (ready_rise_time < 0) begin
-@@ -3280,7 +3283,16 @@
+@@ -3404,7 +3407,16 @@
        "vectors":      test_vectors();
        default:        fail($sformatf("unknown test '%s'", test_name));
      endcase

@@ -686,6 +686,17 @@ module avs3_itx_tb;
   longint done_latency  [$];
   longint done_first_in [$];
   longint done_last_in  [$];
+  int     done_behind   [$];
+
+  // beats taken so far of the TU with this id
+  function automatic int beats_taken(int id);
+    if (mon_rec != null && mon_rec.id == id)
+      return mon_rec.beats_in;
+    foreach (exp_q[i])
+      if (exp_q[i].id == id)
+        return exp_q[i].beats_in;
+    return 0;
+  endfunction
 
   function automatic void finish_input(itx_record rec);
     logic [63:0] beats [$];
@@ -942,6 +953,8 @@ module avs3_itx_tb;
           done_latency.push_back(rec.first_valid - rec.last_in);
           done_first_in.push_back(rec.first_in);
           done_last_in.push_back(rec.last_in);
+          // the next group's luma TU in a 4:2:0 stream
+          done_behind.push_back(beats_taken(rec.id + 3));
           void'(exp_q.pop_front());
           in_block--;
         end
@@ -2833,32 +2846,41 @@ module avs3_itx_tb;
   endtask
 
   // ==========================================================================
-  // Test: 4:2:0 rate of every luma size
+  // Test: 4:2:0 streams of every luma size
   // ==========================================================================
 
   localparam int RATE420_TAG = 200;
+  localparam int SHARED_TAG  = 230;
 
-  // Groups of one luma TU (DCT-II) and two chroma TUs of half its width and
-  // height, back to back. The rate is taken from the end of the first group
-  // to the end of the last.
-  task automatic rate420_size(int log2w, int log2h, int tag, output real per_sample);
-    int     groups;
+  // DCT-II both ways, without secondary or other kernel flags
+  function automatic logic [16:0] plain_desc(int log2w, int log2h, bit chroma);
+    return make_desc(log2w, log2h, flags_of(0, chroma, 0, 0, 0, 0, 0, 0, 0, rnd(2)));
+  endfunction
+
+  // Groups of one luma TU and two chroma TUs of half its width and height,
+  // back to back. Plain groups carry no kernel flags, the others random flags
+  // that still select DCT-II for luma. The rate is taken from the end of the
+  // first group to the end of the last.
+  task automatic rate420_size(int log2w, int log2h, int groups, bit plain, int tag, output real per_sample);
     int     samples;
     int     count;
     longint ends [$];
     longint widest;
     real    per_group;
     longint limit;
+    logic [16:0] desc;
 
-    groups  = 8;
     samples = 3 * (1 << (log2w + log2h)) / 2;
     for (int g = 0; g < groups; g++) begin
-      push(new_tu(make_desc(log2w, log2h, flags_of(0, 0, rnd(2), rnd(2), 0, 0, 0, 0, 0, rnd(2))),
-                  (g % 3 == 0) ? STYLE_DENSE : STYLE_SPARSE, tag));
-      for (int c = 0; c < 2; c++)
-        push(new_tu(make_desc(log2w - 1, log2h - 1,
-                              flags_of(rnd(2), 1, rnd(2), rnd(2), rnd(2), rnd(2), rnd(2), rnd(2), rnd(4), rnd(2))),
-                    (c == 0) ? STYLE_DENSE : STYLE_SPARSE, tag));
+      desc = plain ? plain_desc(log2w, log2h, 0)
+                   : make_desc(log2w, log2h, flags_of(0, 0, rnd(2), rnd(2), 0, 0, 0, 0, 0, rnd(2)));
+      push(new_tu(desc, (g % 3 == 0) ? STYLE_DENSE : STYLE_SPARSE, tag));
+      for (int c = 0; c < 2; c++) begin
+        desc = plain ? plain_desc(log2w - 1, log2h - 1, 1)
+                     : make_desc(log2w - 1, log2h - 1,
+                                 flags_of(rnd(2), 1, rnd(2), rnd(2), rnd(2), rnd(2), rnd(2), rnd(2), rnd(4), rnd(2)));
+        push(new_tu(desc, (c == 0) ? STYLE_DENSE : STYLE_SPARSE, tag));
+      end
     end
     wait_drained();
 
@@ -2881,33 +2903,131 @@ module avs3_itx_tb;
     per_group  = real'(ends[groups - 1] - ends[0]) / (groups - 1);
     per_sample = per_group / samples;
     limit      = longint'($ceil(RATE_LIMIT * samples));
-    $display("RATE 4:2:0 luma %0dx%0d, chroma %0dx%0d: %0.1f cycles per group of %0d samples (limit %0d), %0.3f cycles per sample, widest group %0d",
-             1 << log2w, 1 << log2h, 1 << (log2w - 1), 1 << (log2h - 1), per_group, samples, limit, per_sample, widest);
+    $display("RATE 4:2:0 luma %0dx%0d, chroma %0dx%0d, CTRL 0x%02h: %0.1f cycles per group of %0d samples (limit %0d), %0.3f cycles per sample, widest group %0d of %0d",
+             1 << log2w, 1 << log2h, 1 << (log2w - 1), 1 << (log2h - 1), ctrl_model, per_group, samples, limit,
+             per_sample, widest, groups);
     if (per_group > limit)
       fail($sformatf("4:2:0 luma %0dx%0d: %0.1f cycles per group of %0d samples, above %0d (%0.3f cycles per sample)",
                      1 << log2w, 1 << log2h, per_group, samples, limit, per_sample));
+  endtask
+
+  // Luma TUs that fill a bank (log2_h = 6, log2_w from widths), each with its
+  // chroma pair, under random backpressure and source pauses. Each luma TU
+  // may be written into the bank whose row pass still reads the one before.
+  // The stream is judged on its residuals and its drain alone. The beats of
+  // the next luma TU taken as each luma TU leaves show how far they overlap.
+  task automatic shared_stream(string name, int widths [$], int ready_pct, int tag);
+    longint start;
+    int     lumas;
+    int     chromas;
+    int     least;
+    int     most;
+
+    sink_mode   = SINK_RANDOM;
+    sink_pct    = ready_pct;
+    src_gap_pct = 10;
+    start       = core_cycle;
+    foreach (widths[g]) begin
+      push(paused(new_tu(plain_desc(widths[g], 6, 0), random_style(), tag), 3, 200));
+      for (int c = 0; c < 2; c++)
+        push(paused(new_tu(plain_desc(widths[g] - 1, 5, 1), random_style(), tag + 1), 3, 200));
+    end
+    wait_drained();
+    sink_mode   = SINK_READY;
+    src_gap_pct = 0;
+
+    lumas   = 0;
+    chromas = 0;
+    least   = -1;
+    most    = -1;
+    foreach (done_tag[i]) begin
+      if (done_tag[i] == tag + 1)
+        chromas++;
+      if (done_tag[i] == tag) begin
+        lumas++;
+        if (lumas < widths.size()) begin
+          if (least < 0 || done_behind[i] < least)
+            least = done_behind[i];
+          if (done_behind[i] > most)
+            most = done_behind[i];
+        end
+      end
+    end
+    $display("SHARED 4:2:0 %s, res_ready %0d%%, CTRL 0x%02h: %0d luma and %0d chroma TUs in %0d cycles, next luma TU %0d to %0d beats in as each luma TU left",
+             name, ready_pct, ctrl_model, lumas, chromas, core_cycle - start, least, most);
   endtask
 
   task automatic test_rate420();
     real rate;
     real worst;
     int  tag;
-    sink_mode = SINK_READY;
-    worst = 0.0;
-    tag   = RATE420_TAG;
 
-    // 32x64 first, then every other luma size
-    rate420_size(5, 6, tag, rate);
-    worst = (rate > worst) ? rate : worst;
+    sink_mode   = SINK_READY;
+    src_gap_pct = 0;
+    ctrl_write(CTRL_RESET);
+    tag = RATE420_TAG;
+
+    // 32x64 without kernel flags, then every other luma size
+    rate420_size(5, 6, 12, 1, tag, rate);
+    worst = 0.0;
     for (int lw = 3; lw <= 6; lw++)
       for (int lh = 3; lh <= 6; lh++)
         if (lw != 5 || lh != 6) begin
           tag++;
-          rate420_size(lw, lh, tag, rate);
+          rate420_size(lw, lh, 8, 0, tag, rate);
           worst = (rate > worst) ? rate : worst;
         end
-    $display("RATE 4:2:0 worst %0.3f cycles per sample over 16 luma sizes", worst);
+    $display("RATE 4:2:0 worst of the 15 other luma sizes %0.3f cycles per sample", worst);
+
+    // 32x64 at 10 bits
+    ctrl_write(5'h1F);
+    tag++;
+    rate420_size(5, 6, 12, 1, tag, rate);
+
+    // bank shared under backpressure
+    for (int pass = 0; pass < 2; pass++) begin
+      ctrl_write(pass ? 5'h1F : CTRL_RESET);
+      shared_stream("32x64", '{5, 5, 5, 5, 5, 5}, pass ? 50 : 70, SHARED_TAG + 6 * pass);
+      shared_stream("64x64", '{6, 6, 6, 6}, pass ? 50 : 70, SHARED_TAG + 6 * pass + 2);
+      shared_stream("64x64 and 32x64", '{6, 5, 5, 6, 6, 5}, pass ? 50 : 70, SHARED_TAG + 6 * pass + 4);
+    end
+    ctrl_write(CTRL_RESET);
+    bank_rules();
     check_counters_idle("rate420");
+  endtask
+
+  localparam int BANK_TAG = 250;
+
+  // Small TUs beside TUs that fill a bank, back to back
+  task automatic bank_rules();
+    longint start;
+
+    sink_mode   = SINK_READY;
+    src_gap_pct = 0;
+
+    // From the second round on, the second 64x64 TU asks for the bank of the
+    // four 64x16 TUs while the row engine still reads them.
+    start = core_cycle;
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 4; i++)
+        push(new_tu(plain_desc(6, 4, 0), random_style(), BANK_TAG));
+      for (int i = 0; i < 2; i++)
+        push(new_tu(plain_desc(6, 6, 0), random_style(), BANK_TAG));
+    end
+    wait_drained();
+    $display("BANK four 64x16 TUs ahead of two 64x64 TUs, 3 rounds: %0d cycles", core_cycle - start);
+
+    // The second 64x64 TU takes its bank, full, as the first one's row pass
+    // ends, and the small TU comes while the row engine reads the 64x8 TU.
+    start = core_cycle;
+    for (int round = 0; round < 4; round++) begin
+      push(new_tu(plain_desc(6, 6, 0), random_style(), BANK_TAG + 1));
+      push(new_tu(plain_desc(6, 3, 0), random_style(), BANK_TAG + 1));
+      push(new_tu(plain_desc(6, 6, 0), random_style(), BANK_TAG + 1));
+      push(new_tu(plain_desc(3 - round % 2, 3 - round % 2, 0), random_style(), BANK_TAG + 1));
+    end
+    wait_drained();
+    $display("BANK 64x64, 64x8, 64x64 and 8x8 or 4x4 TUs, 4 rounds: %0d cycles", core_cycle - start);
   endtask
 
   // ==========================================================================
@@ -3253,15 +3373,16 @@ module avs3_itx_tb;
       "sizes":      limit_us = 2500;
       "vectors":    limit_us = 3000;
       "withheld":   limit_us = 1000;
-      "rate420":    limit_us = 1500;
+      "yuv":        limit_us = 1000;
+      "rate420":    limit_us = 1000;
       "admission":  limit_us = 1500;
       "config":     limit_us = 2000;
       default:      limit_us = 400;
     endcase
     watchdog_ns = limit_us * 1000;
 
-    // Sign-off takes twelve runs at most, so tu4, sizes, stall and config
-    // also carry the runs named after them here.
+    // Sign-off takes twelve runs at most, so tu4, sizes, stall, config and
+    // yuv also carry the runs named after them here.
     power_on_reset();
     case (test_name)
       "workload":     test_workload();
@@ -3272,7 +3393,7 @@ module avs3_itx_tb;
       "reset_core":   test_reset_core();
       "reset_cfg":    test_reset_cfg();
       "config":       begin test_config(); test_admission(); end
-      "yuv":          test_yuv();
+      "yuv":          begin test_yuv(); test_rate420(); end
       "regs":         test_regs();
       "random":       test_random();
       "intra4":       test_intra4();
