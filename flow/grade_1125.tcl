@@ -19,6 +19,14 @@ set sram_v5_step       0.512
 set keepout_rail_block {133.380 97.200}
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The chains keep their port buffers through the re-stitch: without them
+# the grade's scan_in[10] met its first flop directly, which sign-off's
+# electrical check fails (run 015).
+set scan_keep_input_buffers 1
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # The top is balanced to release 1.1's mean arrivals. On the grade's netlist

@@ -294,9 +294,10 @@ proc port_net {name} {
 # A chain starts at its input port's buffer once the placement step has
 # given it one, so that the port never meets logic directly. insert_buffer
 # appends a number to the buffer's name, so the re-stitch after the tree
-# finds it by prefix (scan_keep_input_buffers). Without that setting it
+# finds it only by prefix (scan_keep_input_buffers); without that setting it
 # looks for the exact name, finds none and leaves the port to the chain's
-# first flop, as the layouts of run 015 other than the grade's did.
+# first flop, with the buffer pruned, which the levels signed off in run 015
+# keep (their hold buffers stand between port and flop).
 proc chain_start_net {index} {
   global block
   set keep [expr {[info exists ::scan_keep_input_buffers] && $::scan_keep_input_buffers}]

@@ -142,7 +142,6 @@ set scan_enable_port   scan_en
 set scan_exclude       {*reset_sync* *rst_sync*}
 set scan_tree_buffer   BUFx4_ASAP7_75t_L
 set scan_input_buffer  BUFx2_ASAP7_75t_L
-set scan_keep_input_buffers 1
 set scan_tree_fanout   24
 
 # ----------------------------------------------------------------------------
