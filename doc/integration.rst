@@ -13,7 +13,7 @@ four SRAMs inside, its own power grid up to M9 and a keep-out at its
 northeast corner for the process and voltage monitor of the SoC. The ports,
 streams and registers are specified in *avs3_itx Interface*, and the
 physical design is derived in the block specification, sections 6 to 10.
-The figures of every level's present layout are those of run 015
+The figures of every level's present layout are those of run 016
 (section 1.2). Tables further down that name an earlier run give that run's
 layout, whose pins, outline, supply straps and port budgets the present
 layouts keep; their timing, drop and power are replaced by section 1.2.
@@ -93,30 +93,35 @@ corner, and each timing view is placed in a top netlist
 against that flat timing. The figures of the release run are recorded in
 ``runs/``.
 
-The read-back was not run on the layouts of run 015.
+On the layouts of run 016 the read-back passed for release 1.0, whose
+layout in the working build equals the record run's byte for byte. Its flat
+timing equalled sign-off's at both corners and modes, and every port group
+of the timing views came within 1 ps of flat timing (hold of the scan
+inputs at FF: 9.4 ps flat, 10.3 ps from the view). It was not run on the
+other levels.
 
 1.2 Figures of the Present Layouts
 ----------------------------------
 
-The figures below are those of the record sign-offs of run 015 at each
+The figures below are those of the record sign-off of run 016 at each
 level. Setup is at SS at the level's period, hold the worst of FF and SS in
 both modes. Skew and the mean ``core_clk`` arrival at SS and FF are the
 project's clock check, and the top balances its clock to the mean arrival.
 Power is over the whole workload run (release 1.5: over its window), and
 power and drop are estimates.
 
-.. table:: Present layouts, run 015
+.. table:: Present layouts, run 016
 
    ============== ========== ================= ================= ===================== ========== ================== ==================== =======
    Level          Setup (ps) Hold FF / SS (ps) Skew SS / FF (ps) core_clk SS / FF (ps) Power (mW) Drop VDD / VSS (%) Cells synth / placed Verdict
    ============== ========== ================= ================= ===================== ========== ================== ==================== =======
-   Release 1.0    +24.6      +11.3 / +28.4     57.9 / 33.0       249.9 / 144.1         41.25      1.58 / 1.62        53,012 / 58,274      PASS   
-   Release 1.1    +20.1      +10.9 / +28.2     48.7 / 23.4       254.6 / 146.6         41.20      1.58 / 1.62        52,589 / 57,292      PASS   
-   Grade (888 ps) +18.4      +11.2 / +29.6     48.5 / 22.5       243.3 / 141.6         43.32      0.74 / 1.09        54,503 / 59,382      PASS   
-   Release 1.3    +27.7      +10.7 / +30.0     44.2 / 22.3       235.7 / 137.3         41.19      1.10 / 1.65        52,589 / 58,639      PASS   
-   Release 1.4    +28.8      +10.4 / +30.6     40.7 / 23.8       240.9 / 137.9         41.34      1.02 / 1.29        52,614 / 58,278      PASS   
-   Release 1.5    +13.9      +11.4 / +31.0     44.2 / 28.1       242.0 / 139.4         41.12      1.22 / 1.18        52,753 / 57,453      OPEN   
-   Release 1.6    +21.1      +11.0 / +21.0     69.0 / 39.7       242.9 / 139.6         36.61      0.94 / 1.04        51,857 / 56,176      PASS   
+   Release 1.0    +30.8      +9.4 / +19.1      45.1 / 27.7       239.5 / 138.8         41.42      1.58 / 1.62        52,831 / 58,144      PASS
+   Release 1.1    +20.8      +10.6 / +30.1     50.7 / 26.1       255.6 / 146.3         41.41      1.58 / 1.62        52,851 / 58,216      PASS
+   Grade (888 ps) +12.9      +8.7 / +21.1      42.5 / 21.5       240.9 / 140.1         43.51      0.86 / 1.20        53,630 / 58,623      PASS
+   Release 1.3    +18.1      +10.7 / +28.6     45.2 / 26.1       240.8 / 138.4         41.75      0.93 / 1.54        52,851 / 58,112      PASS
+   Release 1.4    +31.4      +8.9 / +22.6      46.7 / 26.8       249.1 / 144.2         41.50      0.95 / 1.60        53,206 / 58,979      PASS
+   Release 1.5    +11.7      +10.3 / +27.8     50.2 / 29.7       247.1 / 142.1         40.34      0.72 / 0.93        53,327 / 58,616      OPEN
+   Release 1.6    +18.8      +9.4 / +31.4      69.4 / 40.8       249.7 / 143.1         37.01      0.74 / 0.89        52,183 / 56,761      PASS
    ============== ========== ================= ================= ===================== ========== ================== ==================== =======
 
 2 Outline and Keep-out

@@ -201,8 +201,10 @@ levels as not applicable.
 Sign-off draws 30 mutants over all modules and 20 more in control logic. In
 the run of record 007, 29 of 30 and 19 of 20 were caught, and line and branch
 coverage were 99.9% and 99.8%. The strip-buffer row enable that survived
-earlier runs is caught since the source pauses inside strips. The two
-survivors are listed below with the reason no port test reaches them.
+earlier runs is caught since the source pauses inside strips. The draw
+follows the RTL, and on the RTL of run 016 it catches 28 of 30 and 18 of 20.
+The four survivors are listed below with the reason no port test reaches
+them; the last two are new with the bank sharing and its draw.
 
 .. table:: Surviving mutants
 
@@ -213,6 +215,14 @@ survivors are listed below with the reason no port test reaches them.
                                                     no port can show (section 5.1).
    bit 21 of the ``BEATS_IN`` increment stuck at 0  Shows only past 2^21 beats, about 2.1 million
                                                     cycles, beyond the 40 s budget of the bench runs.
+   ``tu_gnt`` stuck at 1 as the select of the       The grant's flag and the column engine's copy of it
+   column engine's shared-TU flag                   differ only in the cycle in which ``tu_gnt`` is
+                                                    high, where the select already takes the grant's
+                                                    flag, so the mutant is equivalent.
+   ``word_used`` of the first drain port stuck at 1 At 24 lanes the three drain steps address words 0
+                                                    to 5 of the six rows, so every word is used; the
+                                                    term matters only at lane counts that are not a
+                                                    multiple of 8.
    ================================================ =====================================================
 
 Two further draws (``--only mutants --seed 11`` and ``--seed 23``) picked ten
@@ -233,7 +243,8 @@ rest on reading the RTL and on identical port traces, not on a proof.
    ======= ================= ================= =======================================
    Draw    Before            After             Survivors after
    ======= ================= ================= =======================================
-   default 96.7%, 95.0%      96.7%, 95.0%      the two listed above
+   default 96.7%, 95.0%      96.7%, 95.0%      the first two listed above (run 015's
+                                               RTL)
    seed 11 93.3%, 85.0%      96.7%, 90.0%      row engine bit 7, a strip-buffer column
                                                gate enable, column engine idle
    seed 23 90.0%, 90.0%      93.3%, 100%       row kernel entry 16, a strip-buffer row
@@ -1164,22 +1175,25 @@ count:
 The test was extended by a directed sequence at its end: while the row
 engine reads a 64x64 TU, TUs of 64, 32, 2 and 32 words fill the other
 bank, so the last one is read across address 128 in both SRAM pairs. The
-stall figure stays at 1 cycle. The counts are given in the table below.
+stall figure stays at 1 cycle. The counts are given in the table below, on
+the RTL of run 014 and on that of run 016, whose bank sharing moves TUs
+that fill a bank to rotated addresses.
 
 .. table:: Stalls after reads in the stall test
 
-   ====  ====  ================  =================  ===============
-   SRAM  Bank  Release 1.1 test  With the sequence  Other bank next
-   ====  ====  ================  =================  ===============
-   0     0     150               382                0
-   0     1     54                213                0
-   1     0     158               400                0
-   1     1     54                217                0
-   2     0     81                308                0
-   2     1     0                 163                0
-   3     0     85                322                0
-   3     1     0                 165                0
-   ====  ====  ================  =================  ===============
+   ====  ====  ================  =================  =================  ===============
+   SRAM  Bank  Release 1.1 test  With the sequence  With the sequence  Other bank next
+                                 (run 014)          (run 016)
+   ====  ====  ================  =================  =================  ===============
+   0     0     150               382                411                0
+   0     1     54                213                158                0
+   1     0     158               400                421                0
+   1     1     54                217                161                0
+   2     0     81                308                332                0
+   2     1     0                 163                108                0
+   3     0     85                322                368                0
+   3     1     0                 165                102                0
+   ====  ====  ================  =================  =================  ===============
 
 A stall after a read is reached for every bank, and ``sram8-stall-cover``
 passes. A read of the other bank right after such a stall is not reached,

@@ -45,6 +45,10 @@ sign-off run written with ``--record``.
    015   mends of the shared RTL, all seven    sign-off, PASS   +24.6     0        +11.3   --        0     9,512
          levels laid out anew (release 1.0;    (1.5 OPEN)
          other levels in ``015_mends.rst``)
+   016   bank sharing in the transpose         sign-off, PASS   +30.8     0        +9.4    --        0     9,482
+         buffer, all seven levels laid out     (1.5 OPEN)
+         anew (release 1.0; other levels in
+         ``016_bank_sharing.rst``)
    ===== ===================================== ================ ========= ======== ======= ========= ===== ============
 
 .. [1] Synthesis's own estimate of wire load, ideal clocks.
