@@ -416,7 +416,7 @@ random mixes of sizes.
    * - T1
      - serious
      - The change alters the cycle behaviour of the RTL that every level carries (the 32x64 4:2:0 stream from 5,574 to 4,356 cycles a group), while the plan and the release 1.6 section still hold releases 1.0 to 1.5 to their signed-off databases and release 1.6 to release 1.1's cycle behaviour.
-     - Every level takes the change in the shared RTL and in its patch, and every level is laid out and signed off again. Release 1.6 keeps release 1.1's cycle behaviour, which now includes the sharing.
+     - Every level takes the change in the shared RTL and in its patch, and every level is laid out again and run through sign-off (run 016). Release 1.6 keeps release 1.1's cycle behaviour, which now includes the sharing.
      - ``make signoff`` at every level (run 016); the bench's ``rate420`` task in the ``yuv`` run on every level
    * - T2
      - minor
