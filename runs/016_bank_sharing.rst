@@ -24,9 +24,9 @@ estimates rest on the typical-only SRAM views.
 The transpose buffer handed a bank from one engine to the other only as a
 whole. A 32x64 luma TU fills a bank, its chroma pair goes into the other,
 and the next luma TU fits in neither, so its column pass (2,816 cycles)
-waited for the whole row pass of the TU before (2,752 cycles). The group
-took the sum of the two, 5,568 cycles in the design's own count, while the
-column engine needs 4,352 and the row engine 3,456.
+waited for the whole row pass of the TU before (2,752 cycles). A group
+took the sum of the two, 5,568 cycles (5,574 measured), while its column
+engine work is 4,352 cycles and its row engine work 3,456.
 
 A TU that fills a bank (32x64 or 64x64) may now follow a TU that fills the
 same bank alone while the row engine still reads it. The column engine
@@ -102,7 +102,8 @@ row engine has left in the TU it reads, which never exceed those left in the
 bank, so no word is overwritten before its last read. It stands in the
 verification document's list of gaps. The 32x64 stream alone does not test
 the issue condition, since the column engine stays at least 44 groups
-behind the row engine there; 64x64 TUs back to back do.
+behind the row engine there in the review's cycle model; 64x64 TUs back to
+back do.
 
 3. Review
 =========
