@@ -312,7 +312,7 @@ The figure ``tu64_cycles`` is at most 6,600 and ``tu4_cycles`` at most 27,
 both back to back without backpressure. Every other size stays within 1.708
 cycles per sample back to back. A stream of luma TUs, each followed by its two
 chroma TUs of half the width and height, stays within 1.421 cycles per sample
-for every luma size (32x32, 16x16, 16x16 repeated: 1.23). With 32x64 luma TUs
+for every luma size (32x32, 16x16, 16x16 repeated: 1.24). With 32x64 luma TUs
 the column engine sets the rate: the luma TU and its chroma pair take 2,816 +
 2 x 768 column cycles, and the stream takes 4,356 cycles a group of 3,072
 samples (1.418 cycles per sample), because the next luma TU is written into
