@@ -260,8 +260,8 @@ module itx_tbuf (
     end
 
     // Row side: take a closed bank, and free it after its last read. A bank
-    // whose row pass ends under a TU written into it passes open to that TU,
-    // whose last groups wait for the end of the row pass.
+    // whose row pass ends under a TU granted into it, up to this cycle's
+    // grant (ovl_d), passes open to that TU.
     if (row_tu_pop & (row_state == CLOSED)) begin
       state_d[row_bank_q] = READ;
     end
@@ -269,7 +269,7 @@ module itx_tbuf (
       count_d[row_bank_q] = count_q[row_bank_q] - 3'd1;
       if (count_q[row_bank_q] == 3'd1) begin
         row_bank_d = ~row_bank_q;
-        if (ovl_q) begin
+        if (ovl_d) begin
           state_d[row_bank_q] = OPEN;
           count_d[row_bank_q] = 3'd1;
           ovl_d               = 1'b0;
