@@ -2993,6 +2993,7 @@ module avs3_itx_tb;
     end
     ctrl_write(CTRL_RESET);
     bank_rules();
+    bank_handover();
     check_counters_idle("rate420");
   endtask
 
@@ -3028,6 +3029,106 @@ module avs3_itx_tb;
     end
     wait_drained();
     $display("BANK 64x64, 64x8, 64x64 and 8x8 or 4x4 TUs, 4 rounds: %0d cycles", core_cycle - start);
+  endtask
+
+  localparam int HANDOVER_TAG = 260;
+
+  // one luma TU that fills a bank and its chroma pair, back to back
+  task automatic handover_group(int log2w, int tag);
+    push(new_tu(plain_desc(log2w, 6, 0), STYLE_DENSE, tag));
+    for (int c = 0; c < 2; c++)
+      push(new_tu(plain_desc(log2w - 1, 5, 1), random_style(), tag + 1));
+  endtask
+
+  // Two groups from an idle block, with coef_valid low between them. The
+  // second group is offered delay cycles after the first group's luma TU has
+  // lead residual beats left. offset is the cycle of the second group's first
+  // beat less that of the first luma TU's last residual beat.
+  task automatic handover_point(string name, int log2w, int lead, int delay, output int offset,
+                                output bit complete);
+    int prior_errors;
+    int base;
+
+    wait_drained();
+    base         = done_tag.size();
+    prior_errors = errors;
+    offset       = 0;
+    complete     = 0;
+    handover_group(log2w, HANDOVER_TAG);
+    do
+      @(negedge core_clk);
+    while (!(exp_q.size() != 0 && exp_q[0].tag == HANDOVER_TAG &&
+             exp_q[0].beats_out >= exp_q[0].total_out - lead));
+    repeat (delay) @(negedge core_clk);
+    handover_group(log2w, HANDOVER_TAG + 2);
+    wait_drained();
+
+    if (done_tag.size() - base != 6 || done_tag[base] != HANDOVER_TAG || done_tag[base + 3] != HANDOVER_TAG + 2) begin
+      fail($sformatf("handover %s: %0d of 6 TUs completed in order with the second group %0d cycles after the anchor",
+                     name, done_tag.size() - base, delay));
+      return;
+    end
+    offset   = int'(done_first_in[base + 3] - done_cycle[base]);
+    complete = 1;
+    if (errors != prior_errors)
+      fail($sformatf("handover %s: residuals wrong with the next group's first beat taken %0d cycles from the last residual beat of the luma TU ahead",
+                     name, offset));
+  endtask
+
+  // The second luma TU must be granted the bank in each cycle around the end
+  // of the row pass over the first, so the offsets reached must run without
+  // a gap from -30 to 5 at least. The point at delay 0 shows where the anchor
+  // lies, and the sweep then starts 40 cycles ahead of the end, so that it
+  // follows the block's timing.
+  task automatic handover_sweep(int log2w);
+    string name;
+    int    offset;
+    bit    complete;
+    int    first;
+    int    points;
+    bit    reached [int];
+    int    least;
+    int    most;
+    int    lead;
+
+    lead = 16;
+    name = $sformatf("luma %0dx64, chroma %0dx32, CTRL 0x%02h", 1 << log2w, 1 << (log2w - 1), ctrl_model);
+    sink_mode   = SINK_READY;
+    src_gap_pct = 0;
+    handover_point(name, log2w, lead, 0, offset, complete);
+    points = 1;
+    if (!complete)
+      return;
+    reached[offset] = 1;
+    first = (offset < -40) ? -40 - offset : 1;
+    for (int delay = first; delay < first + 100 && offset < 12; delay++) begin
+      handover_point(name, log2w, lead, delay, offset, complete);
+      points++;
+      if (!complete)
+        return;
+      reached[offset] = 1;
+    end
+
+    // gap-free run below the highest offset
+    void'(reached.last(most));
+    least = most;
+    while (reached.exists(least - 1))
+      least--;
+    $display("HANDOVER 4:2:0 %s: next group's first beat taken at every offset from %0d to %0d cycles of the luma TU's last residual beat, %0d points",
+             name, least, most, points);
+    if (least > -30 || most < 5)
+      fail($sformatf("handover %s: the sweep reached every offset from %0d to %0d cycles only, short of -30 to 5",
+                     name, least, most));
+  endtask
+
+  // luma TU granted its bank as the row pass there ends
+  task automatic bank_handover();
+    for (int pass = 0; pass < 2; pass++) begin
+      ctrl_write(pass ? 5'h1F : CTRL_RESET);
+      handover_sweep(5);
+      handover_sweep(6);
+    end
+    ctrl_write(CTRL_RESET);
   endtask
 
   // ==========================================================================
@@ -3373,8 +3474,8 @@ module avs3_itx_tb;
       "sizes":      limit_us = 2500;
       "vectors":    limit_us = 3000;
       "withheld":   limit_us = 1000;
-      "yuv":        limit_us = 1000;
-      "rate420":    limit_us = 1000;
+      "yuv":        limit_us = 6000;
+      "rate420":    limit_us = 6000;
       "admission":  limit_us = 1500;
       "config":     limit_us = 2000;
       default:      limit_us = 400;
