@@ -434,3 +434,52 @@ random mixes of sizes.
      - The bench runs 64x64 TUs back to back, the 4:2:0 streams of 32x64 and 64x64 luma TUs and a mix of the two, with output stalls and input gaps, all compared bit-exact with the reference model.
      - bench ``test=workload``, ``test=sizes`` and ``test=yuv``; sign-off ``mutants``
 
+
+10 Same-cycle Decisions of the Bank Control
+============================================
+
+The bank control of the transpose buffer decides, in one cycle, for the column
+side (grant a TU, close the open bank) and for the row side (take a closed
+bank, end a row pass). Each decision that reads a registered state or flag was
+read against every decision of the same cycle that changes it, in the shared
+RTL and in each level's patch (the patches of releases 1.1, 1.5 and 1.6 leave
+the bank control as it is). The table below lists the pairs and the outcome.
+Only B1 changes the design. The others were settled by reading the RTL, and
+no test aims at them alone.
+
+.. list-table:: Same-cycle decisions of the bank control
+   :header-rows: 1
+   :widths: 6 34 34 26
+
+   * - ID
+     - Decisions in one cycle
+     - Outcome
+     - Covered by
+   * - B1
+     - The column side grants a bank-filling TU into the bank under row pass, and the row side ends that row pass with one TU left.
+     - The row side tests the shared-TU flag as the column side leaves it in that cycle, so the bank passes open with a count of one to the TU just granted, and the flag is cleared.
+     - bench ``test=yuv`` (``bank_handover``, pause swept over the cycle of the grant for 32x64 and 64x64 groups at ``CTRL`` 0x1E and 0x1F)
+   * - B2
+     - The column side grants into the open bank, and the row side ends its row pass and turns to the open bank.
+     - The column side's wait for the row engine already reads the same-cycle end of the row pass, so the TU is not placed and the bank closes.
+     - RTL read; the 4:2:0 streams of the ``yuv`` run pass through it
+   * - B3
+     - The column side closes the open bank and looks for the other bank free, while the row side frees that bank.
+     - The other bank reads as under row pass, so the grant comes one cycle later, into the freed bank.
+     - RTL read
+   * - B4
+     - The column side grants into a free bank, or increments the count of the open bank, while the row side ends a TU.
+     - The row side acts only on its own bank, which is closed or under row pass; an increment of the open bank needs the row engine elsewhere, so count updates never meet in one bank.
+     - RTL read
+   * - B5
+     - The column side closes the open bank (idle, or a TU that does not fit), while lending of that bank starts.
+     - Lending needs the column engine inside a granted TU, which excludes both closes.
+     - RTL read; bench ``withheld`` cases in the ``sizes`` run
+   * - B6
+     - The row side takes a closed bank, while the column side acts.
+     - The column side never writes the state of a closed bank; a bank closed in this cycle is taken by the row side in the next.
+     - RTL read
+   * - B7
+     - The column engine receives a grant and issues its first group in the same cycle.
+     - Bank, base, rotation and shared-TU flag come from the grant in the cycle it arrives; the wait on the row engine reads the registered flag and row pair, one cycle late, which only lengthens the wait.
+     - RTL read; bench ``test=workload`` (64x64 back to back)

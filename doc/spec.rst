@@ -347,7 +347,8 @@ repeats that step of its drain in the next cycle. Row reads come at most once
 in four cycles, so a drain of three steps takes four cycles at most. The last
 groups of strip 7 need the whole row pass of the TU before, so when that row
 pass ends the column engine is still inside the new TU, and the bank passes to
-it as the open bank.
+it as the open bank. This holds as well for a TU granted in the cycle in which
+the row pass ends.
 
 A TU placed behind others in the open bank keeps that bank open until its
 column pass ends, which waits for its beats. When the row engine wants the

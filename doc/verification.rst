@@ -87,7 +87,8 @@ name (``+test=intra4``), outside sign-off.
                                  holds for each TU judged with ``SEC_EN`` (block specification,
                                  section 4.4)
    ``rate420``      ``yuv``      4:2:0 streams of every luma size against the rate, then
-                                 streams of luma TUs that fill a bank under backpressure
+                                 streams of luma TUs that fill a bank under backpressure,
+                                 and the bank hand-over sweep
    ================ ============ ==============================================================
 
 The task ``rate420`` sends groups of one luma TU and its two chroma TUs of
@@ -107,6 +108,18 @@ TUs, in which the second 64x64 TU asks for the bank of the 64x16 TUs during
 their row pass, and four rounds of a 64x64, a 64x8, a 64x64 and an 8x8 or 4x4
 TU, in which the small TU comes while the second 64x64 TU fills the open bank
 and the row engine reads the 64x8 TU (block specification, section 4.3).
+
+The hand-over sweep (``bank_handover``) closes the task. It sends a 32x64
+luma TU and its two 16x32 chroma TUs to an idle block, holds ``coef_valid``
+low, and sends the same group again. The pause counts from the cycle in which
+the first luma TU has 16 residual beats left and is stepped one cycle at a
+time, so that the second luma TU is granted its bank in every cycle around
+the end of the row pass over the first, that one included (block
+specification, section 4.3). The same runs with 64x64 luma TUs and their
+32x32 chroma pairs, at ``CTRL`` 0x1E and 0x1F. Every point is judged on its
+residuals. Each sweep fails unless the offsets reached, from the second
+group's first beat to the first luma TU's last residual beat, run without a
+gap from -30 to +5 cycles; they run from -40 to +12.
 
 Whenever ``coef_valid`` is low, the source drives random values on the other
 coefficient lines. The paused TUs of ``test=sizes`` and ``test=random`` must
