@@ -3100,6 +3100,7 @@ module avs3_itx_tb;
     if (!complete)
       return;
     reached[offset] = 1;
+    most = offset;
     first = (offset < -40) ? -40 - offset : 1;
     for (int delay = first; delay < first + 100 && offset < 12; delay++) begin
       handover_point(name, log2w, lead, delay, offset, complete);
@@ -3107,10 +3108,11 @@ module avs3_itx_tb;
       if (!complete)
         return;
       reached[offset] = 1;
+      most = (offset > most) ? offset : most;
     end
 
-    // gap-free run below the highest offset
-    void'(reached.last(most));
+    // Gap-free run below the highest offset. The highest is kept apart
+    // because one simulator orders negative keys after positive ones.
     least = most;
     while (reached.exists(least - 1))
       least--;
