@@ -30,7 +30,8 @@ set scan_keep_input_buffers 1
 # Clock tree
 # ----------------------------------------------------------------------------
 # The top is balanced to release 1.1's mean arrivals. On the grade's netlist
-# the tree builder's own clusters gave fewer, larger leaf clusters (847 leaf
-# buffers against 997) and one level more, 26 ps later at SS; clusters of at
-# most 30 um give the release's depth (5 to 7) and latency.
-set cts_cluster_diameter 30
+# the tree builder's own clusters gave fewer, larger leaf clusters and one
+# level more, 26 ps later at SS. Clusters of at most 35 um give release
+# 1.1's depth (5 to 7) and about its leaf count; at 30 um the many small
+# clusters took some branches to 8 levels, 248.3 ps against 247.5 at most.
+set cts_cluster_diameter 35
