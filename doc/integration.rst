@@ -13,7 +13,7 @@ four SRAMs inside, its own power grid up to M9 and a keep-out at its
 northeast corner for the process and voltage monitor of the SoC. The ports,
 streams and registers are specified in *avs3_itx Interface*, and the
 physical design is derived in the block specification, sections 6 to 10.
-The figures of every level's present layout are those of run 016
+The figures of every level's present layout are those of run 017
 (section 1.2). Tables further down that name an earlier run give that run's
 layout, whose pins, outline, supply straps and port budgets the present
 layouts keep; their timing, drop and power are replaced by section 1.2.
@@ -93,35 +93,36 @@ corner, and each timing view is placed in a top netlist
 against that flat timing. The figures of the release run are recorded in
 ``runs/``.
 
-On the layouts of run 016 the read-back passed for release 1.0, whose
+On the layouts of run 017 the read-back passed for release 1.0, whose
 layout in the working build equals the record run's byte for byte. Its flat
 timing equalled sign-off's at both corners and modes, and every port group
-of the timing views came within 1 ps of flat timing (hold of the scan
-inputs at FF: 9.4 ps flat, 10.3 ps from the view). It was not run on the
-other levels.
+of the timing views came within +3.2 / -7.4 ps of flat timing, inside the
+bounds of +5 / -10 ps (worst: setup of the scan inputs at FF, 385.2 ps flat
+and 377.8 ps from the view; hold of the stream inputs at SS, 44.6 and 38.6
+ps). It was not run on the other levels.
 
 1.2 Figures of the Present Layouts
 ----------------------------------
 
-The figures below are those of the record sign-off of run 016 at each
+The figures below are those of the record sign-offs of run 017 at each
 level. Setup is at SS at the level's period, hold the worst of FF and SS in
 both modes. Skew and the mean ``core_clk`` arrival at SS and FF are the
 project's clock check, and the top balances its clock to the mean arrival.
 Power is over the whole workload run (release 1.5: over its window), and
 power and drop are estimates.
 
-.. table:: Present layouts, run 016
+.. table:: Present layouts, run 017
 
    ============== ========== ================= ================= ===================== ========== ================== ==================== =======
    Level          Setup (ps) Hold FF / SS (ps) Skew SS / FF (ps) core_clk SS / FF (ps) Power (mW) Drop VDD / VSS (%) Cells synth / placed Verdict
    ============== ========== ================= ================= ===================== ========== ================== ==================== =======
-   Release 1.0    +30.8      +9.4 / +19.1      45.1 / 27.7       239.5 / 138.8         41.42      1.58 / 1.62        52,831 / 58,144      PASS
-   Release 1.1    +20.8      +10.6 / +30.1     50.7 / 26.1       255.6 / 146.3         41.41      1.58 / 1.62        52,851 / 58,216      PASS
-   Grade (888 ps) +12.9      +8.7 / +21.1      42.5 / 21.5       240.9 / 140.1         43.51      0.86 / 1.20        53,630 / 58,623      PASS
-   Release 1.3    +18.1      +10.7 / +28.6     45.2 / 26.1       240.8 / 138.4         41.75      0.93 / 1.54        52,851 / 58,112      PASS
-   Release 1.4    +31.4      +8.9 / +22.6      46.7 / 26.8       249.1 / 144.2         41.50      0.95 / 1.60        53,206 / 58,979      PASS
-   Release 1.5    +11.7      +10.3 / +27.8     50.2 / 29.7       247.1 / 142.1         40.34      0.72 / 0.93        53,327 / 58,616      OPEN
-   Release 1.6    +18.8      +9.4 / +31.4      69.4 / 40.8       249.7 / 143.1         37.01      0.74 / 0.89        52,183 / 56,761      PASS
+   Release 1.0    +30.7      +11.3 / +24.7     45.0 / 32.9       253.3 / 145.3         41.37      1.58 / 1.62        52,945 / 57,963      PASS
+   Release 1.1    +22.4      +10.1 / +30.5     51.6 / 24.8       243.1 / 139.8         41.49      1.58 / 1.62        52,937 / 57,667      PASS
+   Grade (888 ps) +18.5      +10.5 / +23.6     48.4 / 31.2       245.2 / 140.5         43.56      0.70 / 1.10        53,579 / 58,267      PASS
+   Release 1.3    +21.8      +10.4 / +31.2     45.2 / 29.1       236.8 / 137.5         41.62      1.09 / 1.85        52,937 / 58,595      PASS
+   Release 1.4    +18.0      +11.1 / +31.5     49.1 / 31.4       238.5 / 137.1         41.57      1.14 / 1.54        53,017 / 59,004      PASS
+   Release 1.5    +13.2      +10.2 / +30.7     50.7 / 25.8       258.1 / 146.7         40.27      0.92 / 0.96        53,018 / 58,338      OPEN
+   Release 1.6    +35.2      +11.4 / +29.4     64.4 / 43.1       246.2 / 140.5         37.09      1.01 / 0.89        52,391 / 57,543      PASS
    ============== ========== ================= ================= ===================== ========== ================== ==================== =======
 
 2 Outline and Keep-out

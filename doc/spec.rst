@@ -448,9 +448,9 @@ The sizing of the netlist of run 007 is listed below.
    ====================================== ====================================
 
 The routed area includes the clock trees, the hold buffers and the buffers
-added by timing repair. The netlist of run 016, with the 4x4 kernel, counts,
-admission and bank control of sections 3 and 4, has about 8,927 um2 of cells
-with the scan flops counted and starts at 55.25% in the frozen outline. The
+added by timing repair. The netlist of run 017, with the 4x4 kernel, counts,
+admission and bank control of sections 3 and 4, has about 8,938 um2 of cells
+with the scan flops counted and starts at 55.30% in the frozen outline. The
 floorplan check holds the outline to 54% with the cells of run 007 and
 reports the current start beside it.
 
@@ -1060,9 +1060,9 @@ Release 1.1's netlist (8,669 um2 of cells with the scan flops counted and
 2,809 um2 of SRAM) fills 64.8% of the core less the keep-out (17,722.6 um2),
 against 54.0% in release 1.1. The SRAMs and the keep-out keep their size, so
 the free area for cells falls by 19.6% and the mean density over it rises
-from about 51% to 64% at the end of layout. The netlist of run 016, with the
+from about 51% to 64% at the end of layout. The netlist of run 017, with the
 4x4 kernel, counts, admission and bank control of sections 3 and 4, has about
-8,945 um2 of cells and fills 66.32%.
+8,962 um2 of cells and fills 66.42%.
 
 The SRAM cluster keeps release 1.1's arrangement (two banks of two macros,
 15 um channel, pins facing the channel, 10.8 to 96.8 um in height). It

@@ -215,7 +215,7 @@ Sign-off draws 30 mutants over all modules and 20 more in control logic. In
 the run of record 007, 29 of 30 and 19 of 20 were caught, and line and branch
 coverage were 99.9% and 99.8%. The strip-buffer row enable that survived
 earlier runs is caught since the source pauses inside strips. The draw
-follows the RTL, and on the RTL of run 016 it catches 28 of 30 and 18 of 20.
+follows the RTL, and on the RTL of runs 016 and 017 it catches 28 of 30 and 18 of 20.
 The four survivors are listed below with the reason no port test reaches
 them; the last two are new with the bank sharing and its draw.
 

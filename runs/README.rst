@@ -49,6 +49,10 @@ sign-off run written with ``--record``.
          buffer, all seven levels laid out     (1.5 OPEN)
          anew (release 1.0; other levels in
          ``016_bank_sharing.rst``)
+   017   bank hand-over in the cycle of a      sign-off, PASS   +30.7     0        +11.3   --        0     9,483
+         grant, all seven levels laid out      (1.5 OPEN)
+         anew (release 1.0; other levels in
+         ``017_handover.rst``)
    ===== ===================================== ================ ========= ======== ======= ========= ===== ============
 
 .. [1] Synthesis's own estimate of wire load, ideal clocks.
